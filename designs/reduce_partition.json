@@ -1,0 +1,58 @@
+{
+  "top": "reduce_partition",
+  "files": [
+    "rtl/reduce_pkg.sv",
+    "rtl/reduce_slice.sv",
+    "rtl/reduce_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "tb_reduce_slice",
+    "files": [
+      "model/reduce_model_pkg.sv",
+      "tb/tb_reduce_slice.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_partition0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/reduce_model_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/reduce_partition.mk",
+    "sdc": [
+      "constraints/reduce_partition/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
