@@ -1,0 +1,26 @@
+module credit_counter
+  import reduce_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic credit,
+  input  logic consume,
+  output logic available
+);
+
+  logic                         credit_q;
+  logic [CREDIT_COUNT_BITS-1:0] count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_q <= 1'b0;
+      count <= '0;
+    end else begin
+      credit_q <= credit;
+      count <= count + CREDIT_COUNT_BITS'(credit_q) - CREDIT_COUNT_BITS'(consume);
+    end
+  end
+
+  assign available = count != '0;
+
+endmodule

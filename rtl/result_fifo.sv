@@ -1,0 +1,195 @@
+module result_fifo
+  import reduce_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset,
+
+  // picks reserve an entry and queue their tag
+  input  logic                         pick_valid,
+  input  logic [TAG_BITS-1:0]          pick_tag,
+  output logic                         pick_enable,
+
+  // partition result ports
+  input  logic [PARTITION_COUNT-1:0]   result_valid,
+  input  logic [FLIT_BITS-1:0]         result_data,
+
+  // head, read at the edge that ends a cycle with head_read
+  output logic                         head_valid,
+  output logic [TAG_BITS-1:0]          head_tag,
+  input  logic                         head_read,
+  output logic [FLIT_BITS-1:0]         read_data,
+
+  output logic                         empty,
+
+  // memory self-test
+  input  logic                         bist_select,
+  input  logic                         bist_write,
+  input  logic                         bist_read,
+  input  logic [BIST_ADDRESS_BITS-1:0] bist_address,
+  input  logic                         bist_invert,
+  input  logic                         bist_checker,
+  input  logic                         bist_clear,
+  input  logic                         bist_final,
+  output logic [PARTITION_COUNT-1:0]   fail
+);
+
+  logic [PARTITION_COUNT-1:0] input_valid;
+  logic [SLICE_BITS-1:0]      input_data [PARTITION_COUNT];
+  logic [TAG_BITS-1:0]        tags [RESULT_FIFO_DEPTH];
+  logic [RESULT_FIFO_BITS-1:0] tag_write_pointer;
+  logic [RESULT_FIFO_BITS-1:0] write_pointer;
+  logic [RESULT_FIFO_BITS-1:0] read_pointer;
+  logic [RESULT_FIFO_BITS:0]  reserved_count;
+  logic [RESULT_FIFO_BITS:0]  data_count;
+  logic                       data_write;
+
+  // result input register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_valid <= '0;
+    end else begin
+      input_valid <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int partition = 0; partition < PARTITION_COUNT; partition++) begin
+      if (result_valid[partition]) begin
+        input_data[partition] <= result_data[SLICE_BITS*partition +: SLICE_BITS];
+      end
+    end
+  end
+
+  // the partitions run in lockstep, so partition 0 paces the shared pointer
+  assign data_write = input_valid[0];
+
+  // tag queue in pick order, which is also result order
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      tags[tag_write_pointer] <= pick_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_write_pointer <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      reserved_count <= '0;
+      data_count <= '0;
+    end else begin
+      if (pick_valid) begin
+        tag_write_pointer <= tag_write_pointer + 1'b1;
+      end
+      if (data_write) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (head_read) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      reserved_count <= reserved_count + (RESULT_FIFO_BITS + 1)'(pick_valid) - (RESULT_FIFO_BITS + 1)'(head_read);
+      data_count <= data_count + (RESULT_FIFO_BITS + 1)'(data_write) - (RESULT_FIFO_BITS + 1)'(head_read);
+    end
+  end
+
+  // a pick made this cycle is not yet counted
+  assign pick_enable = 32'(reserved_count) + 32'(pick_valid) < RESULT_FIFO_DEPTH;
+
+  assign head_valid = data_count != '0;
+  assign head_tag = tags[read_pointer];
+  assign empty = reserved_count == '0;
+
+  // one macro below each partition
+  memory_collar_1r1w #(
+    .DEPTH (RESULT_FIFO_DEPTH),
+    .WIDTH (SLICE_BITS)
+  ) u_result_fifo0 (
+    .clk           (clk),
+    .reset         (reset),
+    .write_enable  (input_valid[0]),
+    .write_address (write_pointer),
+    .write_data    (input_data[0]),
+    .read_enable   (head_read),
+    .read_address  (read_pointer),
+    .read_data     (read_data[63:0]),
+    .bist_select   (bist_select),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_address  (bist_address),
+    .bist_invert   (bist_invert),
+    .bist_checker  (bist_checker),
+    .bist_clear    (bist_clear),
+    .bist_final    (bist_final),
+    .fail          (fail[0])
+  );
+
+  memory_collar_1r1w #(
+    .DEPTH (RESULT_FIFO_DEPTH),
+    .WIDTH (SLICE_BITS)
+  ) u_result_fifo1 (
+    .clk           (clk),
+    .reset         (reset),
+    .write_enable  (input_valid[1]),
+    .write_address (write_pointer),
+    .write_data    (input_data[1]),
+    .read_enable   (head_read),
+    .read_address  (read_pointer),
+    .read_data     (read_data[127:64]),
+    .bist_select   (bist_select),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_address  (bist_address),
+    .bist_invert   (bist_invert),
+    .bist_checker  (bist_checker),
+    .bist_clear    (bist_clear),
+    .bist_final    (bist_final),
+    .fail          (fail[1])
+  );
+
+  memory_collar_1r1w #(
+    .DEPTH (RESULT_FIFO_DEPTH),
+    .WIDTH (SLICE_BITS)
+  ) u_result_fifo2 (
+    .clk           (clk),
+    .reset         (reset),
+    .write_enable  (input_valid[2]),
+    .write_address (write_pointer),
+    .write_data    (input_data[2]),
+    .read_enable   (head_read),
+    .read_address  (read_pointer),
+    .read_data     (read_data[191:128]),
+    .bist_select   (bist_select),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_address  (bist_address),
+    .bist_invert   (bist_invert),
+    .bist_checker  (bist_checker),
+    .bist_clear    (bist_clear),
+    .bist_final    (bist_final),
+    .fail          (fail[2])
+  );
+
+  memory_collar_1r1w #(
+    .DEPTH (RESULT_FIFO_DEPTH),
+    .WIDTH (SLICE_BITS)
+  ) u_result_fifo3 (
+    .clk           (clk),
+    .reset         (reset),
+    .write_enable  (input_valid[3]),
+    .write_address (write_pointer),
+    .write_data    (input_data[3]),
+    .read_enable   (head_read),
+    .read_address  (read_pointer),
+    .read_data     (read_data[255:192]),
+    .bist_select   (bist_select),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_address  (bist_address),
+    .bist_invert   (bist_invert),
+    .bist_checker  (bist_checker),
+    .bist_clear    (bist_clear),
+    .bist_final    (bist_final),
+    .fail          (fail[3])
+  );
+
+endmodule
