@@ -1,0 +1,98 @@
+module tag_allocator
+  import reduce_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+
+  input  logic                take,
+  output logic                ready,
+  output logic [TAG_BITS-1:0] tag,
+  output logic                generation,
+
+  input  logic                give,
+  input  logic [TAG_BITS-1:0] give_tag,
+  input  logic                give_generation
+);
+
+  // tags not handed out since reset come from a counter ahead of the stored
+  // list. This gives the order 0 to 127 after reset without a reset value on
+  // every list entry.
+  logic [TAG_BITS:0]   fresh;
+  logic                fresh_left;
+
+  logic [TAG_BITS:0]   entry [TAG_COUNT];
+  logic [TAG_BITS-1:0] read_pointer;
+  logic [TAG_BITS-1:0] write_pointer;
+  logic [TAG_BITS-1:0] stored;
+  logic                stored_any;
+
+  logic                refill;
+  logic                pop;
+  logic                bypass;
+  logic                push;
+  logic [TAG_BITS:0]   front;
+
+  assign fresh_left = !fresh[TAG_BITS];
+  assign stored_any = stored != '0;
+  assign front = entry[read_pointer];
+
+  assign refill = take || !ready;
+  assign pop = refill && !fresh_left && stored_any;
+  assign bypass = refill && !fresh_left && !stored_any && give;
+  assign push = give && !bypass;
+
+  // head of the list, presented from registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready <= 1'b1;
+      tag <= '0;
+      generation <= 1'b0;
+      fresh <= (TAG_BITS+1)'(1);
+    end else if (refill) begin
+      if (fresh_left) begin
+        ready <= 1'b1;
+        tag <= fresh[TAG_BITS-1:0];
+        generation <= 1'b0;
+        fresh <= fresh + 1'b1;
+      end else if (stored_any) begin
+        ready <= 1'b1;
+        tag <= front[TAG_BITS-1:0];
+        generation <= front[TAG_BITS];
+      end else if (give) begin
+        ready <= 1'b1;
+        tag <= give_tag;
+        generation <= give_generation;
+      end else begin
+        ready <= 1'b0;
+      end
+    end
+  end
+
+  // released tags behind the head
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= {give_generation, give_tag};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      stored <= '0;
+    end else begin
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (push && !pop) begin
+        stored <= stored + 1'b1;
+      end else if (pop && !push) begin
+        stored <= stored - 1'b1;
+      end
+    end
+  end
+
+endmodule
