@@ -334,8 +334,8 @@ Functional ports       accept nothing, return no       unaffected
 Tags, tables, counts   all tags free, generation bits  unaffected
                        0, table entries invalid,
                        counts zero
-Memory self-test       run aborted, done cleared,      run aborted, done cleared
-                       every macro reads as failed
+Memory self-test       run aborted, done cleared,      a run in progress is aborted,
+                       every macro reads as failed     a completed run is kept
 Test access port       unaffected (state and           Test-Logic-Reset, instruction
                        instruction kept)               IDCODE
 =====================  ==============================  ===============================

@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and were given only the requirements and the plan. Each finding below was
+shown with a concrete failing case and checked against the plan, which was then
+corrected. A second reading of the corrected plan added the cases S1 to S4.
+The last column names the testbench run (``+test=`` argument of
+``tb/tb_reduce_slice.sv``) or the flow run that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back flits of one tag on channel 0 (member 1, then member 0):
+       the data passed one register fewer than the write command, so member
+       1's command wrote member 0's data.
+     - serious
+     - The partition delays the data by exactly the stages of the command
+       path, and the cycle budget counts every boundary register (23 cycles).
+     - ``random``: back-to-back flits on both channels for one tag in every
+       member order, compared with the model
+   * - R2
+     - A complete tag stayed ready until its result left and was picked a
+       second time.
+     - serious
+     - Per-tag state (free, waiting, picked). Ready needs waiting, a
+       non-empty expected mask and arrived equal to expected.
+     - ``uncontended``: exactly one result per request. Assertion in the
+       tracker's unit test that no tag is picked twice.
+   * - R3
+     - One or two response credits limited each channel to a flit every three
+       cycles and a result every 12 cycles.
+     - serious
+     - 8 credits on each response channel, one returned per accepted flit.
+     - ``workload``: figure ``result_interval_cycles`` at most 4
+   * - R4
+     - At one result every four cycles a read round trip over about 480
+       cycles lowers the result rate.
+     - minor
+     - The bound is stated in the interface document.
+     - ``workload`` within the bound, ``long_latency`` shows the rate falling
+       without a hang
+   * - R5
+     - Credits held by the port logic let requests enter while the macros
+       were under test, and "wait until every tag is free" never ended under
+       traffic.
+     - serious
+     - A start stops the request FIFO and its credit return, the controller
+       drains, then takes the macros.
+     - ``bist``: start in mid-traffic with request credits held
+   * - R6
+     - After a reset, find-first allocation reused tag 0 at once and a stale
+       response was summed as valid.
+     - serious
+     - Least recently released allocation and a generation bit in tag bit 7,
+       checked by the tracker.
+     - ``errors``: late duplicate after release and reallocation
+   * - R7
+     - A partner's first credit pulse met a counter still in reset, and the
+       link ran one credit short for good.
+     - serious
+     - First credit eight cycles after the receiver's own reset ends, partners
+       within four cycles of each other.
+     - ``credits``: release skews of -4 to +4 cycles, then full rate
+   * - R8
+     - A loaded BIST_CONTROL restarted the test after ``rst_n``, and clearing
+       the fail flags while the synchronized done was high showed a false
+       pass.
+     - serious
+     - One-shot toggle start, ``trst_n`` abort through its own synchronizer,
+       ``rst_n`` clears done and sets every fail flag.
+     - ``reset``: ``rst_n`` after a finished run with the instruction loaded,
+       status reads in every TCK cycle around ``rst_n``
+   * - R9
+     - March C- left background patterns in the group table that could pass
+       parity as a group whose members never answer.
+     - minor
+     - The last step writes every entry empty with correct parity, and an
+       empty group or a parity error gives an error result.
+     - ``bist``: a request right after the test. ``errors``: a forced parity
+       error
+   * - R10
+     - A chain stitched in placement order could end on the first stage of a
+       synchronizer.
+     - minor
+     - No synchronizer flop is scanned.
+     - The chain check lists the first and last flop of every chain
+   * - R11
+     - Eight 8.36 by 33.6 um reorder buffer macros do not fit in one row of a
+       72 um partition.
+     - serious
+     - Two rows of four upright macros, mirrored in pairs around a shared pin
+       channel.
+     - Partition floorplan and global route, the floorplan check
+   * - R12
+     - North input registers 80 ps late on a tree entering from the south put
+       the mean 57 ps from the output registers, beyond sign-off's 50 ps.
+     - serious
+     - Port registers planned within 35 ps of the mean arrival and checked
+       after each tree build.
+     - Clock script after the tree, sign-off's clocks check
+   * - R13
+     - Alternating bumps at 50 um give about 3.4% of drop at 2.1 W/mm2,
+       beyond the top's share.
+     - serious
+     - Top share 2.0%, partition 0.4%, wide and dense M8 and M9 mesh, bumps
+       modeled across their pads, early estimate on the first floorplan.
+     - Early static IR estimate, then sign-off's ir check at each level
+   * - R14
+     - W of 1 takes eight cycles per result against the required four.
+     - minor
+     - W is set to 2 or 3 after the first synthesis.
+     - ``runs/synth-sizing.rst``, ``workload``
+   * - S1
+     - ``trst_n`` low for 100 cycles in mid-traffic stopped the response
+       channels, lost up to 16 flits and hung both channels.
+     - serious
+     - A TAP reset alone blocks only the test access port and aborts the
+       self-test. The functional ports follow ``rst_n`` alone.
+     - ``reset``: ``trst_n`` alone in mid-traffic
+   * - S2
+     - A read outstanding across ``rst_n`` answered a reallocated tag of the
+       same generation, and a wrong sum was returned.
+     - serious
+     - After each ``rst_n`` the slice drops every flit and takes no request for
+       the response lifetime (1024 cycles).
+     - ``reset``: stale response after ``rst_n``
+   * - S3
+     - After one BIST run the toggle flop held 1, and ``rst_n`` alone reset
+       the ``clk`` side to 0, which then saw a start.
+     - serious
+     - The edge register is loaded from the settled synchronizer after
+       ``rst_n`` and armed only then.
+     - ``reset``: ``rst_n`` alone after one and after two runs
+   * - S4
+     - Table B held random bits after power-up that passed parity one time in
+       four, so reads went to random destinations.
+     - serious
+     - A valid bit per entry in flops, cleared by ``rst_n`` and when the
+       self-test takes the macros, set by a write. An invalid entry has no
+       members.
+     - ``config``: a request to a group with only table A written

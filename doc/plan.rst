@@ -1,0 +1,392 @@
+Reduction slice implementation plan
+===================================
+
+The reduction slice serves the multicast pull of an AI scale-up switch. A
+load-reduce request names a group of up to eight members. The slice allocates
+a tag, sends one read to each member through the crossbar, keeps the
+out-of-order response flits in a reorder buffer indexed by tag and member, and
+once every member has answered sums the members element by element in FP32
+and returns one BF16 result flit. The switch holds 16 such slices.
+
+The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C), with about 120,000 placed cells and 39 SRAM macros, as one top level
+and four copies of one hardened partition. The ports, packets and registers
+are specified in the interface document (``interface.rst``). This document
+is the rest of the specification: structure, pipeline, arithmetic, resets,
+test, floorplan, clocking and budgets.
+
+Levels and names
+----------------
+
+=====================================  ==============================================
+Item                                   Name
+=====================================  ==============================================
+Top level (module and sign-off level)  ``reduce_slice``
+Hardened partition                     ``reduce_partition``, instances
+                                       ``u_partition0`` to ``u_partition3``, west to
+                                       east
+Core clock, 1.0 GHz                    ``clk``, pin at the southwest corner
+Test clock, 50 MHz, asynchronous       ``tck``
+Core reset, active low                 ``rst_n``
+Test access port reset, active low     ``trst_n``
+Modes                                  ``func``, ``shift``, ``capture``, ``bist``
+Members read per lane per cycle (W)    ``MEMBERS_PER_CYCLE`` in ``reduce_pkg``
+=====================================  ==============================================
+
+Partition p handles bits 64p+63:64p of every flit, which are BF16 elements 4p
+to 4p+3. The four instances are identical and take no parameter override.
+
+Units
+-----
+
+=====================  =========  ====================================================
+Unit                   Level      Contents
+=====================  =========  ====================================================
+Request input          top        4-entry request FIFO in flops, packet decode,
+                                  credit return, quiet-period counter
+Tag allocator          top        free list of 128 tags in flops, least recently
+                                  released first
+Group table            top        two ``fakeram_32x46`` single-port macros (table A
+                                  members 0 to 3, table B members 4 to 7), 64 valid
+                                  bits in flops, parity
+Read-request issue     top        one queue of pending reads per channel, one read
+                                  per cycle while a credit is held
+Tag tracker            top        per tag a state (free, waiting, picked), a
+                                  generation bit, expected and arrived masks in
+                                  flops, header checks, ready detect, round-robin
+                                  pick
+Tag metadata           top        one ``fakeregfile_128x64`` holding request
+                                  identifier, group and address of each tag
+Result FIFO            top        four ``fakeregfile_64x64``, macro p below
+                                  partition p, and a 64-entry tag FIFO in flops
+Result output          top        merge of results, error results and replies,
+                                  metadata join, credit counter, output register
+Test access port       top, tck   IEEE 1149.1 controller, 4-bit instruction register
+Memory self-test       top, clk   March C- controller for all 39 macros
+Reorder buffer         partition  eight ``fakeregfile_128x64``, one per member,
+                                  addressed by tag
+Element lanes          partition  four lanes, one per BF16 element of the slice
+Memory collars         both       BIST multiplexer, pattern generator, comparator
+                                  and sticky fail flag around each macro
+=====================  =========  ====================================================
+
+SRAMs, clock gates and synchronizers stand behind wrappers (``sram_*``,
+``clock_gate``, ``sync_*``). The kit's fakeram and fakeregfile Verilog models
+do not match the LEF pins, so the project keeps its own behavioural models in
+``sim/macros``. A read and a write of one address in one cycle give X in these
+models, and the design never issues one.
+
+Data flow and pipeline
+----------------------
+
+Response flits enter at the north edge. The header of each channel (valid,
+tag, member) is registered in the top and checked by the tag tracker in the
+next cycle against the tag's state, generation and masks. The data slice of
+partition p goes straight down into partition p, where it is registered and
+then delayed by two more registers, so that it meets the write command at the
+reorder buffer. The command passes the top's header register, the tracker's
+command register and the partition's input register, so the delay is exactly
+three stages on both paths (review finding R1).
+
+A tag is ready when it is waiting, its expected mask is not empty and its
+arrived mask equals it. The pick moves the tag to picked and sends its
+expected mask with the read command, so the lanes substitute -0.0 for absent
+members. The pick waits while the result FIFO has no free entry. Picks are at
+least 8/W cycles apart, and the pick of the next tag falls in the last read
+cycle of the current one, so no cycle is lost between results.
+
+Each lane reads W members per cycle from the reorder buffer and feeds a tree
+of pipelined FP32 adders: one first-level, one second-level and one
+third-level adder per lane at W = 2. The result is rounded to BF16, leaves the
+partition from a register, is registered again in the top, written into the
+result FIFO, and joined with the tag's metadata at the output. The tag is
+released when its result leaves the slice.
+
+The cycle budget from the last member's flit at the pins to ``res_valid``
+without contention counts every boundary register:
+
+=========================================================  ======
+Step                                                       Cycles
+=========================================================  ======
+Input register (header in the top, data in the partition)  1
+Tracker check and write command register                   1
+Partition command register, reorder buffer write           1
+Ready detect and pick, registered                          1
+Read command register in the top and in the partition      2
+Reorder buffer reads (8/W at W = 2)                        4
+Macro read latency                                         1
+Adder tree, three levels of two stages                     6
+Rounding to BF16 and partition output register             2
+Result input register in the top                           1
+Result FIFO write and read                                 2
+Metadata join and output register                          1
+Total (limit 30)                                           23
+=========================================================  ======
+
+The first read of a tag therefore comes at least two cycles after its last
+write, so a read never meets a write of the same address.
+
+Throughput follows from the inputs. Two flits a cycle carry one eight-member
+result every four cycles, and the reduction engine takes a new tag every 8/W
+cycles, so the slice is input-bound at one result every four cycles for W of
+2 or 3. W of 1 would halve that (R14) and is not used. At that rate the 128
+tags give each tag 512 cycles, which bounds the read round trip through the
+crossbar at about 480 cycles (R4).
+
+W was planned at 2 and is chosen after the first synthesis. The cell counts at
+W = 2 and W = 3 and the choice are recorded in ``runs/synth-sizing.rst``.
+
+Arithmetic
+----------
+
+Every BF16 member element is widened exactly to binary32. Absent members enter
+as -0.0, which is the exact additive identity, so a group of fewer members
+gives the same sum whatever W is. The tree is the same for every W:
+
+``((m0 + m1) + (m2 + m3)) + ((m4 + m5) + (m6 + m7))``
+
+Each addition is IEEE 754 binary32 with round to nearest even, subnormal
+inputs and outputs, and the standard sign of a zero sum (+0.0 unless both
+addends are -0.0). An overflow gives an infinity. The final binary32 value is
+rounded once to BF16 with round to nearest even, and an overflow there also
+gives an infinity. Every NaN result is returned as the quiet NaN ``0x7FC0``.
+Results are therefore repeatable across W, partitions and arrival orders.
+
+The reference model (``model/reduce_model_pkg.sv``) implements the same
+arithmetic in integer operations and is checked against vectors made with
+numpy's binary32 addition (``tests/cases``).
+
+Tags and responses
+------------------
+
+A tag moves through three states. Allocation sets it waiting with its
+expected mask and an empty arrived mask. Each accepted flit sets one arrived
+bit. The pick sets it picked. The release, when its result leaves, frees it,
+toggles its generation bit and appends it to the free list. A request answered
+with an error result is allocated with an empty expected mask, so it is never
+ready, and is released when its error result leaves.
+
+A flit is accepted only for a waiting tag of the same generation, for an
+expected member that has not arrived. Every other flit is dropped and counted.
+Because each (tag, member) pair has its own reorder buffer slot, a flit is
+never refused for space, and its credit returns in the cycle after it is
+accepted.
+
+Reads issued before an ``rst_n`` can be answered after it, and a tag can then
+be reused with the same generation. For ``RESPONSE_LIFETIME`` (1024) cycles
+after its reset ends the slice drops every flit without counting it and takes
+no request from its FIFO. The crossbar and the members must answer every read
+within that lifetime. The protocol and its checks are described in
+``protocol.rst``.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a three-stage
+synchronizer in the top. The synchronized reset is carried to each partition
+through a register stage and registered again inside it. Every other flop of
+the ``clk`` domain uses a synchronous reset or none, because the ASAP7 scan
+flops have no asynchronous reset. With ``test_mode`` at 1 the synchronizer is
+bypassed and ``rst_n`` acts directly.
+
+``trst_n`` resets the ``tck`` domain asynchronously. It reaches the ``clk``
+domain through its own two-stage synchronizer, where it aborts a running
+self-test.
+
+=====================================  ==============================================
+Reset                                  Effect
+=====================================  ==============================================
+``rst_n`` alone                        Every ``clk`` flop with a reset is cleared:
+                                       tags free with generation 0, table entries
+                                       invalid, counts zero, credit counters zero,
+                                       self-test idle with done 0 and every fail flag
+                                       set. No port accepts a transfer, no credit is
+                                       returned and every valid output is low until
+                                       the reset ends. The quiet period follows. The
+                                       test access port keeps its state and
+                                       instruction.
+``trst_n`` alone                       The test access port returns to
+                                       Test-Logic-Reset with IDCODE selected, and a
+                                       running self-test is aborted. The functional
+                                       ports go on without a pause.
+Both together                          Both of the above.
+=====================================  ==============================================
+
+The minimum length of ``rst_n`` is 16 cycles of ``clk``. It covers the
+three-stage synchronizer, the partitions' two register stages and the deepest
+pipeline that must be flushed before the valid bits of the next stage are
+trusted. The minimum length of ``trst_n`` is two cycles of ``tck`` (40 ns),
+which covers its two-stage synchronizer into ``clk`` many times over.
+
+Each link partner is reset by ``rst_n`` and leaves reset within four cycles of
+the slice. Every receiver sends its first credit eight cycles after its own
+reset ends, so no credit pulse reaches a counter that is still in reset (R7).
+
+Memory self-test
+----------------
+
+The controller runs March C- on all 39 macros at once:
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), which is
+ten operations per address. It runs once with a solid background and once with
+a checkerboard (each bit inverted by the parity of its bit index and of the
+address). The address runs over 0 to 127, and each collar skips addresses
+beyond its macro's depth. A final pass writes every group table entry as an
+empty entry with correct parity (R9). The run takes 2 x 10 x 128 = 2,560
+cycles of operations, 32 cycles for the final pass and a few cycles of
+pipeline flush, about 2,600 cycles after the drain, against the limit of
+20,000.
+
+The start is a one-shot toggle handshake. Each Update-DR of BIST_CONTROL with
+a 1 toggles a flop in the ``tck`` domain. The ``clk`` domain synchronizes it in
+two stages and compares it with an edge register. After ``rst_n`` the edge
+register is loaded from the settled synchronizer output before edge detection
+is armed, so a reset of ``clk`` alone never starts a run, whatever the toggle
+flop holds (R8 and the second review's case 3).
+
+On a start the request FIFO stops dequeuing and returns no credit (R5). The
+controller waits until every tag is free, no lookup is in flight and the
+result path and read queues are empty. It then takes the macros, clears every
+group table valid bit, runs the test, gives the macros back, sets done and
+releases the request FIFO. ``rst_n`` clears done and sets every fail flag, so
+an untested macro reads as failed. BIST_STATUS reports a fail flag as 1
+whenever done is 0, and its capture in the ``tck`` domain is qualified by the
+synchronized done, so no read ever shows a false pass (R8).
+
+Scan
+----
+
+The slice has 24 scan chains: four in each partition and eight in the top.
+The counts are set in ``reduce_pkg`` and checked after each synthesis, so
+that the longest chain stays within 10% of the average. Chains are stitched
+in placement order after the first global placement. A lockup latch
+(``DLLx1``) is inserted wherever a chain passes between two branches of the
+clock tree. The ``tck`` domain and every synchronizer flop are not scanned, so
+no chain ends on a synchronizer's first stage (R10). Clock gates (``ICGx1``)
+take ``scan_en`` on their test enable. The chain definition file is a hand-off
+view.
+
+Modes
+-----
+
+=============  =======  =======  =====================================================
+Mode           ``clk``  ``tck``  Case analysis
+=============  =======  =======  =====================================================
+``func``       1.0 ns   20 ns    ``test_mode`` 0, ``scan_en`` 0, BIST select 0
+``shift``      10 ns    20 ns    ``test_mode`` 1, ``scan_en`` free and timed
+``capture``    1.0 ns   20 ns    ``test_mode`` 1, ``scan_en`` 0
+``bist``       1.0 ns   20 ns    ``test_mode`` 0, ``scan_en`` 0, BIST select 1 on
+                                 the select register's output
+=============  =======  =======  =====================================================
+
+Capture is timed at speed because the test program uses launch-on-capture
+transition patterns. In shift mode every functional port is held to the shift
+clock like a test pin.
+
+Timing budgets
+--------------
+
+Uncertainty is 30 ps for setup and 8 ps for hold. Cells and nets carry a 5%
+derate early and late, and the macros, which have only a typical view, carry
+10%, which makes their clock-to-output 240 ps. Hold is also met at the fast
+corner.
+
+Each port budget counts from the mean clock arrival at the registers, after
+the setup uncertainty:
+
+==========================  ==========  ======================================
+Port group                  Outside     Left inside the slice
+==========================  ==========  ======================================
+Response inputs             550 ps      420 ps to the input register
+Read-request outputs        500 ps      470 ps for clock to output and wire
+Request input               400 ps      570 ps
+Result outputs              450 ps      520 ps
+Test pins                   40% of      60% of the period
+                            the period
+==========================  ==========  ======================================
+
+The partition's own port budgets follow from the top's register-to-register
+paths across the boundary and are derived with its constraints
+(``constraints/reduce_partition/README.rst``).
+
+Clocking
+--------
+
+``clk`` enters at the southwest corner, where the switch's spine lands. The
+trunk runs east along the south strip to a clock pin in the middle of each
+partition's south edge, with one branch up the first channel to the north
+strip. Insertion delay is at most 595 ps from the pin to every register and
+macro clock pin, and skew at most 100 ps over the slice and 80 ps within a
+partition, to match the neighbouring slices.
+
+Sign-off requires the registers on port paths to arrive within 50 ps (5% of
+the period) of the mean arrival of all registers of the clock at every corner.
+With the partition's clock entering at its south edge, the north input
+registers sit at the far end of its tree, so the tree is built to hold them
+within 35 ps of the mean (R12), and this is measured after every tree build.
+
+Floorplan
+---------
+
+The die is 2:1 wide. The four partitions stand in a row from west to east
+with channels of at most 12 um between them, which follows the data flow:
+flits drop from the north edge into each partition, and each partition's
+results drop south into its own result FIFO macro. A north strip holds the tag
+tracker, the read-request issue and the group table next to the crossbar pins.
+A south strip holds the request input, the tag metadata, the four result FIFO
+macros and the result output. The test access port and the self-test
+controller sit at the west end of the south strip, next to the test pins.
+
+================  ==================  =============================================
+Interface         Edge                Pin order
+================  ==================  =============================================
+Response data     north               bits 64p+63:64p above partition p
+Read requests     north               over the north strip
+Request           south               west of the result pins
+Result            south               bits 64p+63:64p below partition p
+Test              west
+``clk``           southwest corner
+================  ==================  =============================================
+
+A reorder buffer macro is 8.36 by 33.6 um with all its pins on one long edge,
+so eight of them cannot stand in one row across a partition (R11). They stand
+upright in two rows of four in the north half of each partition, mirrored in
+pairs so that two pin edges share a channel of about 15 um for routing and
+hold buffers. The lanes fill the south half.
+
+The first estimate, which the first synthesis replaces, is 26,000 cells of
+0.12 um2 (3,100 um2) and eight macros (2,250 um2) per partition, about
+9,900 um2 at 54% utilization, for example 72 by 138 um. The top's own 16,000
+cells and seven macros need about 6,500 um2 in the strips, which makes the
+die about 330 by 165 um. The derived outline, from synthesized cell counts,
+replaces these figures at the RTL freeze.
+
+Partitions route on M1 to M5 and carry their power pins on M5. The top routes
+up to M7 and crosses the partitions on M6 and M7. M8 and M9 form the top's
+power mesh.
+
+Power and static drop
+---------------------
+
+Bumps of the two supplies alternate on a 50 um grid over the outline, so each
+bump feeds about 5,000 um2 of its rail. The static drop limit is 3% per rail
+at 1.25 times the worse of two loads, the sustained eight-member reduction or
+self-test on all macros. The drop grows linearly with current, so the limit at
+the workload itself is 2.4%. It is shared as 2.0% for the top (bumps to the
+partition pins and the top's cells) and 0.4% inside a partition, since the
+drops of the levels add (R13).
+
+The macro load is 2 mW per active 1R1W macro and 1 mW per single-port macro.
+With every macro active, the 37 1R1W macros and 2 single-port macros take
+76 mW. The sustained workload keeps every macro active, so it is taken as the
+worse load, and the project's own power script confirms it against the
+self-test load. The M8 and M9 straps are wide and dense, and each bump is
+modeled across its pad on the straps rather than as a point. The drop is
+estimated on the first floorplan before placement work goes on
+(``runs/``).
+
+Cell use limits
+---------------
+
+SLVT cells are at most 35% of the cells and hold buffers take under 10% of
+the cell area. Both, with skew, insertion delay, utilization and the scan
+chain lengths, are measured by the project's own scripts.
