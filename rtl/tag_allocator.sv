@@ -7,11 +7,10 @@ module tag_allocator
   input  logic                take,
   output logic                ready,
   output logic [TAG_BITS-1:0] tag,
-  output logic                generation,
 
+  input  logic                offer,
   input  logic                give,
-  input  logic [TAG_BITS-1:0] give_tag,
-  input  logic                give_generation
+  input  logic [TAG_BITS-1:0] give_tag
 );
 
   // tags not handed out since reset come from a counter ahead of the stored
@@ -20,7 +19,7 @@ module tag_allocator
   logic [TAG_BITS:0]   fresh;
   logic                fresh_left;
 
-  logic [TAG_BITS:0]   entry [TAG_COUNT];
+  logic [TAG_BITS-1:0] entry [TAG_COUNT];
   logic [TAG_BITS-1:0] read_pointer;
   logic [TAG_BITS-1:0] write_pointer;
   logic [TAG_BITS-1:0] stored;
@@ -30,11 +29,9 @@ module tag_allocator
   logic                pop;
   logic                bypass;
   logic                push;
-  logic [TAG_BITS:0]   front;
 
   assign fresh_left = !fresh[TAG_BITS];
   assign stored_any = stored != '0;
-  assign front = entry[read_pointer];
 
   assign refill = take || !ready;
   assign pop = refill && !fresh_left && stored_any;
@@ -46,32 +43,30 @@ module tag_allocator
     if (reset) begin
       ready <= 1'b1;
       tag <= '0;
-      generation <= 1'b0;
       fresh <= (TAG_BITS+1)'(1);
     end else if (refill) begin
       if (fresh_left) begin
         ready <= 1'b1;
         tag <= fresh[TAG_BITS-1:0];
-        generation <= 1'b0;
         fresh <= fresh + 1'b1;
       end else if (stored_any) begin
         ready <= 1'b1;
-        tag <= front[TAG_BITS-1:0];
-        generation <= front[TAG_BITS];
+        tag <= entry[read_pointer];
       end else if (give) begin
         ready <= 1'b1;
         tag <= give_tag;
-        generation <= give_generation;
       end else begin
         ready <= 1'b0;
       end
     end
   end
 
-  // released tags behind the head
+  // released tags behind the head, written on every offered release because
+  // the slot at the write pointer is always empty. Only push moves the
+  // pointer, which keeps the release checks out of the 128 entry enables.
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= {give_generation, give_tag};
+    if (offer) begin
+      entry[write_pointer] <= give_tag;
     end
   end
 

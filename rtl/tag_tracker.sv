@@ -148,6 +148,7 @@ module tag_tracker
 
   // allocation
   logic                 alloc_take;
+  logic [TAG_COUNT-1:0] alloc_select;
   logic [TAG_COUNT-1:0] alloc_hit;
   logic                 alloc_empty;
 
@@ -155,20 +156,22 @@ module tag_tracker
   assign alloc_empty = alloc_mask == '0;
 
   for (genvar t = 0; t < TAG_COUNT; t++) begin : g_alloc
-    assign alloc_hit[t] = alloc_take && alloc_tag == TAG_BITS'(t);
+    assign alloc_select[t] = alloc_tag == TAG_BITS'(t);
+    assign alloc_hit[t] = alloc_take && alloc_select[t];
   end
+
+  // a free tag's generation does not change until it is allocated again
+  assign alloc_generation = |(alloc_select & generation);
 
   // release, ignored for a tag that is already free
   logic [TAG_COUNT-1:0] release_hit;
   logic                 release_taken;
-  logic                 release_generation;
 
   for (genvar t = 0; t < TAG_COUNT; t++) begin : g_release
     assign release_hit[t] = release_valid && release_tag == TAG_BITS'(t) && busy[t];
   end
 
   assign release_taken = |release_hit;
-  assign release_generation = !(|(release_hit & generation));
 
   tag_allocator u_allocator (
     .clk             (clk),
@@ -176,10 +179,9 @@ module tag_tracker
     .take            (alloc_take),
     .ready           (alloc_ready),
     .tag             (alloc_tag),
-    .generation      (alloc_generation),
+    .offer           (release_valid),
     .give            (release_taken),
-    .give_tag        (release_tag),
-    .give_generation (release_generation)
+    .give_tag        (release_tag)
   );
 
   // ready detect and pick
