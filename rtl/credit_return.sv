@@ -15,12 +15,17 @@ module credit_return
 
   logic [DELAY_BITS-1:0] start_delay;
   logic [OWED_BITS-1:0]  owed;
+  logic [OWED_BITS-1:0]  owed_released;
+  logic [OWED_BITS-1:0]  owed_drained;
   logic                  started;
-  logic                  credit_next;
 
   // the whole grant is owed after reset and goes out once the start delay has run
   assign started = start_delay == '0;
-  assign credit_next = started && (owed != '0 || release_credit);
+
+  // the release input only selects between two prepared counts, which keeps the path from
+  // the response pins short
+  assign owed_released = started ? owed : owed + 1'b1;
+  assign owed_drained = owed - OWED_BITS'(started && owed != '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -31,8 +36,8 @@ module credit_return
       if (!started) begin
         start_delay <= start_delay - 1'b1;
       end
-      owed <= owed + OWED_BITS'(release_credit) - OWED_BITS'(credit_next);
-      credit <= credit_next;
+      owed <= release_credit ? owed_released : owed_drained;
+      credit <= started && (owed != '0 || release_credit);
     end
   end
 

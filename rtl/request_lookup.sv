@@ -192,6 +192,9 @@ module request_lookup
     endcase
   end
 
+  // counted here rather than at dispatch, so that a later status read sees it
+  assign group_error = access_valid && access_kind == KIND_ERROR_RESULT;
+
   // hold buffer
   always_ff @(posedge clk) begin
     if (access_valid) begin
@@ -234,7 +237,6 @@ module request_lookup
 
   assign alloc_valid = dispatch_result || dispatch_error;
   assign alloc_mask = dispatch_result ? head_mask : '0;
-  assign group_error = dispatch_error;
 
   assign read_push0 = dispatch_result && head_mask[3:0] != '0;
   assign read_push1 = dispatch_result && head_mask[7:4] != '0;

@@ -7,4 +7,14 @@ test: $(BUILD)/Vtb_top_units
 	$(BUILD)/Vtb_top_units
 
 $(BUILD)/Vtb_top_units: tb_top_units.sv $(RTL)
-	verilator --binary --timing -Wno-fatal --top-module tb_top_units -Mdir $(BUILD) -j 1 $(RTL) tb_top_units.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_top_units -Mdir $(BUILD) -j 1 $(RTL) tb_top_units.sv
+
+SLICE_RTL := $(ROOT)/rtl/reduce_pkg.sv $(ROOT)/rtl/partition_pkg.sv $(ROOT)/sim/macros/*.sv \
+             $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
+
+.PHONY: smoke
+smoke: $(BUILD)/smoke/Vtb_slice_smoke
+	$(BUILD)/smoke/Vtb_slice_smoke
+
+$(BUILD)/smoke/Vtb_slice_smoke: tb_slice_smoke.sv $(SLICE_RTL)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_slice_smoke -Mdir $(BUILD)/smoke -j 1 $(SLICE_RTL) tb_slice_smoke.sv
