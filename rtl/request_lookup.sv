@@ -80,10 +80,15 @@ module request_lookup
   logic [1:0]              access_kind;
   logic [PAYLOAD_BITS-1:0] access_payload;
 
-  logic [1:0]              hold_kind [HOLD_DEPTH];
-  logic [61:0]             hold_info [HOLD_DEPTH];
-  logic [MEMBER_COUNT-1:0] hold_mask [HOLD_DEPTH];
-  logic [PAYLOAD_BITS-1:0] hold_payload [HOLD_DEPTH];
+  typedef struct packed {
+    logic [1:0]              kind;
+    logic [61:0]             info;
+    logic [MEMBER_COUNT-1:0] mask;
+    logic [PAYLOAD_BITS-1:0] payload;
+  } hold_entry_t;
+
+  hold_entry_t             hold [HOLD_DEPTH];
+  hold_entry_t             head;
   logic [1:0]              hold_write_pointer;
   logic [1:0]              hold_read_pointer;
   logic [1:0]              hold_count;
@@ -198,10 +203,7 @@ module request_lookup
   // hold buffer
   always_ff @(posedge clk) begin
     if (access_valid) begin
-      hold_kind[hold_write_pointer] <= access_kind;
-      hold_info[hold_write_pointer] <= access_packet[61:0];
-      hold_mask[hold_write_pointer] <= access_mask;
-      hold_payload[hold_write_pointer] <= access_payload;
+      hold[hold_write_pointer] <= '{access_kind, access_packet[61:0], access_mask, access_payload};
     end
   end
 
@@ -222,10 +224,20 @@ module request_lookup
   end
 
   assign head_valid = hold_count != '0;
-  assign head_kind = hold_kind[hold_read_pointer];
-  assign head_info = hold_info[hold_read_pointer];
-  assign head_mask = hold_mask[hold_read_pointer];
-  assign head_payload = hold_payload[hold_read_pointer];
+
+  // three entries, so the pointer never holds 3
+  always_comb begin
+    case (hold_read_pointer)
+      2'd0: head = hold[0];
+      2'd1: head = hold[1];
+      default: head = hold[2];
+    endcase
+  end
+
+  assign head_kind = head.kind;
+  assign head_info = head.info;
+  assign head_mask = head.mask;
+  assign head_payload = head.payload;
 
   // dispatch in request order
   assign dispatch_result = head_valid && head_kind == KIND_RESULT && alloc_ready
