@@ -54,7 +54,7 @@ module memory_collar_1r1w #(
   assign macro_read_address  = bist_select ? bist_address[ADDRESS_BITS-1:0] : read_address;
 
   generate
-    if (DEPTH == 128) begin : g_depth128
+    if (DEPTH == 128) begin : g_macro
       sram_1r1w_128x64 u_sram (
         .clk           (clk),
         .write_enable  (macro_write_enable),
@@ -64,7 +64,7 @@ module memory_collar_1r1w #(
         .read_address  (macro_read_address),
         .read_data     (read_data)
       );
-    end else if (DEPTH == 64) begin : g_depth64
+    end else if (DEPTH == 64) begin : g_macro
       sram_1r1w_64x64 u_sram (
         .clk           (clk),
         .write_enable  (macro_write_enable),

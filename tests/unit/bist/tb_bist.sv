@@ -358,13 +358,13 @@ module tb_bist;
   logic flipped_bit;
 
   always @(posedge clk) begin
-    if (g_member[0].u_collar.g_depth128.u_sram.u_macro.ren_in) begin
+    if (g_member[0].u_collar.g_macro.u_sram.u_macro.ren_in) begin
       member0_reads++;
       if (last_read_fault != 0 && member0_reads == 1280) begin
-        #0.1 flipped_bit = !g_member[0].u_collar.g_depth128.u_sram.u_macro.rdata_out[5];
-        force g_member[0].u_collar.g_depth128.u_sram.u_macro.rdata_out[5] = flipped_bit;
+        #0.1 flipped_bit = !g_member[0].u_collar.g_macro.u_sram.u_macro.rdata_out[5];
+        force g_member[0].u_collar.g_macro.u_sram.u_macro.rdata_out[5] = flipped_bit;
         @(posedge clk);
-        #0.1 release g_member[0].u_collar.g_depth128.u_sram.u_macro.rdata_out[5];
+        #0.1 release g_member[0].u_collar.g_macro.u_sram.u_macro.rdata_out[5];
       end
     end
   end
@@ -431,10 +431,10 @@ module tb_bist;
 
     // a stuck read bit in reorder buffer member 1
     clear_counts();
-    force g_member[1].u_collar.g_depth128.u_sram.u_macro.rdata_out[17] = 1'b0;
+    force g_member[1].u_collar.g_macro.u_sram.u_macro.rdata_out[17] = 1'b0;
     request_start();
     wait_done("stuck bit");
-    release g_member[1].u_collar.g_depth128.u_sram.u_macro.rdata_out[17];
+    release g_member[1].u_collar.g_macro.u_sram.u_macro.rdata_out[17];
     check_run("stuck bit", 39'd1 << 1);
 
     // group table reads inverted by the fault switch
