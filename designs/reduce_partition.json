@@ -2,7 +2,15 @@
   "top": "reduce_partition",
   "files": [
     "rtl/reduce_pkg.sv",
-    "rtl/reduce_slice.sv",
+    "rtl/partition_pkg.sv",
+    "rtl/sram_1r1w_128x64.sv",
+    "rtl/sram_1r1w_64x64.sv",
+    "rtl/memory_collar_1r1w.sv",
+    "rtl/fp32_adder.sv",
+    "rtl/bf16_round.sv",
+    "rtl/element_lane.sv",
+    "rtl/reorder_buffer.sv",
+    "rtl/partition_read_sequencer.sv",
     "rtl/reduce_partition.sv"
   ],
   "inc": [],
