@@ -14,7 +14,7 @@ module fakeram_32x46 (
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end else begin
-        rd_out <= memory[addr_in] ^ {46{macro_fault_pkg::flip_group_table_read}};
+        rd_out <= memory[addr_in] ^ 46'(macro_fault_pkg::flip_group_table_read);
       end
     end
   end

@@ -28,7 +28,7 @@ module fakeregfile_128x64 (
       if (wen_in && waddr_in == raddr_in) begin
         rdata_out <= 'x;
       end else begin
-        rdata_out <= memory[raddr_in] ^ {64{macro_fault_pkg::flip_reorder_buffer_read}};
+        rdata_out <= memory[raddr_in] ^ 64'(macro_fault_pkg::flip_reorder_buffer_read);
       end
     end
   end

@@ -437,13 +437,13 @@ module tb_bist;
     release g_member[1].u_collar.g_macro.u_sram.u_macro.rdata_out[17];
     check_run("stuck bit", 39'd1 << 1);
 
-    // group table reads inverted by the fault switch
+    // group table reads with bit 0 flipped by the fault switch
     clear_counts();
     macro_fault_pkg::flip_group_table_read = 1'b1;
     request_start();
-    wait_done("inverted table");
+    wait_done("flipped table bit");
     macro_fault_pkg::flip_group_table_read = 1'b0;
-    check_run("inverted table", 39'd1 << 32);
+    check_run("flipped table bit", 39'd1 << 32);
 
     // a fault in the last read of the run must still be counted
     clear_counts();
