@@ -44,12 +44,12 @@ module bist_controller
   bist_state_t state;
   bist_state_t next_state;
 
-  // The slice must stay idle for this many cycles in a row before the macros
-  // are taken, which covers a request dequeued just before the hold arrived.
+  // the slice must stay idle for this many cycles in a row before the macros
+  // are taken, which covers a request dequeued just before the hold arrived
   localparam int IDLE_CYCLES = 4;
 
-  // Six register stages lie between these outputs and the fail inputs (top,
-  // partition input, macro, compare, partition output, top input).
+  // six register stages lie between these outputs and the fail inputs (top,
+  // partition input, macro, compare, partition output, top input)
   localparam int SETTLE_CYCLES = 8;
 
   // the request path resumes only after the deselect has reached every collar

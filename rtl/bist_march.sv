@@ -11,7 +11,7 @@ module bist_march (
   output logic       finished
 );
 
-  // March C- elements, then the group table pass, then finished
+  // march C- elements, then the group table pass
   localparam logic [2:0] WRITE_ZERO      = 3'd0;
   localparam logic [2:0] UP_READ_ZERO    = 3'd1;
   localparam logic [2:0] UP_READ_ONE     = 3'd2;

@@ -26,9 +26,9 @@ module bist_start_detect (
 
   assign abort = !tap_released;
 
-  // A TAP reset clears the toggle at the same time as it falls, and the two
-  // synchronizers can resolve a cycle apart. The toggle is delayed by two more
-  // stages so that the reset is always seen first and the change is ignored.
+  // a TAP reset clears the toggle as it falls, and the two synchronizers can
+  // resolve a cycle apart, so the toggle is delayed by two more stages to let
+  // the reset be seen first and its change be ignored
   logic [1:0] toggle_delayed;
   logic       toggle_previous;
 
