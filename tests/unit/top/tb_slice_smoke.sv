@@ -258,6 +258,16 @@ module tb_slice_smoke;
       check(replies[4] == {KIND_ERROR_REPLY, 9'h008, 53'h1F_FFFF} && reply_datas[4] == '0, "opcode 00");
     end
 
+    // a valid entry that fails parity gives an error result
+    macro_fault_pkg::flip_group_table_read = 1'b1;
+    send_request({OPCODE_LOAD_REDUCE, 9'h009, GROUP, ADDRESS});
+    wait (infos.size() == 10);
+    macro_fault_pkg::flip_group_table_read = 1'b0;
+    send_request({OPCODE_READ, 9'h00A, 2'b10, 5'd1, 46'b0});
+    wait (infos.size() == 11);
+    check(infos[9] == {KIND_ERROR_RESULT, 9'h009, GROUP, ADDRESS} && datas[9] == '0, "parity error result");
+    check(infos[10][61:53] == 9'h00A && datas[10] == FLIT_BITS'(2), "group error count after parity error");
+
     if (errors == 0) begin
       $display("PASS");
     end else begin
