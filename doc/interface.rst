@@ -373,8 +373,8 @@ The IDCODE manufacturer field (bits 11:1) is zero and is set at chip
 integration.
 
 BIST_STATUS captures bit 0 as done and bit 1 + k as the fail flag of macro k.
-Before a run has completed, and after ``rst_n`` or ``trst_n``, every fail flag
-reads 1. A fail flag of 0 therefore always means that the macro passed the last
+Before a run has completed, after ``rst_n`` and after an aborted run, every
+fail flag reads 1. ``trst_n`` after a completed run keeps its result. A fail flag of 0 therefore always means that the macro passed the last
 completed run.
 
 ======  ==============================================

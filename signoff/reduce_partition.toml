@@ -24,7 +24,7 @@ sdc = ["constraints/reduce_partition/bist.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/macros/fakeregfile_128x64.sv"]
+model = ["sim/macros/macro_fault_pkg.sv", "sim/macros/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -25,15 +25,15 @@ sdc = ["constraints/reduce_slice/bist.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/macros/fakeregfile_128x64.sv"]
+model = ["sim/macros/macro_fault_pkg.sv", "sim/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["sim/macros/fakeregfile_64x64.sv"]
+model = ["sim/macros/macro_fault_pkg.sv", "sim/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram_32x46"
-model = ["sim/macros/fakeram_32x46.sv"]
+model = ["sim/macros/macro_fault_pkg.sv", "sim/macros/fakeram_32x46.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
