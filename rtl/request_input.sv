@@ -66,7 +66,7 @@ module request_input
     end
   end
 
-  // request FIFO; the credits bound its fill, so a write never finds it full
+  // request FIFO, kept from overflowing by the request credits
   assign dequeue = count != '0 && !quiet && !hold_requests && lookup_ready;
 
   always_ff @(posedge clk) begin

@@ -158,7 +158,7 @@ module request_lookup
   assign access_space = access_packet[52:51];
   assign status_index = access_packet[50:46];
 
-  // members of the group; an invalid entry has none and is not checked
+  // an invalid entry has no members and is not checked
   assign access_mask = {{entry_b[43], entry_b[32], entry_b[21], entry_b[10]} & {4{valid_b}},
                         {entry_a[43], entry_a[32], entry_a[21], entry_a[10]} & {4{valid_a}}};
   assign access_parity_error = (valid_a && !parity_ok_a) || (valid_b && !parity_ok_b);
@@ -225,7 +225,7 @@ module request_lookup
 
   assign head_valid = hold_count != '0;
 
-  // three entries, so the pointer never holds 3
+  // the pointer never holds 3
   always_comb begin
     case (hold_read_pointer)
       2'd0: head = hold[0];
@@ -263,8 +263,9 @@ module request_lookup
   assign reply_info = {head_kind, head_info};
   assign reply_data = head_payload[46:0];
 
-  // metadata write register; an error result enters its queue at the same edge as its metadata,
-  // so that the output never reads an entry in the cycle it is written
+  // metadata write register
+  // an error result enters its queue at the same edge as its metadata, because the output
+  // must never read an entry in the cycle it is written
   always_ff @(posedge clk) begin
     if (reset) begin
       metadata_write <= 1'b0;

@@ -60,7 +60,7 @@ module result_fifo
     end
   end
 
-  // the partitions run in lockstep, so partition 0 paces the shared pointer
+  // the partitions run in lockstep, and partition 0 paces the shared pointer
   assign data_write = input_valid[0];
 
   // tag queue in pick order, which is also result order

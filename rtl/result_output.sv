@@ -120,8 +120,9 @@ module result_output
   // a push in flight takes a place that the lookup cannot see yet
   assign error_ready = error_count + 3'(error_push) < 3'(ERROR_DEPTH);
 
-  // round-robin choice among the three sources; a reply waits while the one before it is
-  // still in the stage register, since the queue head moves only then
+  // round-robin choice among the three sources
+  // a reply waits while the one before it is still in the stage register, because the queue
+  // head moves only then
   assign candidate[SOURCE_RESULT] = result_available;
   assign candidate[SOURCE_ERROR] = error_count != '0;
   assign candidate[SOURCE_REPLY] = reply_count != '0 && !(stage_valid && stage_source == 2'(SOURCE_REPLY));
