@@ -1,7 +1,7 @@
 REPO := $(abspath ../../..)
 BUILD ?= $(REPO)/build/partition/unit
 SEED ?= 1
-READS ?= 4000
+READS ?= 6000
 SUMS ?= 200000
 JOBS ?= 2
 
@@ -19,8 +19,8 @@ lint:
 
 adder:
 	mkdir -p $(BUILD)/adder
-	$(VERILATE) --top-module tb_fp32_adder -Mdir $(BUILD)/adder $(TEST_PACKAGE) $(REPO)/rtl/fp32_adder.sv $(CURDIR)/tb_fp32_adder.sv
-	$(BUILD)/adder/Vtb_fp32_adder +seed=$(SEED) +count=$(SUMS)
+	$(VERILATE) --top-module tb_fp32_adder -Mdir $(BUILD)/adder $(TEST_PACKAGE) $(REPO)/rtl/fp32_adder.sv $(REPO)/rtl/bf16_round.sv $(CURDIR)/tb_fp32_adder.sv
+	$(BUILD)/adder/Vtb_fp32_adder +seed=$(SEED) +count=$(SUMS) +vectors=$(REPO)/tests/cases/fp32_add_vectors.hex
 
 # the package is copied with another member count, and the copy must differ from it in exactly one line
 partition_w1 partition_w2 partition_w3: partition_w%:
@@ -29,4 +29,4 @@ partition_w1 partition_w2 partition_w3: partition_w%:
 	grep -q 'MEMBERS_PER_CYCLE = $*;' $(BUILD)/w$*/reduce_pkg.sv
 	test "$$(diff $(REPO)/rtl/reduce_pkg.sv $(BUILD)/w$*/reduce_pkg.sv | grep -c '^>')" -le 1
 	$(VERILATE) --top-module tb_reduce_partition -Mdir $(BUILD)/w$* $(BUILD)/w$*/reduce_pkg.sv $(TEST_PACKAGE) $(RTL) $(COLLAR_FILES) $(CURDIR)/tb_reduce_partition.sv
-	$(BUILD)/w$*/Vtb_reduce_partition +seed=$(SEED) +reads=$(READS)
+	$(BUILD)/w$*/Vtb_reduce_partition +seed=$(SEED) +reads=$(READS) +vectors=$(REPO)/tests/cases/reduce_vectors.hex

@@ -37,6 +37,13 @@ module tb_fp32_adder;
     .sum    (sum)
   );
 
+  logic [15:0] rounded;
+
+  bf16_round u_round (
+    .value   (sum),
+    .rounded (rounded)
+  );
+
   // BF16 operands, as at the first level of a lane
   logic [31:0] narrow_sum;
 
@@ -56,7 +63,14 @@ module tb_fp32_adder;
     end
   end
 
+  // sums from the project's vector file: kind, augend, addend, sum, sum in BF16
+  localparam int VECTOR_LIMIT = 8192;
+  logic [115:0] vectors [VECTOR_LIMIT];
+  int vector_count;
+  string vector_file;
+
   logic [31:0] expected [$];
+  logic [15:0] rounded_expected [$];
   logic [31:0] narrow_expected [$];
   logic [31:0] applied_augend [$];
   logic [31:0] applied_addend [$];
@@ -77,7 +91,23 @@ module tb_fp32_adder;
     errors = 0;
     checked = 0;
 
-    for (int step = 0; step < DIRECTED_COUNT + count + STAGES; step++) begin
+    // a missing or empty vector file fails the test, and entries past its end keep all ones
+    vector_count = 0;
+    if ($value$plusargs("vectors=%s", vector_file)) begin
+      for (int index = 0; index < VECTOR_LIMIT; index++) begin
+        vectors[index] = '1;
+      end
+      $readmemh(vector_file, vectors);
+      while (vector_count < VECTOR_LIMIT && vectors[vector_count] !== '1) begin
+        vector_count++;
+      end
+    end
+    if (vector_count == 0) begin
+      errors++;
+      $display("no vectors read");
+    end
+
+    for (int step = 0; step < DIRECTED_COUNT + vector_count + count + STAGES; step++) begin
       @(negedge clk);
 
       // compare
@@ -88,6 +118,12 @@ module tb_fp32_adder;
             $display("mismatch: %h + %h gave %h, expected %h", applied_augend[0], applied_addend[0], sum, expected[0]);
           end
         end
+        if (rounded !== rounded_expected[0]) begin
+          errors++;
+          if (errors <= 10) begin
+            $display("mismatch: %h rounded to %h, expected %h", sum, rounded, rounded_expected[0]);
+          end
+        end
         if (narrow_sum !== narrow_expected[0]) begin
           errors++;
           if (errors <= 10) begin
@@ -96,6 +132,7 @@ module tb_fp32_adder;
         end
         checked++;
         void'(expected.pop_front());
+        void'(rounded_expected.pop_front());
         void'(narrow_expected.pop_front());
         void'(applied_augend.pop_front());
         void'(applied_addend.pop_front());
@@ -110,6 +147,16 @@ module tb_fp32_adder;
           $display("model disagrees with directed case %0d", step);
         end
         expected.push_back(DIRECTED[DIRECTED_COUNT - 1 - step][31:0]);
+        rounded_expected.push_back(bf16_model(DIRECTED[DIRECTED_COUNT - 1 - step][31:0]));
+      end else if (step < DIRECTED_COUNT + vector_count) begin
+        augend = vectors[step - DIRECTED_COUNT][111:80];
+        addend = vectors[step - DIRECTED_COUNT][79:48];
+        if (fp32_add_model(augend, addend) !== vectors[step - DIRECTED_COUNT][47:16] || bf16_model(vectors[step - DIRECTED_COUNT][47:16]) !== vectors[step - DIRECTED_COUNT][15:0]) begin
+          errors++;
+          $display("model disagrees with vector %0d", step - DIRECTED_COUNT);
+        end
+        expected.push_back(vectors[step - DIRECTED_COUNT][47:16]);
+        rounded_expected.push_back(vectors[step - DIRECTED_COUNT][15:0]);
       end else begin
         augend = random_fp32(random_word());
         addend = random_word() < 32'h1000_0000 ? random_word() : random_fp32(augend);
@@ -117,6 +164,7 @@ module tb_fp32_adder;
           {augend, addend} = {addend, augend};
         end
         expected.push_back(fp32_add_model(augend, addend));
+        rounded_expected.push_back(bf16_model(fp32_add_model(augend, addend)));
       end
       narrow_expected.push_back(fp32_add_model({augend[31:16], 16'd0}, {addend[31:16], 16'd0}));
       applied_augend.push_back(augend);
@@ -126,7 +174,7 @@ module tb_fp32_adder;
     if (errors == 0) begin
       $display("fp32_adder: PASS, %0d sums", checked);
     end else begin
-      $error("fp32_adder: FAIL, %0d of %0d sums wrong", errors, checked);
+      $error("fp32_adder: FAIL, %0d errors in %0d sums", errors, checked);
     end
     $finish;
   end

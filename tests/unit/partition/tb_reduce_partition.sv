@@ -48,6 +48,7 @@ module tb_reduce_partition;
   typedef struct {
     int step;
     int tag;
+    bit from_vector;
     logic [SLICE_BITS-1:0] data;
   } expected_t;
 
@@ -59,6 +60,7 @@ module tb_reduce_partition;
 
   logic [SLICE_BITS-1:0] stored [TAG_COUNT][MEMBER_COUNT];
   logic [MEMBER_COUNT-1:0] tag_mask [TAG_COUNT];
+  bit tag_from_vector [TAG_COUNT];
   int tag_pending [TAG_COUNT];
   int tag_last_step [TAG_COUNT];
   bit tag_busy [TAG_COUNT];
@@ -68,6 +70,15 @@ module tb_reduce_partition;
   bit command_delay_valid [2][2];
   expected_t expected [$];
 
+  // groups from the project's vector file: kind, mask, members 7 to 0, BF16 result
+  localparam int VECTOR_LIMIT = 8192;
+  logic [155:0] vectors [VECTOR_LIMIT];
+  int vector_count;
+  int vector_next;
+  int vector_results;
+  bit use_vectors;
+  string vector_file;
+
   int step;
   int seed;
   int reads;
@@ -75,6 +86,8 @@ module tb_reduce_partition;
   int results;
   int active;
   int next_read_step;
+  int last_read_step;
+  int back_to_back;
   int ignore_until;
 
   task automatic fail(input string message);
@@ -142,9 +155,16 @@ module tb_reduce_partition;
     theme = random_below(7);
     exponent = 30 + random_below(220);
     tag_pending[tag] = 0;
+    tag_from_vector[tag] = use_vectors && vector_next < vector_count;
+    if (tag_from_vector[tag]) begin
+      tag_mask[tag] = vectors[vector_next][151:144];
+    end
     for (int member = 0; member < MEMBER_COUNT; member++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         stored[tag][member][16 * lane +: 16] = random_element(theme, exponent);
+        if (tag_from_vector[tag]) begin
+          stored[tag][member][16 * lane +: 16] = vectors[vector_next][16 * member + 16 +: 16];
+        end
       end
       if (tag_mask[tag][member]) begin
         flit.tag = 7'(tag);
@@ -164,6 +184,9 @@ module tb_reduce_partition;
     if (tag_pending[tag] == 0) begin
       tag_last_step[tag] = step;
       complete_tags.push_back(tag);
+    end
+    if (tag_from_vector[tag]) begin
+      vector_next++;
     end
     active++;
   endtask
@@ -223,6 +246,9 @@ module tb_reduce_partition;
         fail($sformatf("result %h, expected %h", result_data, expected[0].data));
       end
       results++;
+      if (expected[0].from_vector) begin
+        vector_results++;
+      end
       tag_busy[expected[0].tag] = 1'b0;
       void'(expected.pop_front());
     end else if (result_valid !== 1'b0) begin
@@ -231,7 +257,7 @@ module tb_reduce_partition;
   endtask
 
   // one cycle of traffic
-  task automatic drive_traffic(input int read_limit);
+  task automatic drive_traffic(input bit start_new);
     // write commands follow their data by two cycles
     for (int channel = 0; channel < 2; channel++) begin
       if (command_delay_valid[channel][1]) begin
@@ -265,7 +291,7 @@ module tb_reduce_partition;
     end
 
     // the first read comes at least two cycles after the macro write
-    if (reads < read_limit && step >= next_read_step && complete_tags.size() > 0 && step >= tag_last_step[complete_tags[0]] + 4) begin
+    if (step >= next_read_step && complete_tags.size() > 0 && step >= tag_last_step[complete_tags[0]] + 4) begin
       automatic int tag = complete_tags.pop_front();
       automatic expected_t entry;
       read_valid = 1'b1;
@@ -273,14 +299,19 @@ module tb_reduce_partition;
       read_mask = tag_mask[tag];
       entry.step = step + 1 + LATENCY;
       entry.tag = tag;
+      entry.from_vector = tag_from_vector[tag];
       entry.data = expected_result(7'(tag));
       expected.push_back(entry);
       active--;
       reads++;
+      if (step == last_read_step + READ_CYCLES) begin
+        back_to_back++;
+      end
+      last_read_step = step;
       next_read_step = step + READ_CYCLES + (random_below(2) == 0 ? 0 : random_below(6));
     end
 
-    if (active < ACTIVE_TAGS && random_below(3) == 0) begin
+    if (start_new && active < ACTIVE_TAGS && random_below(3) == 0) begin
       start_tag();
     end
   endtask
@@ -347,14 +378,42 @@ module tb_reduce_partition;
       seed = 1;
     end
     if (!$value$plusargs("reads=%d", read_count)) begin
-      read_count = 4000;
+      read_count = 6000;
     end
     seed_random(seed);
+    errors = 0;
+
+    // a missing or empty vector file fails the test, and entries past its end keep all ones
+    vector_count = 0;
+    if ($value$plusargs("vectors=%s", vector_file)) begin
+      for (int index = 0; index < VECTOR_LIMIT; index++) begin
+        vectors[index] = '1;
+      end
+      $readmemh(vector_file, vectors);
+      while (vector_count < VECTOR_LIMIT && vectors[vector_count] !== '1) begin
+        vector_count++;
+      end
+    end
+    if (vector_count == 0) begin
+      fail("no vectors read");
+    end
+
+    // the model must agree with every vector
+    for (int index = 0; index < vector_count; index++) begin
+      if (reduce_model(vectors[index][143:16], vectors[index][151:144]) !== vectors[index][15:0]) begin
+        fail($sformatf("model disagrees with vector %0d", index));
+      end
+    end
+    vector_next = 0;
+    vector_results = 0;
+    use_vectors = 1'b0;
+
     step = 0;
     reads = 0;
-    errors = 0;
     results = 0;
     next_read_step = 0;
+    last_read_step = -READ_CYCLES;
+    back_to_back = 0;
     scan_en = 1'b0;
     scan_in = '0;
     bist_select = 1'b0;
@@ -376,16 +435,21 @@ module tb_reduce_partition;
 
     // traffic, a reset in mid-traffic, then traffic from the first cycle after it
     while (reads < read_count / 2) begin
-      drive_traffic(read_count / 2);
+      drive_traffic(1'b1);
       next_step();
     end
     for (int cycle = 0; cycle < 3; cycle++) begin
-      drive_traffic(read_count);
+      drive_traffic(1'b1);
       next_step();
     end
     apply_reset(4);
-    while (reads < read_count) begin
-      drive_traffic(read_count);
+    use_vectors = 1'b1;
+    while (reads < read_count || vector_next < vector_count) begin
+      drive_traffic(1'b1);
+      next_step();
+    end
+    while (active > 0) begin
+      drive_traffic(1'b0);
       next_step();
     end
     while (expected.size() > 0) begin
@@ -398,8 +462,14 @@ module tb_reduce_partition;
     if (results < read_count - 32) begin
       fail($sformatf("only %0d results", results));
     end
+    if (back_to_back < reads / 10) begin
+      fail($sformatf("only %0d reads at full rate", back_to_back));
+    end
+    if (vector_results != vector_count) begin
+      fail($sformatf("%0d of %0d vectors checked", vector_results, vector_count));
+    end
     if (errors == 0) begin
-      $display("reduce_partition: PASS, %0d results, %0d members per cycle", results, MEMBERS_PER_CYCLE);
+      $display("reduce_partition: PASS, %0d results, %0d from vectors, %0d reads at full rate, %0d members per cycle", results, vector_results, back_to_back, MEMBERS_PER_CYCLE);
     end else begin
       $error("reduce_partition: FAIL, %0d errors", errors);
     end
