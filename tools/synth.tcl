@@ -63,6 +63,6 @@ report_results > $out_dir/$top.results.txt
 report_cell_usage > $out_dir/$top.cells.txt
 report_design_area > $out_dir/$top.area.txt
 report_estimate > $out_dir/$top.estimate.txt
-report_checks -path_count 200 -group_path_count 200 -format end > $out_dir/$top.endpoints.txt
+report_checks -path_count 100000 -format end > $out_dir/$top.endpoints.txt
 report_checks -path_count 20 > $out_dir/$top.paths.txt
 write_netlist $out_dir/$top.v

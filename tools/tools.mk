@@ -22,7 +22,7 @@ TOP_FILES = $(call design_files,$(TOP_DESIGN))
 PARTITION_SYNTH = $(BUILD)/reduce_partition/synth
 TOP_SYNTH = $(BUILD)/reduce_slice/synth
 
-.PHONY: synth synth-partition synth-top eqcheck-partition eqcheck-partition-place
+.PHONY: synth synth-partition synth-top eqcheck-partition eqcheck-partition-place eqcheck-top
 
 synth: synth-partition synth-top
 synth-partition: $(PARTITION_SYNTH)/reduce_partition.v
@@ -44,28 +44,31 @@ $(PARTITION_SYNTH)/reduce_partition.v: $(PARTITION_FILES) $(PARTITION_DESIGN) $(
 $(TOP_SYNTH)/reduce_slice.v: $(TOP_FILES) $(TOP_DESIGN) $(wildcard constraints/reduce_slice/*.sdc) tools/synth.tcl
 	$(call synthesize,reduce_slice,$(TOP_FILES))
 
-# equivalence of the partition's netlists with its RTL
+# equivalence of the netlists with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # real folder with its inputs one level below. Scan is compared with scan_en at 0, and the
 # chain outputs, which the RTL ties to 0, are taken off both sides.
-# $(1) netlist, $(2) folder, $(3) job, $(4) ports to take off
+# $(1) level, $(2) netlist, $(3) folder, $(4) job, $(5) sources, $(6) ports to take off, $(7) black boxes
 define equivalence
-	rm -rf $(2) && mkdir -p $(2)/in
-	$(RUN_SYNTH) ref --top reduce_partition $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --remove-port ,$(4)) \
-		-o $(2)/in/reduce_partition.ref.v $(PARTITION_FILES) > $(2)/ref.log 2>&1 || { cat $(2)/ref.log; exit 1; }
-	$(if $(4),python3 tools/drop_outputs.py $(1) reduce_partition $(2)/in/reduce_partition.v $(4),cp $(1) $(2)/in/reduce_partition.v)
-	cp -r $(PARTITION_SYNTH)/stages $(2)/in/stages
-	@cp $(3) $(2)/job.yaml
-	@echo "liberty_files: [$(subst $() ,$(comma) ,$(SLOW_LIBS) $(MACRO_LIBS))]" >> $(2)/job.yaml
-	cd $(2) && $(RUN_EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; grep -h 'Verdict' $(2)/eqcheck.out; exit $$status
+	rm -rf $(3) && mkdir -p $(3)/in
+	$(RUN_SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --blackbox ,$(7)) \
+		$(addprefix --remove-port ,$(6)) -o $(3)/in/$(1).ref.v $(5) > $(3)/ref.log 2>&1 || { cat $(3)/ref.log; exit 1; }
+	$(if $(6),python3 tools/drop_outputs.py $(2) $(1) $(3)/in/$(1).v $(6),cp $(2) $(3)/in/$(1).v)
+	cp -r $(BUILD)/$(1)/synth/stages $(3)/in/stages
+	@cp $(4) $(3)/job.yaml
+	@echo "liberty_files: [$(subst $() ,$(comma) ,$(SLOW_LIBS) $(MACRO_LIBS))]" >> $(3)/job.yaml
+	cd $(3) && $(RUN_EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; grep -h 'Verdict' $(3)/eqcheck.out; exit $$status
 endef
 comma = ,
 
-EQCHECK_ROOT = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/reduce_partition/eqcheck
+EQCHECK_ROOT = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))
 PLACED_PARTITION ?= $(BUILD)/reduce_partition/place/reduce_partition.v
 
 eqcheck-partition: $(PARTITION_SYNTH)/reduce_partition.v
-	$(call equivalence,$<,$(EQCHECK_ROOT)/synth,tools/eqcheck_partition.yaml,)
+	$(call equivalence,reduce_partition,$<,$(EQCHECK_ROOT)/reduce_partition/eqcheck/synth,tools/eqcheck_partition.yaml,$(PARTITION_FILES),,)
 
 eqcheck-partition-place: $(PLACED_PARTITION) $(PARTITION_SYNTH)/reduce_partition.v
-	$(call equivalence,$<,$(EQCHECK_ROOT)/place,tools/eqcheck_partition_place.yaml,scan_out)
+	$(call equivalence,reduce_partition,$<,$(EQCHECK_ROOT)/reduce_partition/eqcheck/place,tools/eqcheck_partition_place.yaml,$(PARTITION_FILES),scan_out,)
+
+eqcheck-top: $(TOP_SYNTH)/reduce_slice.v
+	$(call equivalence,reduce_slice,$<,$(EQCHECK_ROOT)/reduce_slice/eqcheck/synth,tools/eqcheck_top.yaml,$(TOP_FILES),,reduce_partition)
