@@ -3,10 +3,10 @@ Synthesis sizing
 
 The first synthesis of the whole RTL sets the number of members that each
 lane reads per cycle (W, ``MEMBERS_PER_CYCLE`` in ``reduce_pkg``). Both levels
-were synthesized from the RTL of commit ``71276ff`` with the synthesis script
-and constraints of commit ``cac5d6b``, at the slow corner (SS, 0.63 V, 100 C),
-with the functional-mode constraints, RVT, LVT and SLVT cells, and an aim of
-850 ps of the 1000 ps period. W = 3 was set in a copy of the RTL in the build
+were synthesized from the RTL of commit ``71276ff`` with the constraints of
+commit ``5c87841`` and the synthesis script of commit ``b9b9286``, at the slow
+corner (SS, 0.63 V, 100 C), with the functional-mode constraints, RVT, LVT and
+SLVT cells, and an aim of 850 ps of the 1000 ps period. W = 3 was set in a copy of the RTL in the build
 folder, and the repository keeps W = 2. The partitions are black boxes at the
 top, so the top's figures are its own logic. The log lines behind the table
 are kept in ``tools/logs/synth-sizing.txt``.
