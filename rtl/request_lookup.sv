@@ -197,8 +197,15 @@ module request_lookup
     endcase
   end
 
-  // counted here rather than at dispatch, so that a later status read sees it
-  assign group_error = access_valid && access_kind == KIND_ERROR_RESULT;
+  // counted at the table read rather than at dispatch, so that every later status read
+  // includes it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_error <= 1'b0;
+    end else begin
+      group_error <= access_valid && access_kind == KIND_ERROR_RESULT;
+    end
+  end
 
   // hold buffer
   always_ff @(posedge clk) begin

@@ -39,6 +39,7 @@ module result_fifo
   logic [RESULT_FIFO_BITS-1:0] tag_write_pointer;
   logic [RESULT_FIFO_BITS-1:0] write_pointer;
   logic [RESULT_FIFO_BITS-1:0] read_pointer;
+  logic [RESULT_FIFO_BITS-1:0] next_read_pointer;
   logic [RESULT_FIFO_BITS:0]  reserved_count;
   logic [RESULT_FIFO_BITS:0]  data_count;
   logic                       data_write;
@@ -96,7 +97,16 @@ module result_fifo
   assign pick_enable = 32'(reserved_count) + 32'(pick_valid) < RESULT_FIFO_DEPTH;
 
   assign head_valid = data_count != '0;
-  assign head_tag = tags[read_pointer];
+
+  // head tag from a register, to keep the wide select off the metadata address path
+  // an entry's tag is written at its pick, many cycles before its result arrives, so the
+  // register is settled whenever the head holds data
+  assign next_read_pointer = read_pointer + RESULT_FIFO_BITS'(head_read);
+
+  always_ff @(posedge clk) begin
+    head_tag <= tags[next_read_pointer];
+  end
+
   assign empty = reserved_count == '0;
 
   // one macro below each partition

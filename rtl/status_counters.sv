@@ -15,9 +15,19 @@ module status_counters
   logic [31:0] response_error_count;
   logic [31:0] group_error_count;
   logic [32:0] response_error_sum;
+  logic [31:0] group_error_next;
 
   // saturating counts
   assign response_error_sum = {1'b0, response_error_count} + 33'(response_error[0]) + 33'(response_error[1]);
+
+  // a group error arrives one cycle after its table read, and a status read in that cycle
+  // must already include it
+  always_comb begin
+    group_error_next = group_error_count;
+    if (group_error && group_error_count != '1) begin
+      group_error_next = group_error_count + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -29,9 +39,7 @@ module status_counters
       end else begin
         response_error_count <= response_error_sum[31:0];
       end
-      if (group_error && group_error_count != '1) begin
-        group_error_count <= group_error_count + 1'b1;
-      end
+      group_error_count <= group_error_next;
     end
   end
 
@@ -40,7 +48,7 @@ module status_counters
     register_exists = 1'b1;
     case (register_index)
       5'd0: register_value = response_error_count;
-      5'd1: register_value = group_error_count;
+      5'd1: register_value = group_error_next;
       5'd2: register_value = SIZES;
       default: begin
         register_exists = 1'b0;

@@ -157,6 +157,19 @@ module tb_slice_smoke;
     req_valid = 1'b0;
   endtask
 
+  // two packets in consecutive cycles, so that they pass the lookup back to back
+  task automatic send_pair(input logic [63:0] first, input logic [63:0] second);
+    wait (request_credits > 1);
+    @(negedge clk);
+    request_credits -= 2;
+    req_valid = 1'b1;
+    req_data = first;
+    @(negedge clk);
+    req_data = second;
+    @(negedge clk);
+    req_valid = 1'b0;
+  endtask
+
   initial begin
     for (int channel = 0; channel < 2; channel++) begin
       rsp_valid[channel] = 1'b0;
@@ -229,8 +242,7 @@ module tb_slice_smoke;
 
     // configuration reads, an error result and configuration errors after the result
     send_request({OPCODE_READ, 9'h003, 2'b00, GROUP, 46'b0});
-    send_request({OPCODE_LOAD_REDUCE, 9'h004, 5'd7, ADDRESS});
-    send_request({OPCODE_READ, 9'h005, 2'b10, 5'd1, 46'b0});
+    send_pair({OPCODE_LOAD_REDUCE, 9'h004, 5'd7, ADDRESS}, {OPCODE_READ, 9'h005, 2'b10, 5'd1, 46'b0});
     send_request({OPCODE_READ, 9'h006, 2'b10, 5'd2, 46'b0});
     send_request({OPCODE_READ, 9'h007, 2'b10, 5'd5, 46'b0});
     send_request({2'b00, 9'h008, 53'h1F_FFFF});
