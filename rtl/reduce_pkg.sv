@@ -1,7 +1,7 @@
 package reduce_pkg;
 
   // sizing
-  localparam int MEMBERS_PER_CYCLE = 2;
+  localparam int MEMBERS_PER_CYCLE = 3;
   localparam int READ_CYCLES = (8 + MEMBERS_PER_CYCLE - 1) / MEMBERS_PER_CYCLE;
 
   // tags and groups

@@ -6,6 +6,54 @@ synth = "build/reduce_partition/synth/reduce_partition.v"
 def = "build/reduce_partition/final/reduce_partition.def"
 gds = "build/reduce_partition/final/reduce_partition.gds"
 
+# clock pin, driven by the top's clock tree
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx8_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan pins: half the period, inside the top's 40% budget
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func", "shift", "capture", "bist"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# in scan shift every port is held to the scan pins' budget
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# response data, straight from the slice's pins: 550 ps outside and 50 ps across the north strip
+[[timing.port]]
+name = ["rsp0_data*", "rsp1_data*"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# commands from the top's registers
+[[timing.port]]
+name = ["reset", "rob_write*", "read_*", "bist_select", "bist_write", "bist_read", "bist_address*", "bist_invert", "bist_checker", "bist_clear"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# results and fail flags to the top's registers
+[[timing.port]]
+name = ["result_valid", "result_data*", "bist_fail*"]
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/reduce_partition/func.sdc"]

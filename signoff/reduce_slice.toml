@@ -35,6 +35,13 @@ model = ["sim/macros/macro_fault_pkg.sv", "sim/macros/fakeregfile_64x64.sv"]
 name = "fakeram_32x46"
 model = ["sim/macros/macro_fault_pkg.sv", "sim/macros/fakeram_32x46.sv"]
 
+[[macro]]
+name = "reduce_partition"
+lef = "build/reduce_partition/views/reduce_partition.lef"
+gds = "build/reduce_partition/final/reduce_partition.gds"
+lib = { slow = "build/reduce_partition/views/reduce_partition_SS.lib", typical = "build/reduce_partition/views/reduce_partition_TT.lib", fast = "build/reduce_partition/views/reduce_partition_FF.lib" }
+model = ["sim/macros/macro_fault_pkg.sv", "sim/macros/fakeregfile_128x64.sv", "rtl/reduce_partition.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
