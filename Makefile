@@ -7,6 +7,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 
 model:
 	$(MAKE) -C model/protocol

@@ -1,0 +1,1 @@
+.PHONY: cts-partition route-partition finish-partition
