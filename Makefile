@@ -17,3 +17,7 @@ bench:
 
 clean:
 	rm -rf $(BUILD)/reduce_partition $(BUILD)/reduce_slice
+
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
