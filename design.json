@@ -64,7 +64,12 @@
   "bench": {
     "top": "tb_reduce_slice",
     "files": [
+      "sim/macros/macro_fault_pkg.sv",
       "model/reduce_model_pkg.sv",
+      "tb/bench_pkg.sv",
+      "tb/crossbar_model.sv",
+      "tb/port_logic_model.sv",
+      "tb/tap_driver.sv",
       "tb/tb_reduce_slice.sv"
     ],
     "inc": [],
@@ -72,7 +77,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=uncontended",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=config",
+      "+test=credits",
+      "+test=bist",
+      "+test=tap",
+      "+test=resets",
+      "+test=bist_resets",
+      "+test=power_on +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=long_latency"
     ]
   },
   "spec": "doc/plan.rst",
