@@ -1,0 +1,64 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+set build_dir $::env(BUILD_DIR)
+set partition_dir [file dirname $build_dir]/reduce_partition
+
+set_thread_count $::env(THREADS)
+
+set vt_tags {RVT R LVT L SLVT SL}
+
+# outline of the slice, shared by both levels: channels between the partitions, the core margin, and
+# the height of the north and south strips together, which the top's cells and its row of memories need
+set slice_channel_limit 12.0
+set slice_margin 1.08
+set slice_strips 50.0
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# physical views
+proc read_physical {macros} {
+    global lef_dir vt_tags
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach {vt tag} $vt_tags {
+        read_lef $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach macro $macros {
+        read_lef $macro
+    }
+}
+
+# timing views of one corner; the memory macros have a typical view only
+proc read_timing {corner macro_libs} {
+    global lib_dir vt_tags
+    foreach {vt tag} $vt_tags {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+        }
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    foreach macro_lib $macro_libs {
+        read_liberty $macro_lib
+    }
+}
+
+# placement site in microns, from the cell library
+proc site_size {} {
+    global site_name
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $site_name]
+        if {$site ne "NULL"} {
+            set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+            return [list [expr {[$site getWidth] / double($dbu)}] [expr {[$site getHeight] / double($dbu)}]]
+        }
+    }
+    error "no site $site_name"
+}
+
+proc snap_up {value grid} {
+    expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+proc snap_down {value grid} {
+    expr {floor($value / $grid + 1e-9) * $grid}
+}

@@ -1,0 +1,30 @@
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../common.tcl
+source $script_dir/settings.tcl
+
+# one corner a session, so that no view takes the slow corner's clock to output
+set corner $::env(CORNER)
+read_timing $corner [list $lib_dir/$rob_macro.lib]
+read_db $build_dir/place/reduce_partition.odb
+
+# the functional constraints without their input drivers, which the model would count into every arc
+set functional [open $::env(SDC)]
+set view_sdc_file $build_dir/views/view_$corner.sdc
+file mkdir $build_dir/views
+set view_sdc [open $view_sdc_file w]
+foreach line [split [read $functional] \n] {
+    if {![regexp {set_driving_cell|drivers\.sdc} $line]} {
+        puts $view_sdc $line
+    }
+}
+close $functional
+close $view_sdc
+read_sdc $view_sdc_file
+
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name reduce_partition_$corner $build_dir/views/reduce_partition_$corner.lib
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/views/reduce_partition.lef
+}
