@@ -1,0 +1,221 @@
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../common.tcl
+source $script_dir/settings.tcl
+
+set macro_lefs [list $partition_dir/views/$partition_macro.lef]
+foreach macro $memory_macros {
+    lappend macro_lefs $lef_dir/$macro.lef
+}
+read_physical $macro_lefs
+read_timing SS $macro_libs
+read_verilog $::env(NETLIST)
+link_design reduce_slice
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+lassign [site_size] site_width row_height
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDefUnits])}
+}
+proc dbu {value} {
+    expr {round($value * [[ord::get_db_block] getDefUnits])}
+}
+
+# partitions and memories, found by their instance names
+set partitions {}
+set memories {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] eq $partition_macro && [regexp {^u_partition(\d)$} $name -> index]} {
+        dict set partitions $index $inst
+    } elseif {[regexp {u_result_fifo(\d)[./]} $name -> index]} {
+        dict set memories result_fifo$index $inst
+    } elseif {[regexp {u_group_table_(a|b)[./]} $name -> table]} {
+        dict set memories group_table_$table $inst
+    } elseif {[regexp {u_tag_metadata[./]} $name]} {
+        dict set memories tag_metadata $inst
+    }
+}
+if {[dict size $partitions] != 4 || [dict size $memories] != 7} {
+    error "expected 4 partitions and 7 memories, found [dict size $partitions] and [dict size $memories]"
+}
+set partition_master [[dict get $partitions 0] getMaster]
+set partition_width [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+
+# width from the row of partitions, with channels as wide as the limit allows on the placement grid
+set partition_step [snap_down [expr {$partition_width + $slice_channel_limit}] $partition_grid_x]
+set channel [expr {$partition_step - $partition_width}]
+set end_margin $channel
+set die_width [expr {2 * $core_margin + 2 * $end_margin + 4 * $partition_width + 3 * $channel}]
+set die_height [expr {$die_width / 2}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set strips_height [expr {$core_height - $partition_height}]
+
+# the south strip holds a row of turned memories; the height left over is shared by the register
+# area of the units, since only registers keep their unit's name in the netlist
+set register_north 0.0
+set register_south 0.0
+set memory_band 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set unit [lindex [split [$inst getName] ./] 0]
+    if {[$master isBlock] && [$master getName] ne $partition_macro && $unit ni $north_units} {
+        set memory_band [expr {max($memory_band, [microns [$master getWidth]] + $halo_y)}]
+    }
+    if {![regexp {^(DFF|SDF)} [$master getName]]} {
+        continue
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {$unit in $north_units} {
+        set register_north [expr {$register_north + $area}]
+    } else {
+        set register_south [expr {$register_south + $area}]
+    }
+}
+set logic_height [expr {$strips_height - $memory_band}]
+set south_height [snap_down [expr {$memory_band + $logic_height * $register_south / ($register_north + $register_south)}] \
+    $partition_grid_y]
+set partition_y [expr {$core_margin + $south_height}]
+set north_height [expr {$core_height - $south_height - $partition_height}]
+puts [format "outline: die %.2f x %.2f um, partitions %.2f x %.2f um, channels %.2f um, south strip %.2f um, north strip %.2f um" \
+    $die_width $die_height $partition_width $partition_height $channel $south_height $north_height]
+
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+proc place_macro_at {inst x y orient} {
+    global halo_x halo_y
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst [dbu $halo_x] [dbu $halo_y] [dbu $halo_x] [dbu $halo_y]
+}
+
+# partitions west to east
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$die_width - $core_margin}]
+set core_uy [expr {$die_height - $core_margin}]
+set partition_x {}
+for {set index 0} {$index < 4} {incr index} {
+    set x [expr {$core_lx + $end_margin + $index * $partition_step}]
+    lappend partition_x $x
+    place_macro_at [dict get $partitions $index] $x $partition_y R0
+}
+
+# result FIFO p centred below partition p, pins up towards the partition's result pins
+foreach index {0 1 2 3} {
+    set inst [dict get $memories result_fifo$index]
+    set width [microns [[$inst getMaster] getHeight]]
+    set x [snap_down [expr {[lindex $partition_x $index] + ($partition_width - $width) / 2}] $site_width]
+    place_macro_at $inst $x $core_ly R270
+}
+
+# tag metadata between the first two result FIFOs, pins up
+set inst [dict get $memories tag_metadata]
+set width [microns [[$inst getMaster] getHeight]]
+set x [snap_down [expr {[lindex $partition_x 0] + $partition_width + ($channel - $width) / 2}] $site_width]
+place_macro_at $inst $x $core_ly R270
+
+# group tables at the west end of the north strip, pins down towards the strip's rows
+set x $core_lx
+foreach table {a b} {
+    set inst [dict get $memories group_table_$table]
+    set width [microns [[$inst getMaster] getHeight]]
+    set height [microns [[$inst getMaster] getWidth]]
+    place_macro_at $inst $x [snap_down [expr {$core_uy - $height}] $row_height] R90
+    set x [snap_up [expr {$x + $width + 2 * $halo_x}] $site_width]
+}
+
+# rows, taps and end caps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+source $script_dir/pdn.tcl
+
+# crossbar data straight above the partition pin that takes it
+set m7_pitch 0.064
+set m7_offset 0.016
+proc on_m7_track {x} {
+    global m7_pitch m7_offset
+    expr {round(($x - $m7_offset) / $m7_pitch) * $m7_pitch + $m7_offset}
+}
+foreach index {0 1 2 3} {
+    set inst [dict get $partitions $index]
+    set origin_x [microns [lindex [$inst getLocation] 0]]
+    foreach mterm [$partition_master getMTerms] {
+        if {![regexp {^(rsp[01]_data)\[(\d+)\]$} [$mterm getName] -> bus bit]} {
+            continue
+        }
+        set pin_box [$mterm getBBox]
+        set x [on_m7_track [expr {$origin_x + [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]}]]
+        place_pin -pin_name "$bus\[[expr {64 * $index + $bit}]\]" -layer M7 \
+            -location [list $x $die_height] -pin_size {0.032 0.512} -force_to_die_boundary
+    }
+}
+
+# the clock and reset at the southwest corner, where the spine lands
+place_pin -pin_name clk -layer M7 -location [list [on_m7_track [expr {$core_lx + 0.5}]] 0] \
+    -pin_size {0.032 0.512} -force_to_die_boundary
+place_pin -pin_name rst_n -layer M7 -location [list [on_m7_track [expr {$core_lx + 1.5}]] 0] \
+    -pin_size {0.032 0.512} -force_to_die_boundary
+
+# the other pins by interface
+proc port_names {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    lsort -dictionary $names
+}
+proc channel_region {edge index} {
+    global partition_x partition_width channel
+    set lx [expr {[lindex $partition_x $index] + $partition_width}]
+    return $edge:$lx-[expr {$lx + $channel}]
+}
+set_io_pin_constraint -region [channel_region top 0] -pin_names [port_names rrq0_*]
+set_io_pin_constraint -region [channel_region top 1] \
+    -pin_names [concat [port_names rsp*_valid] [port_names rsp*_tag*] [port_names rsp*_member*] [port_names rsp*_credit]]
+set_io_pin_constraint -region [channel_region top 2] -pin_names [port_names rrq1_*]
+foreach index {0 1 2 3} {
+    set middle [expr {[lindex $partition_x $index] + $partition_width / 2}]
+    set bits {}
+    for {set bit [expr {64 * $index}]} {$bit < 64 * $index + 64} {incr bit} {
+        lappend bits "res_data\[$bit\]"
+    }
+    set_io_pin_constraint -region bottom:[expr {$middle - $result_pin_span / 2}]-[expr {$middle + $result_pin_span / 2}] \
+        -group -order -pin_names $bits
+}
+set_io_pin_constraint -region [channel_region bottom 0] -pin_names [concat [port_names res_info*] res_valid res_credit]
+set_io_pin_constraint -region bottom:[expr {$core_lx + 3}]-[expr {[lindex $partition_x 0] + $partition_width / 2 - $result_pin_span / 2}] \
+    -pin_names [port_names req_*]
+set_io_pin_constraint -region left:$core_ly-[expr {$partition_y + $partition_height}] \
+    -pin_names [concat tck tms tdi tdo trst_n scan_en test_mode [port_names scan_in*] [port_names scan_out*]]
+place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks -corner_avoidance $core_margin
+
+# floorplan figures
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+puts [format "floorplan: die %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+    $die_width $die_height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts "partition origins (x): $partition_x at y $partition_y"
+
+file mkdir $build_dir/floorplan
+write_db $build_dir/floorplan/reduce_slice.odb
+write_def $build_dir/floorplan/reduce_slice.def

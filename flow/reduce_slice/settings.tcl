@@ -1,0 +1,48 @@
+set partition_macro reduce_partition
+set memory_macros {fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46}
+set macro_libs [list $partition_dir/views/${partition_macro}_SS.lib]
+foreach macro $memory_macros {
+    lappend macro_libs $lib_dir/$macro.lib
+}
+
+# floorplan
+set core_margin $slice_margin
+set halo_x 1.08
+set halo_y 1.08
+set partition_grid_x 0.432
+set partition_grid_y 2.16
+set north_units {u_tag_tracker u_read_issue0 u_read_issue1 u_group_table u_response_credit0 u_response_credit1}
+set result_pin_span 40.0
+
+# rows and taps
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set grid_halo 0.54
+set cut_pitch 0.08
+set wide_cut_pitch 0.34
+set m5_width 0.12
+set m5_pitch 4.32
+set m6_width 0.288
+set m6_pitch 2.56
+set m7_width 0.288
+set m7_pitch 2.56
+set m8_width 1.5
+set m8_pitch 6.0
+set m9_width 2.0
+set m9_pitch 6.0
+
+# bumps
+set bump_pitch 50.0
+set bump_size 16.0
+
+# placement
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+set min_layer M2
+set max_layer M7
+set place_density 0.60
+set place_options -routability_driven
+set cell_padding 1
+set tie_separation 0.5
+set layer_adjustment 0.25
