@@ -96,11 +96,12 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64",
-    "fakeram_32x46"
+    "fakeram_32x46",
+    "reduce_partition"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/reduce_slice.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/reduce_slice/func.sdc"
     ]

@@ -60,13 +60,11 @@
   "spec": "doc/plan.rst",
   "model": "model/reduce_model_pkg.sv",
   "macros": [
-    "fakeregfile_128x64",
-    "fakeregfile_64x64",
-    "fakeram_32x46"
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/reduce_partition.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/reduce_partition/func.sdc"
     ]

@@ -305,7 +305,7 @@ Timing
 ~~~~~~
 
 Without contention a result reaches ``res_valid`` at most 30 cycles after the
-last member's flit is presented at the pins. The design takes 23. Sustained,
+last member's flit is presented at the pins. The design takes 24. Sustained,
 the slice accepts two response flits per cycle and returns one eight-member
 result every four cycles.
 

@@ -96,8 +96,8 @@ least 8/W cycles apart, and the pick of the next tag falls in the last read
 cycle of the current one, so no cycle is lost between results.
 
 Each lane reads W members per cycle from the reorder buffer and feeds a tree
-of pipelined FP32 adders: one first-level, one second-level and one
-third-level adder per lane at W = 2. The result is rounded to BF16, leaves the
+of FP32 adders, each pipelined in three stages because two stages missed
+1 GHz at the slow corner in synthesis. The result is rounded to BF16, leaves the
 partition from a register, is registered again in the top, written into the
 result FIFO, and joined with the tag's metadata at the output. The tag is
 released when its result leaves the slice.
@@ -113,18 +113,18 @@ Tracker check and write command register                   1
 Partition command register, reorder buffer write           1
 Ready detect and pick, registered                          1
 Read command register in the top and in the partition      2
-Reorder buffer reads (8/W at W = 2)                        4
-Macro read latency                                         1
-Adder tree, three levels of two stages                     6
-Rounding to BF16 and partition output register             2
+Reorder buffer reads (8/W rounded up, 3 at W = 3)          3
+Macro read latency into the operand registers              1
+Adder tree, three levels of three stages                   9
+Rounding to BF16 into the partition output register        1
 Result input register in the top                           1
 Result FIFO write and read                                 2
 Metadata join and output register                          1
-Total (limit 30)                                           23
+Total (limit 30)                                           24
 =========================================================  ======
 
-The first read of a tag therefore comes at least two cycles after its last
-write, so a read never meets a write of the same address.
+The testbench measures 24 cycles (figure ``uncontended_latency_cycles``).
+The first read of a tag comes at least two cycles after its last write, so a read never meets a write of the same address.
 
 Throughput follows from the inputs. Two flits a cycle carry one eight-member
 result every four cycles, and the reduction engine takes a new tag every 8/W
@@ -133,8 +133,10 @@ cycles, so the slice is input-bound at one result every four cycles for W of
 tags give each tag 512 cycles, which bounds the read round trip through the
 crossbar at about 480 cycles (R4).
 
-W was planned at 2 and is chosen after the first synthesis. The cell counts at
-W = 2 and W = 3 and the choice are recorded in ``runs/synth-sizing.rst``.
+W was planned at 2. The first synthesis gave 15,600 cells per partition at
+W = 2 and 19,500 at W = 3 against the planned 26,000, so W is 3
+(``runs/synth-sizing.rst``). The top's own logic is about 28,000 cells at
+either W, against the planned 16,000, mostly in the tag tracker.
 
 Arithmetic
 ----------
