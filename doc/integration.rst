@@ -1,0 +1,67 @@
+Integration notes
+=================
+
+These notes are for the chip integrator who places sixteen reduction slices
+beside the crossbar and the port logic. The ports and their protocols are
+specified in ``interface.rst``. The structure, budgets and floorplan are in
+``plan.rst``.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the committed sources into ``build/``.
+
+==========================  ============================================================
+View                        File
+==========================  ============================================================
+GDS                         ``build/reduce_slice/final/reduce_slice.gds``
+LEF abstract                ``build/reduce_slice/views/reduce_slice.lef``
+Liberty, SS, TT and FF      ``build/reduce_slice/views/reduce_slice_{SS,TT,FF}.lib``
+Netlist of the top          ``build/reduce_slice/final/reduce_slice.v``
+Netlist of the partition    ``build/reduce_partition/final/reduce_partition.v``
+Parasitics                  ``build/reduce_slice/final/reduce_slice_{SS,FF}.spef``
+Constraints by mode         ``constraints/reduce_slice/{func,shift,capture,bist}.sdc``
+Scan chain definition       ``build/reduce_slice/final/reduce_slice.chains``
+TAP instruction table       ``interface.rst``, section "Test access port"
+==========================  ============================================================
+
+The partition is a hardened block inside the top's GDS. It is not delivered on
+its own.
+
+Clock and reset
+---------------
+
+``clk`` must arrive at the pin in the southwest corner, where the switch's
+clock spine lands. The slice's insertion delay from that pin is at most 595 ps
+and its skew at most 100 ps, so neighbouring slices can share one spine tap
+without balancing between them.
+
+``rst_n`` may be asserted asynchronously. It must stay low for at least 16
+cycles of ``clk``, and every link partner must be reset by the same signal and
+leave reset within four cycles of the slice. ``trst_n`` must stay low for at
+least two cycles of ``tck``. Either reset may be asserted alone.
+
+After ``rst_n`` the slice drops every response flit for 1,024 cycles, so that
+answers to reads issued before the reset are never summed into a new request.
+The crossbar and the members must answer every read within that lifetime.
+
+Test
+----
+
+The test access port and the scan pins are on the west edge. ``test_mode`` and
+``scan_en`` must be held at 0 in operation. The slice has 24 scan chains with
+inputs ``scan_in[23:0]`` and outputs ``scan_out[23:0]``. Chains 0 to 15 are in
+the partitions, four each, and chains 16 to 23 in the top. The chain
+definition file gives the length and order of each chain.
+
+Memory self-test is started with the BIST_CONTROL instruction and read with
+BIST_STATUS. A run takes about 2,700 cycles of ``clk`` after the slice has
+drained. While it runs the slice takes no request, so it should be started
+with the port logic quiet.
+
+Power
+-----
+
+The slice expects bumps of VDD and VSS alternating on a 50 um grid over its
+outline, landing on its M9 straps. M8 and M9 are the slice's own power mesh
+and carry no signal. Signals route up to M7.
