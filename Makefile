@@ -8,6 +8,8 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include scripts/checks.mk
+-include tools/sim.mk
 
 model:
 	$(MAKE) -C model/protocol
