@@ -39,8 +39,11 @@ $(PARTITION_DIR)/place/reduce_partition.odb: $(PARTITION_DIR)/scan/reduce_partit
 		flow/place.tcl flow/reduce_partition/settings.tcl flow/scan_stitch.tcl flow/congestion.tcl
 	$(call run_stage,$(PARTITION_ENV),flow/place.tcl,$(@D)/place.log)
 
-$(PARTITION_DIR)/views/reduce_partition_%.lib: $(PARTITION_DIR)/place/reduce_partition.odb flow/reduce_partition/views.tcl
-	$(call run_stage,CORNER=$* $(PARTITION_ENV),flow/reduce_partition/views.tcl,$(@D)/views_$*.log)
+# the top takes the partition's views from this stage's database
+PARTITION_VIEW_STAGE ?= place
+$(PARTITION_DIR)/views/reduce_partition_%.lib: $(PARTITION_DIR)/$(PARTITION_VIEW_STAGE)/reduce_partition.odb \
+		flow/reduce_partition/views.tcl
+	$(call run_stage,CORNER=$* VIEW_STAGE=$(PARTITION_VIEW_STAGE) $(PARTITION_ENV),flow/reduce_partition/views.tcl,$(@D)/views_$*.log)
 
 $(PARTITION_DIR)/views/reduce_partition.lef: $(PARTITION_DIR)/views/reduce_partition_SS.lib
 

@@ -4,8 +4,8 @@ source $script_dir/settings.tcl
 
 # one corner a session, so that no view takes the slow corner's clock to output
 set corner $::env(CORNER)
-read_timing $corner [list $lib_dir/$rob_macro.lib]
-read_db $build_dir/place/reduce_partition.odb
+read_timing $corner $macro_libs
+read_db $build_dir/$::env(VIEW_STAGE)/reduce_partition.odb
 
 # the functional constraints without their input drivers, which the model would count into every arc
 set functional [open $::env(SDC)]
