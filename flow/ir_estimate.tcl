@@ -109,6 +109,7 @@ foreach net {VDD VSS} {
     analyze_power_grid -net $net {*}$source_args -voltage_file $level_dir/ir/$net.voltage.csv \
         -error_file $level_dir/ir/$net.errors.rpt
     set worst 0.0
+    set points 0
     set voltages [open $level_dir/ir/$net.voltage.csv]
     gets $voltages
     while {[gets $voltages line] >= 0} {
@@ -117,8 +118,12 @@ foreach net {VDD VSS} {
         if {$drop > $worst} {
             set worst $drop
         }
+        incr points
     }
     close $voltages
+    if {$points == 0} {
+        error "no voltages of $net in $level_dir/ir/$net.voltage.csv"
+    }
     set pct [expr {100 * $worst / $supply}]
     puts [format "ir: %s %s worst static drop %.2f mV, %.2f%% of %.2f V, share %.1f%%" \
         $level $net [expr {1e3 * $worst}] $pct $supply $share_pct]

@@ -58,6 +58,9 @@ M8 1.5/6 um, M9 2.0/6 um, bumps centred            1.29      0.81
 the same grid on the 368.39 by 184.19 um die       1.08      0.70
 =================================================  ========  ========
 
+The pads matter: on the last grid, bumps of 2 um in place of 16 um dropped
+1.80% on VDD and 1.57% on VSS.
+
 Not run
 -------
 
