@@ -71,6 +71,15 @@ rows and back west, so that both ends lie near the scan pins on the west
 edge. No lockup latch was needed, since every flop sits on the one clock net
 before the tree.
 
+Checks
+------
+
+The placed netlist of ``place-p06``, with its scan flops and chains, was
+proved equal to the RTL with ``scan_en`` at 0 (``make eqcheck-partition-place``,
+verdict EQUIVALENT), and the early sign-off run on its DEF passed its five
+groups (lock, placement with taps, exceptions, constrained, sdc) with the
+verdict SIGNOFF PARTIAL.
+
 Not run
 -------
 

@@ -74,6 +74,13 @@ of 844 flops were 13.2% over the average of 745.6 and failed the 10% rule;
 at three members per cycle the partitions' chains are 860 and 861 flops, the
 average over the 24 chains is 854.8 and the longest is 0.7% over it.
 
+Checks
+------
+
+The early sign-off run on the DEF of ``place-t07`` passed its five groups
+(lock, placement with taps, exceptions, constrained, sdc) with the verdict
+SIGNOFF PARTIAL.
+
 Not run
 -------
 
