@@ -79,11 +79,14 @@ check-floorplan: $(PARTITION_DIR)/place/reduce_partition.def $(SLICE_DIR)/place/
 $(PARTITION_DIR)/place/reduce_partition.def: $(PARTITION_DIR)/place/reduce_partition.odb
 $(SLICE_DIR)/place/reduce_slice.def: $(SLICE_DIR)/place/reduce_slice.odb
 
-# the same check on a partition with one reorder buffer macro turned; it must fail
+# the same check on a partition with one reorder buffer macro turned; it must fail, and on that macro
 check-floorplan-turned: $(PARTITION_DIR)/place/reduce_partition.def
 	sed -E '/u_rob_member3[./].* FIXED / s/\) F?N \+/) E +/' $< > $(PARTITION_DIR)/place/turned.def
 	grep -c 'u_rob_member3.* ) E +' $(PARTITION_DIR)/place/turned.def
-	! DEF=$(PARTITION_DIR)/place/turned.def DESIGN=reduce_partition $(RUN_OPENROAD) scripts/check_floorplan.tcl
+	DEF=$(PARTITION_DIR)/place/turned.def DESIGN=reduce_partition $(RUN_OPENROAD) scripts/check_floorplan.tcl \
+		> $(PARTITION_DIR)/place/turned.log 2>&1; test $$? -ne 0
+	grep 'FAIL' $(PARTITION_DIR)/place/turned.log
+	grep -q 'FAIL: member 3 upright' $(PARTITION_DIR)/place/turned.log
 
 # layout pictures for the documents, cut to a few colours to stay small
 layout-images: $(PARTITION_DIR)/place/reduce_partition.def $(SLICE_DIR)/place/reduce_slice.def

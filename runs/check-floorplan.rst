@@ -33,7 +33,8 @@ Demonstration
 -------------
 
 ``make check-floorplan-turned`` turns member 3 of the placed partition to
-``E`` in a copy of its DEF and passes only if the check fails on it. On the
+``E`` in a copy of its DEF and passes only if the check exits with a failure
+that names that macro's orientation, so that a crash does not count. On the
 layout of ``place-p06``::
 
     FAIL: 655 cells in macro keep-outs
