@@ -1,0 +1,335 @@
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../common.tcl
+source $script_dir/settings.tcl
+
+# slow and fast corners in one session, so that setup and hold are repaired together
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach {vt tag} $vt_tags {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+        }
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $lib_dir/$rob_macro.lib
+}
+read_db $build_dir/place/reduce_partition.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# The platform's clock wire is 51 ohm per um, where the tree is routed on M4 and M5 at about 20.
+set_wire_rc -clock -layer M5
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set clock_net [$block findNet clk]
+
+# The macro clock pins (25 fF each) come off the net before the tree is built, so that
+# the builder does not put them on a tree of their own ahead of the registers.
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        dict lappend macro_clock_pins [$inst getName] [[$iterm getMTerm] getName]
+        $iterm disconnect
+    }
+}
+puts "cts: [dict size $macro_clock_pins] macros taken off the clock net"
+
+# The skew bound keeps the port registers near the mean arrival and leaves room for routing.
+# A clock pin slew of 60 ps at the slow corner keeps the typical one well under its 60 ps limit.
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -max_slew 60
+
+# clock tree cells and the nets that they drive
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# nets from the clock port down to a register's clock pin
+proc clock_path {net} {
+    set path [list $net]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [clock_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set net [input_net $driver]
+        if {$net eq "NULL"} {
+            break
+        }
+        set path [linsert $path 0 $net]
+    }
+    return $path
+}
+
+# leaf buffers: tree cells that drive register clock pins
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set driver [clock_driver [$clock_pin getNet]]
+    if {$driver ne "NULL"} {
+        dict set leaf_buffers [$driver getName] $driver
+    }
+}
+puts "cts: [dict size $leaf_buffers] leaf buffers"
+
+# Each macro gets its own buffer, fed from the net that feeds the nearest leaf buffer, so
+# that its clock pins arrive with the registers and the leaf keeps its load.
+set macro_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set macro_count 0
+dict for {name pins} $macro_clock_pins {
+    set inst [$block findInst $name]
+    set box [[$inst findITerm [lindex $pins 0]] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf [dict values $leaf_buffers] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set feed [input_net $best]
+    set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$macro_count"]
+    set macro_net [odb::dbNet_create $block "macro_clock_$macro_count"]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $macro_net
+    foreach pin $pins {
+        [$inst findITerm $pin] connect $macro_net
+    }
+    # beside the pin edge, in the channel; legalized below
+    set macro_box [$inst getBBox]
+    if {$pin_x <= [$macro_box xMin] + $dbu} {
+        set x [expr {$pin_x - round(2.0 * $dbu)}]
+    } else {
+        set x [expr {$pin_x + round(1.0 * $dbu)}]
+    }
+    $buffer setLocation $x [expr {$pin_y - round(1.0 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s fed from %s, %.1f um from its leaf" $name [$feed getName] [expr {$best_distance / double($dbu)}]]
+    incr macro_count
+}
+
+# The branches of the tree are the subtrees below the first net that feeds more than one
+# tree cell.
+set first_leaf [lindex [dict values $leaf_buffers] 0]
+set root_path [clock_path [input_net $first_leaf]]
+set split_depth 0
+foreach net $root_path {
+    set tree_loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] findITerm CLK] eq "NULL"} {
+            incr tree_loads
+        }
+    }
+    if {$tree_loads > 1} {
+        break
+    }
+    incr split_depth
+}
+
+proc branch_of {inst} {
+    global split_depth
+    set path [clock_path [[$inst findITerm CLK] getNet]]
+    set index [expr {min($split_depth + 1, [llength $path] - 1)}]
+    [lindex $path $index] getName
+}
+
+# The chains are stitched again along the branches, so that a chain leaves a branch at most
+# once. Branches go from south to north, and each is walked in bands of ten rows, east and
+# west in turn.
+set scan_flops {}
+set branch_y {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+        set branch [branch_of $inst]
+        lassign [$inst getLocation] x y
+        lappend scan_flops [list $branch $x $y $inst]
+        dict lappend branch_y $branch $y
+    }
+}
+set branch_rank {}
+dict for {branch ys} $branch_y {
+    lappend branch_rank [list $branch [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+set branch_order {}
+foreach entry [lsort -real -index 1 $branch_rank] {
+    dict set branch_order [lindex $entry 0] [dict size $branch_order]
+}
+puts "cts: [dict size $branch_order] branches below [[lindex $root_path $split_depth] getName]"
+
+set band [expr {round(10 * 0.27 * $dbu)}]
+set keyed {}
+foreach entry $scan_flops {
+    lassign $entry branch x y inst
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list [dict get $branch_order $branch] $row $along $inst $branch]
+}
+set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
+
+# chain heads and tails as stitched in placement
+set scan_ports {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> port]} {
+        lappend scan_ports $port
+    }
+}
+set scan_ports [lsort -integer $scan_ports]
+set chains [llength $scan_ports]
+set heads {}
+foreach port $scan_ports {
+    set bterm [$block findBTerm "scan_in\[$port\]"]
+    if {[$bterm getNet] eq "NULL"} {
+        $bterm connect [odb::dbNet_create $block "scan_in\[$port\]"]
+    }
+    dict set heads $port [$bterm getNet]
+}
+set tails {}
+foreach port $scan_ports {
+    set net [[$block findBTerm "scan_out\[$port\]"] getNet]
+    set driver [clock_driver $net]
+    if {$driver ne "NULL" && [$driver findITerm A] ne "NULL"} {
+        dict set tails $port [$driver findITerm A]
+    } else {
+        dict set tails $port [$block findBTerm "scan_out\[$port\]"]
+    }
+}
+
+# every scan input comes off its net, and buffers left without a load go, the input
+# buffers of the scan ports too
+foreach entry $scan_flops {
+    [[lindex $entry 3] findITerm SI] disconnect
+}
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set again 1
+        }
+    }
+}
+puts "cts: $removed scan buffers without a load removed"
+
+# new chains, a lockup latch where a chain passes to another branch
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+file mkdir $build_dir/cts
+set chain_file [open $build_dir/cts/reduce_partition.chains w]
+set total [llength $ordered]
+set start 0
+set lockups 0
+foreach port $scan_ports {
+    set chain [lsearch $scan_ports $port]
+    set length [expr {$total / $chains + ($chain < $total % $chains)}]
+    set members [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+    puts $chain_file "chain $port scan_in\[$port\] scan_out\[$port\] length $length"
+    set previous_net [dict get $heads $port]
+    set previous ""
+    foreach entry $members {
+        lassign $entry rank row along flop branch
+        if {$previous ne "" && $branch ne [lindex $previous 4]} {
+            set name "scan_lockup_${port}_$lockups"
+            set latch [odb::dbInst_create $block $lockup_master $name]
+            [$latch findITerm D] connect $previous_net
+            [$latch findITerm CLK] connect [[[lindex $previous 3] findITerm CLK] getNet]
+            set previous_net [odb::dbNet_create $block $name]
+            [$latch findITerm Q] connect $previous_net
+            $latch setLocation {*}[$flop getLocation]
+            $latch setPlacementStatus PLACED
+            puts $chain_file "  lockup $name"
+            incr lockups
+        }
+        [$flop findITerm SI] connect $previous_net
+        set output [$flop findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "scan_[$flop getName]"]
+        }
+        set previous_net [$output getNet]
+        set previous $entry
+        puts $chain_file "  [$flop getName]"
+    }
+    set tail [dict get $tails $port]
+    $tail disconnect
+    $tail connect $previous_net
+}
+close $chain_file
+puts "cts: $chains chains of [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}] flops, $lockups lockup latches"
+global_connect
+
+# scan wires that the new order made long
+estimate_parasitics -placement
+repair_design
+
+# Port budgets count from the mean clock arrival, which the constraints take from the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "cts: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+
+# setup at the slow corner and hold at both, then legal rows
+# The hold margin covers the change from estimated to extracted wires and the few ps that
+# flat timing of the slice reads worse than the partition alone.
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement
+
+estimate_parasitics -placement
+puts "cts: after repair"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/cts/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/cts/hold_paths.rpt
+report_design_area
+
+write_db $build_dir/cts/reduce_partition.odb
+write_def $build_dir/cts/reduce_partition.def
