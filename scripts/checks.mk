@@ -1,1 +1,138 @@
-.PHONY: check-cells
+.PHONY: FORCE checks check-bad check-cells check-cells-bad check-x-reset check-x-reset-bad \
+	check-scan-partition check-scan-top check-scan-partition-bad check-scan-structure-bad \
+	scan-structure-partition scan-structure-top
+
+CHECKS_DIR = $(BUILD)/checks
+
+checks: check-x-reset check-scan-partition check-scan-top check-cells
+check-bad: check-x-reset-bad check-scan-partition-bad check-scan-structure-bad check-cells-bad
+
+# cell models for netlist simulation
+# The kit models only its RVT cells. The LVT and SLVT cells differ from them in name alone, so
+# renamed copies of the RVT models stand in for them.
+KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS = $(sort $(wildcard $(KIT_CELLS)/asap7sc7p5t_*.v)) $(KIT_CELLS)/empty.v
+FLAVOUR_CELL_MODELS = $(foreach flavour,L SL,$(patsubst $(KIT_CELLS)/%.v,$(CHECKS_DIR)/cells/%_$(flavour).v,$(KIT_CELL_MODELS)))
+CELL_MODELS = $(KIT_CELL_MODELS) $(FLAVOUR_CELL_MODELS)
+MACRO_MODELS = sim/macros/macro_fault_pkg.sv $(sort $(wildcard sim/macros/fake*.sv))
+
+$(CHECKS_DIR)/cells/%_L.v: $(KIT_CELLS)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS_DIR)/cells/%_SL.v: $(KIT_CELLS)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# control outputs after reset, on the RTL and on the synthesized top with the partitions as RTL
+XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
+XCHECK_NETLIST ?= $(SLICE_DIR)/synth/reduce_slice.v
+XCHECK_BENCH = tests/xcheck/tb_xcheck.sv
+XCHECK_RTL_FILES = $(TOP_FILES) $(MACRO_MODELS) $(XCHECK_BENCH)
+XCHECK_NETLIST_FILES = $(CELL_MODELS) $(PARTITION_FILES) $(MACRO_MODELS) $(XCHECK_DIR)/reduce_slice.v $(XCHECK_BENCH)
+
+check-x-reset: x-reset-rtl x-reset-netlist
+
+# The checks read the netlists and chain files that the flow left and never start synthesis or
+# layout themselves, so that they can run beside the flow. A missing input fails the check.
+$(XCHECK_DIR)/reduce_slice.v: FORCE
+	@mkdir -p $(@D)
+	cp $(XCHECK_NETLIST) $@
+
+FORCE:
+
+# the same on a top netlist whose result valid is driven to X; it must fail there
+XCHECK_BAD_DIR = $(CHECKS_DIR)/xcheck_bad
+check-x-reset-bad:
+	rm -rf $(XCHECK_BAD_DIR) && mkdir -p $(XCHECK_BAD_DIR)
+	sed -e 's/(res_valid)/(res_valid_cut)/' -e "s/^endmodule/  assign res_valid = 1'bx;\nendmodule/" \
+		$(SLICE_DIR)/synth/reduce_slice.v > $(XCHECK_BAD_DIR)/forced.v
+	grep -c "res_valid_cut\|assign res_valid = 1'bx" $(XCHECK_BAD_DIR)/forced.v
+	! $(MAKE) --no-print-directory x-reset-netlist XCHECK_DIR=$(XCHECK_BAD_DIR) \
+		XCHECK_NETLIST=$(XCHECK_BAD_DIR)/forced.v > $(XCHECK_BAD_DIR)/make.log 2>&1
+	grep -m 3 'res_valid x' $(XCHECK_BAD_DIR)/netlist.log
+
+# scan chains: the chain file against the netlist and the synchronizers, then a shift through every chain
+SCAN_PARTITION_NETLIST ?= $(PARTITION_DIR)/place/reduce_partition.v
+SCAN_TOP_NETLIST ?= $(SLICE_DIR)/place/reduce_slice.v
+SCAN_PARTITION_DIR ?= $(CHECKS_DIR)/scan/reduce_partition
+SCAN_TOP_DIR ?= $(CHECKS_DIR)/scan/reduce_slice
+SCAN_BENCH = tests/scan/tb_scan.sv
+
+check-scan-partition: scan-shift-partition
+check-scan-top: scan-shift-top
+
+# the netlist and its chain file are copied first, since layout may rewrite them during the run
+scan-structure-partition:
+	rm -rf $(SCAN_PARTITION_DIR) && mkdir -p $(SCAN_PARTITION_DIR)
+	cp $(SCAN_PARTITION_NETLIST) $(SCAN_PARTITION_DIR)/reduce_partition.v
+	cp $(SCAN_PARTITION_NETLIST:.v=.chains) $(SCAN_PARTITION_DIR)/reduce_partition.chains
+	python3 scripts/check_scan.py --level reduce_partition --netlist $(SCAN_PARTITION_DIR)/reduce_partition.v \
+		--chains $(SCAN_PARTITION_DIR)/reduce_partition.chains --bench $(SCAN_PARTITION_DIR)/scan_setup.svh \
+		> $(SCAN_PARTITION_DIR)/structure.log 2>&1; status=$$?; grep -v '^ok ' $(SCAN_PARTITION_DIR)/structure.log; exit $$status
+
+# the top's chains and the four partitions' chains through the whole slice
+scan-structure-top:
+	rm -rf $(SCAN_TOP_DIR) && mkdir -p $(SCAN_TOP_DIR)
+	cp $(SCAN_TOP_NETLIST) $(SCAN_TOP_DIR)/reduce_slice.v
+	cp $(SCAN_TOP_NETLIST:.v=.chains) $(SCAN_TOP_DIR)/reduce_slice.chains
+	cp $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_DIR)/reduce_partition.v
+	cp $(SCAN_PARTITION_NETLIST:.v=.chains) $(SCAN_TOP_DIR)/reduce_partition.chains
+	python3 scripts/check_scan.py --level reduce_slice --netlist $(SCAN_TOP_DIR)/reduce_slice.v \
+		--chains $(SCAN_TOP_DIR)/reduce_slice.chains --partition-netlist $(SCAN_TOP_DIR)/reduce_partition.v \
+		--partition-chains $(SCAN_TOP_DIR)/reduce_partition.chains --bench $(SCAN_TOP_DIR)/scan_setup.svh \
+		> $(SCAN_TOP_DIR)/structure.log 2>&1; status=$$?; grep -v '^ok ' $(SCAN_TOP_DIR)/structure.log; exit $$status
+
+SCAN_PARTITION_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_PARTITION_DIR)/reduce_partition.v $(SCAN_BENCH)
+SCAN_TOP_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_TOP_DIR)/reduce_partition.v $(SCAN_TOP_DIR)/reduce_slice.v $(SCAN_BENCH)
+
+# a chain file with two flops of one chain swapped must fail the shift
+SCAN_BAD_DIR = $(CHECKS_DIR)/scan_bad
+check-scan-partition-bad:
+	rm -rf $(SCAN_BAD_DIR) && mkdir -p $(SCAN_BAD_DIR)
+	cp $(SCAN_PARTITION_NETLIST) $(SCAN_BAD_DIR)/swapped.v
+	python3 tests/scan/bad_chains.py swap $(SCAN_PARTITION_NETLIST:.v=.chains) $(SCAN_BAD_DIR)/swapped.chains
+	! $(MAKE) --no-print-directory check-scan-partition SCAN_PARTITION_NETLIST=$(SCAN_BAD_DIR)/swapped.v \
+		SCAN_PARTITION_DIR=$(SCAN_BAD_DIR)/run > $(SCAN_BAD_DIR)/make.log 2>&1
+	grep -m 4 'error: chain on scan_in\[0\]' $(SCAN_BAD_DIR)/run/shift.log
+
+# chain files that break the structure rules: a synchronizer at a chain's end, an unbalanced
+# chain, and a 25th chain
+check-scan-structure-bad:
+	rm -rf $(SCAN_BAD_DIR)/structure && mkdir -p $(SCAN_BAD_DIR)/structure
+	python3 tests/scan/bad_chains.py synchronizer $(SCAN_TOP_NETLIST:.v=.chains) $(SCAN_BAD_DIR)/structure/synchronizer.chains
+	! python3 scripts/check_scan.py --level reduce_slice --netlist $(SCAN_TOP_NETLIST) \
+		--chains $(SCAN_BAD_DIR)/structure/synchronizer.chains --bench $(SCAN_BAD_DIR)/structure/bench.svh \
+		> $(SCAN_BAD_DIR)/structure/synchronizer.log
+	grep 'FAIL.*synchronizer' $(SCAN_BAD_DIR)/structure/synchronizer.log
+	python3 tests/scan/bad_chains.py unbalanced $(SCAN_PARTITION_NETLIST:.v=.chains) $(SCAN_BAD_DIR)/structure/unbalanced.chains
+	! python3 scripts/check_scan.py --level reduce_partition --netlist $(SCAN_PARTITION_NETLIST) \
+		--chains $(SCAN_BAD_DIR)/structure/unbalanced.chains --bench $(SCAN_BAD_DIR)/structure/bench.svh \
+		> $(SCAN_BAD_DIR)/structure/unbalanced.log
+	grep 'FAIL.*longest chain' $(SCAN_BAD_DIR)/structure/unbalanced.log
+	python3 tests/scan/bad_chains.py extra $(SCAN_TOP_NETLIST:.v=.chains) $(SCAN_BAD_DIR)/structure/extra.chains
+	! python3 scripts/check_scan.py --level reduce_slice --netlist $(SCAN_TOP_NETLIST) \
+		--chains $(SCAN_BAD_DIR)/structure/extra.chains --partition-netlist $(SCAN_PARTITION_NETLIST) \
+		--partition-chains $(SCAN_PARTITION_NETLIST:.v=.chains) --bench $(SCAN_BAD_DIR)/structure/bench.svh \
+		> $(SCAN_BAD_DIR)/structure/extra.log
+	grep 'FAIL.*25 chains' $(SCAN_BAD_DIR)/structure/extra.log
+
+# cell use of each level and of the slice, from the latest layout of each level
+layout_of = $(firstword $(wildcard $(foreach stage,final route cts place,$(1)/$(stage)/$(2).def)) $(1)/synth/$(2).v)
+CELLS_PARTITION ?= $(call layout_of,$(PARTITION_DIR),reduce_partition)
+CELLS_TOP ?= $(call layout_of,$(SLICE_DIR),reduce_slice)
+
+check-cells:
+	python3 scripts/check_cells.py --partition $(CELLS_PARTITION) --top $(CELLS_TOP)
+
+# a partition with every cell swapped to SLVT, and one whose AND-OR cells are named as hold buffers
+CELLS_BAD_DIR = $(CHECKS_DIR)/cells_bad
+check-cells-bad:
+	rm -rf $(CELLS_BAD_DIR) && mkdir -p $(CELLS_BAD_DIR)
+	sed -E 's/^( *[A-Za-z0-9]+)_ASAP7_75t_(R|L) /\1_ASAP7_75t_SL /' $(PARTITION_DIR)/synth/reduce_partition.v \
+		> $(CELLS_BAD_DIR)/slvt.v
+	! python3 scripts/check_cells.py --partition $(CELLS_BAD_DIR)/slvt.v --top $(CELLS_TOP) > $(CELLS_BAD_DIR)/slvt.log
+	grep 'FAIL.*SLVT' $(CELLS_BAD_DIR)/slvt.log
+	sed -E 's/^( *- )_([0-9]+)_ (AO[0-9]+x[0-9]+_ASAP7_75t_)/\1hold\2 \3/' $(PARTITION_DIR)/place/reduce_partition.def > $(CELLS_BAD_DIR)/hold.def
+	! python3 scripts/check_cells.py --partition $(CELLS_BAD_DIR)/hold.def --top $(CELLS_TOP) > $(CELLS_BAD_DIR)/hold.log
+	grep 'FAIL.*hold buffers' $(CELLS_BAD_DIR)/hold.log
