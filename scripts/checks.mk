@@ -1,10 +1,10 @@
-.PHONY: FORCE checks check-bad check-cells check-cells-bad check-x-reset check-x-reset-bad \
+.PHONY: FORCE checks check-bad check-cells check-cells-bad check-x-reset check-x-reset-placed check-x-reset-bad \
 	check-scan-partition check-scan-top check-scan-partition-bad check-scan-structure-bad \
 	scan-structure-partition scan-structure-top
 
 CHECKS_DIR = $(BUILD)/checks
 
-checks: check-x-reset check-scan-partition check-scan-top check-cells
+checks: check-x-reset check-x-reset-placed check-scan-partition check-scan-top check-cells
 check-bad: check-x-reset-bad check-scan-partition-bad check-scan-structure-bad check-cells-bad
 
 # cell models for netlist simulation
@@ -27,9 +27,11 @@ $(CHECKS_DIR)/cells/%_SL.v: $(KIT_CELLS)/%.v
 # control outputs after reset, on the RTL and on the synthesized top with the partitions as RTL
 XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
 XCHECK_NETLIST ?= $(SLICE_DIR)/synth/reduce_slice.v
+XCHECK_PARTITION_NETLIST ?=
 XCHECK_BENCH = tests/xcheck/tb_xcheck.sv
+XCHECK_PARTITION = $(if $(XCHECK_PARTITION_NETLIST),$(XCHECK_DIR)/reduce_partition.v,$(PARTITION_FILES))
 XCHECK_RTL_FILES = $(TOP_FILES) $(MACRO_MODELS) $(XCHECK_BENCH)
-XCHECK_NETLIST_FILES = $(CELL_MODELS) $(PARTITION_FILES) $(MACRO_MODELS) $(XCHECK_DIR)/reduce_slice.v $(XCHECK_BENCH)
+XCHECK_NETLIST_FILES = $(CELL_MODELS) $(XCHECK_PARTITION) $(MACRO_MODELS) $(XCHECK_DIR)/reduce_slice.v $(XCHECK_BENCH)
 
 check-x-reset: x-reset-rtl x-reset-netlist
 
@@ -38,8 +40,14 @@ check-x-reset: x-reset-rtl x-reset-netlist
 $(XCHECK_DIR)/reduce_slice.v: FORCE
 	@mkdir -p $(@D)
 	cp $(XCHECK_NETLIST) $@
+	$(if $(XCHECK_PARTITION_NETLIST),cp $(XCHECK_PARTITION_NETLIST) $(XCHECK_DIR)/reduce_partition.v)
 
 FORCE:
+
+# the placed netlists of both levels
+check-x-reset-placed:
+	$(MAKE) --no-print-directory x-reset-netlist XCHECK_DIR=$(CHECKS_DIR)/xcheck_placed \
+		XCHECK_NETLIST=$(SLICE_DIR)/place/reduce_slice.v XCHECK_PARTITION_NETLIST=$(PARTITION_DIR)/place/reduce_partition.v
 
 # the same on a top netlist whose result valid is driven to X; it must fail there
 XCHECK_BAD_DIR = $(CHECKS_DIR)/xcheck_bad
