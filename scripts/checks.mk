@@ -1,10 +1,11 @@
 .PHONY: FORCE checks check-bad check-cells check-cells-bad check-x-reset check-x-reset-placed check-x-reset-bad \
-	check-scan-partition check-scan-top check-scan-partition-bad check-scan-structure-bad \
+	check-scan-partition check-scan-partition-layout check-scan-top check-scan-partition-bad check-scan-structure-bad \
 	scan-structure-partition scan-structure-top
 
 CHECKS_DIR = $(BUILD)/checks
 
-checks: check-x-reset check-x-reset-placed check-scan-partition check-scan-top check-cells
+checks: check-x-reset check-x-reset-placed check-scan-partition check-scan-partition-layout check-scan-top \
+	check-cells
 check-bad: check-x-reset-bad check-scan-partition-bad check-scan-structure-bad check-cells-bad
 
 # cell models for netlist simulation
@@ -90,6 +91,24 @@ scan-structure-top:
 		--chains $(SCAN_TOP_DIR)/reduce_slice.chains --partition-netlist $(SCAN_TOP_DIR)/reduce_partition.v \
 		--partition-chains $(SCAN_TOP_DIR)/reduce_partition.chains --bench $(SCAN_TOP_DIR)/scan_setup.svh \
 		> $(SCAN_TOP_DIR)/structure.log 2>&1; status=$$?; grep -v '^ok ' $(SCAN_TOP_DIR)/structure.log; exit $$status
+
+# the partition's latest layout after the clock tree, where the chains are stitched again with
+# lockup latches; its netlist is written from the DEF beside the chain file
+CHECK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+SCAN_LAYOUT_DEF ?= $(firstword $(wildcard $(foreach stage,final route cts,$(PARTITION_DIR)/$(stage)/reduce_partition.def)))
+SCAN_LAYOUT_DIR = $(CHECKS_DIR)/scan/reduce_partition_layout
+check-scan-partition-layout:
+	test -n "$(SCAN_LAYOUT_DEF)"
+	rm -rf $(SCAN_LAYOUT_DIR) && mkdir -p $(SCAN_LAYOUT_DIR)
+	cp $(SCAN_LAYOUT_DEF) $(SCAN_LAYOUT_DIR)/reduce_partition.def
+	cp $(SCAN_LAYOUT_DEF:.def=.chains) $(SCAN_LAYOUT_DIR)/reduce_partition.chains
+	LEFS="$(CHECK_LEFS)" DEF=$(SCAN_LAYOUT_DIR)/reduce_partition.def NETLIST=$(SCAN_LAYOUT_DIR)/reduce_partition.v \
+		$(RUN_OPENROAD) scripts/check_scan_netlist.tcl > $(SCAN_LAYOUT_DIR)/netlist.log 2>&1 \
+		|| { tail -5 $(SCAN_LAYOUT_DIR)/netlist.log; exit 1; }
+	$(MAKE) --no-print-directory check-scan-partition SCAN_PARTITION_NETLIST=$(SCAN_LAYOUT_DIR)/reduce_partition.v \
+		SCAN_PARTITION_DIR=$(SCAN_LAYOUT_DIR)/run
 
 SCAN_PARTITION_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_PARTITION_DIR)/reduce_partition.v $(SCAN_BENCH)
 SCAN_TOP_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_TOP_DIR)/reduce_partition.v $(SCAN_TOP_DIR)/reduce_slice.v $(SCAN_BENCH)
