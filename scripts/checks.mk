@@ -25,7 +25,7 @@ $(CHECKS_DIR)/cells/%_SL.v: $(KIT_CELLS)/%.v
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# control outputs after reset, on the RTL and on the synthesized top with the partitions as RTL
+# control outputs after reset
 XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
 XCHECK_NETLIST ?= $(SLICE_DIR)/synth/reduce_slice.v
 XCHECK_PARTITION_NETLIST ?=
@@ -45,12 +45,12 @@ $(XCHECK_DIR)/reduce_slice.v: FORCE
 
 FORCE:
 
-# the placed netlists of both levels
+# placed netlists of both levels
 check-x-reset-placed:
 	$(MAKE) --no-print-directory x-reset-netlist XCHECK_DIR=$(CHECKS_DIR)/xcheck_placed \
 		XCHECK_NETLIST=$(SLICE_DIR)/place/reduce_slice.v XCHECK_PARTITION_NETLIST=$(PARTITION_DIR)/place/reduce_partition.v
 
-# the same on a top netlist whose result valid is driven to X; it must fail there
+# result valid driven to X, must fail
 XCHECK_BAD_DIR = $(CHECKS_DIR)/xcheck_bad
 check-x-reset-bad:
 	rm -rf $(XCHECK_BAD_DIR) && mkdir -p $(XCHECK_BAD_DIR)
@@ -61,7 +61,7 @@ check-x-reset-bad:
 		XCHECK_NETLIST=$(XCHECK_BAD_DIR)/forced.v > $(XCHECK_BAD_DIR)/make.log 2>&1
 	grep -m 3 'res_valid x' $(XCHECK_BAD_DIR)/netlist.log
 
-# scan chains: the chain file against the netlist and the synchronizers, then a shift through every chain
+# scan chains
 SCAN_PARTITION_NETLIST ?= $(PARTITION_DIR)/place/reduce_partition.v
 SCAN_TOP_NETLIST ?= $(SLICE_DIR)/place/reduce_slice.v
 SCAN_PARTITION_DIR ?= $(CHECKS_DIR)/scan/reduce_partition
@@ -71,7 +71,7 @@ SCAN_BENCH = tests/scan/tb_scan.sv
 check-scan-partition: scan-shift-partition
 check-scan-top: scan-shift-top
 
-# the netlist and its chain file are copied first, since layout may rewrite them during the run
+# Inputs are copied first, since layout may rewrite them during the run.
 scan-structure-partition:
 	rm -rf $(SCAN_PARTITION_DIR) && mkdir -p $(SCAN_PARTITION_DIR)
 	cp $(SCAN_PARTITION_NETLIST) $(SCAN_PARTITION_DIR)/reduce_partition.v
@@ -80,7 +80,7 @@ scan-structure-partition:
 		--chains $(SCAN_PARTITION_DIR)/reduce_partition.chains --bench $(SCAN_PARTITION_DIR)/scan_setup.svh \
 		> $(SCAN_PARTITION_DIR)/structure.log 2>&1; status=$$?; grep -v '^ok ' $(SCAN_PARTITION_DIR)/structure.log; exit $$status
 
-# the top's chains and the four partitions' chains through the whole slice
+# all 24 chains of the slice
 scan-structure-top:
 	rm -rf $(SCAN_TOP_DIR) && mkdir -p $(SCAN_TOP_DIR)
 	cp $(SCAN_TOP_NETLIST) $(SCAN_TOP_DIR)/reduce_slice.v
@@ -92,8 +92,9 @@ scan-structure-top:
 		--partition-chains $(SCAN_TOP_DIR)/reduce_partition.chains --bench $(SCAN_TOP_DIR)/scan_setup.svh \
 		> $(SCAN_TOP_DIR)/structure.log 2>&1; status=$$?; grep -v '^ok ' $(SCAN_TOP_DIR)/structure.log; exit $$status
 
-# the partition's latest layout after the clock tree, where the chains are stitched again with
-# lockup latches; its netlist is written from the DEF beside the chain file
+# partition after its clock tree
+# The clock tree stage stitches the chains again and writes no netlist, so one is written from
+# its DEF.
 CHECK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
@@ -113,7 +114,7 @@ check-scan-partition-layout:
 SCAN_PARTITION_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_PARTITION_DIR)/reduce_partition.v $(SCAN_BENCH)
 SCAN_TOP_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_TOP_DIR)/reduce_partition.v $(SCAN_TOP_DIR)/reduce_slice.v $(SCAN_BENCH)
 
-# a chain file with two flops of one chain swapped must fail the shift
+# swapped flops, must fail
 SCAN_BAD_DIR = $(CHECKS_DIR)/scan_bad
 check-scan-partition-bad:
 	rm -rf $(SCAN_BAD_DIR) && mkdir -p $(SCAN_BAD_DIR)
@@ -123,8 +124,7 @@ check-scan-partition-bad:
 		SCAN_PARTITION_DIR=$(SCAN_BAD_DIR)/run > $(SCAN_BAD_DIR)/make.log 2>&1
 	grep -m 4 'error: chain on scan_in\[0\]' $(SCAN_BAD_DIR)/run/shift.log
 
-# chain files that break the structure rules: a synchronizer at a chain's end, an unbalanced
-# chain, and a 25th chain
+# broken chain files, each must fail
 check-scan-structure-bad:
 	rm -rf $(SCAN_BAD_DIR)/structure && mkdir -p $(SCAN_BAD_DIR)/structure
 	python3 tests/scan/bad_chains.py synchronizer $(SCAN_TOP_NETLIST:.v=.chains) $(SCAN_BAD_DIR)/structure/synchronizer.chains
@@ -144,7 +144,7 @@ check-scan-structure-bad:
 		> $(SCAN_BAD_DIR)/structure/extra.log
 	grep 'FAIL.*25 chains' $(SCAN_BAD_DIR)/structure/extra.log
 
-# cell use of each level and of the slice, from the latest layout of each level
+# cell use
 layout_of = $(firstword $(wildcard $(foreach stage,final route cts place,$(1)/$(stage)/$(2).def)) $(1)/synth/$(2).v)
 CELLS_PARTITION ?= $(call layout_of,$(PARTITION_DIR),reduce_partition)
 CELLS_TOP ?= $(call layout_of,$(SLICE_DIR),reduce_slice)
@@ -152,7 +152,7 @@ CELLS_TOP ?= $(call layout_of,$(SLICE_DIR),reduce_slice)
 check-cells:
 	python3 scripts/check_cells.py --partition $(CELLS_PARTITION) --top $(CELLS_TOP)
 
-# a partition with every cell swapped to SLVT, and one whose AND-OR cells are named as hold buffers
+# SLVT and hold buffer excess, must fail
 CELLS_BAD_DIR = $(CHECKS_DIR)/cells_bad
 check-cells-bad:
 	rm -rf $(CELLS_BAD_DIR) && mkdir -p $(CELLS_BAD_DIR)

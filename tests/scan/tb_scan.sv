@@ -6,7 +6,7 @@ module tb;
 
   `include "scan_setup.svh"
 
-  // one bit stream per chain: flush, then random, then flush to unload
+  // flush, random and unload streams
   localparam int FLUSH = LONGEST + 8;
   localparam int RANDOM = LONGEST;
   localparam int CYCLES = FLUSH + RANDOM + LONGEST + 8;
@@ -53,7 +53,8 @@ module tb;
       scan_in[PORT[chain]] = stream[chain][0];
     end
 
-    // cycle n counts rising edges; outputs are read and inputs changed on the falling edge after it
+    // Outputs are read and inputs changed on the falling edge after rising edge n, to stay
+    // clear of the netlist's zero-delay clock.
     for (int cycle = 1; cycle < CYCLES; cycle++) begin
       @(negedge clk);
       foreach (PORT[chain]) begin
@@ -69,7 +70,7 @@ module tb;
         scan_in[PORT[chain]] = stream[chain][cycle];
       end
 
-      // every flop against its place in the chain over the last cycles of the random load
+      // flops read in place
       if (cycle > FLUSH + RANDOM - PROBED_CYCLES && cycle <= FLUSH + RANDOM) begin
         foreach (PORT[chain]) begin
           for (int position = 1; position <= LENGTH[chain]; position++) begin

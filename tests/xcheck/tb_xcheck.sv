@@ -99,7 +99,7 @@ module tb;
     .scan_out         (scan_out)
   );
 
-  // idle links carry known but arbitrary payloads
+  // idle link payloads
   initial begin
     rsp0_tag = $urandom;
     rsp0_member = $urandom;
@@ -112,7 +112,7 @@ module tb;
     end
   end
 
-  // core reset for its minimum length, then every control output of the clk domain each cycle
+  // core reset and clk outputs
   initial begin
     repeat (RESET_CYCLES) @(posedge clk);
     #0.25 rst_n = 1'b1;
@@ -120,7 +120,7 @@ module tb;
       @(posedge clk);
       #0.25;
 
-      // the partners return their credits as after their own reset
+      // partner credits
       rrq0_credit = cycle >= 10 && cycle < 26;
       rrq1_credit = cycle >= 10 && cycle < 26;
       res_credit = cycle >= 10 && cycle < 26;
@@ -139,7 +139,7 @@ module tb;
     core_done = 1;
   end
 
-  // test reset, then IDCODE and the instruction register shifted out, tdo read each tck cycle
+  // test reset, IDCODE and instruction shifts
   bit tms_walk [$];
 
   task automatic walk(string moves);
