@@ -114,8 +114,9 @@ module tb;
 
   // core reset and clk outputs
   initial begin
+    // release just past the minimum length, clear of both clock edges
     repeat (RESET_CYCLES) @(posedge clk);
-    #0.25 rst_n = 1'b1;
+    #0.75 rst_n = 1'b1;
     for (int cycle = 1; cycle <= CHECKED_CYCLES; cycle++) begin
       @(posedge clk);
       #0.25;
@@ -158,7 +159,7 @@ module tb;
     tdi = 1'b1;
 
     repeat (TEST_RESET_CYCLES) @(posedge tck);
-    #5 trst_n = 1'b1;
+    #15 trst_n = 1'b1;
     for (int cycle = 1; cycle <= CHECKED_CYCLES; cycle++) begin
       @(negedge tck);
       tms = cycle <= tms_walk.size() ? tms_walk[cycle - 1] : 1'b0;
