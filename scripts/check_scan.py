@@ -52,11 +52,37 @@ def read_netlist(path, module):
             width = int(msb) - int(lsb) + 1 if msb else 1
             ports.append((direction, name.strip(), width))
     cells = {}
-    for cell, name in re.findall(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", body, re.M):
+    pins = {}
+    for cell, name, body_text in re.findall(
+            r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", body, re.M | re.S):
         if cell in ("module", "input", "output", "wire"):
             continue
-        cells[name.lstrip("\\")] = cell
-    return ports, cells
+        name = name.lstrip("\\")
+        cells[name] = cell
+        pins[name] = dict(re.findall(r"\.(\w+)\(\s*(\\\S+|[^(){},\s]+)\s*\)", body_text))
+    return ports, cells, pins
+
+
+def clock_roots(registers, cells, pins, ports):
+    drivers = {}
+    for name, connections in pins.items():
+        for pin in ("Y", "GCLK"):
+            if pin in connections:
+                drivers[connections[pin]] = name
+    names = {name for direction, name, width in ports}
+    roots = {}
+    for register in registers:
+        net = pins[register].get("CLK")
+        roots[register] = None
+        for _ in range(64):
+            if net in names:
+                roots[register] = net
+                break
+            driver = drivers.get(net)
+            if driver is None or not re.match(r"(BUF|INV|CKINV|HB|ICG)", cells[driver]):
+                break
+            net = pins[driver].get("A", pins[driver].get("CLK"))
+    return roots
 
 
 def synchronizer_instances(rtl_dir):
@@ -75,7 +101,7 @@ def verilog_name(name):
     return "\\" + name + " " if re.search(r"[^\w]", name) else name
 
 
-def check_level(label, chains, cells, synchronizers):
+def check_level(label, chains, cells, synchronizers, pins, ports):
     listed = set()
     for chain in chains:
         port = chain["port"]
@@ -102,6 +128,17 @@ def check_level(label, chains, cells, synchronizers):
     unlisted = sorted(name for name, cell in cells.items() if cell.startswith("SDFH") and name not in listed)
     check(not unlisted, f"{label}: {len(unlisted)} scan flops of the netlist outside the chains"
           + (f" (first {unlisted[0]})" if unlisted else ""))
+    lockups = {name for chain in chains for kind, name in chain["cells"] if kind == "lockup"}
+    unscanned = [name for name, cell in cells.items()
+                 if re.match(r"(DFF|DHL|DLL|SDFL|ASYNC)", cell) and name not in lockups]
+    synchronizer_count = sum(1 for name in unscanned if is_synchronizer(name, synchronizers))
+    roots = clock_roots([name for name in unscanned if not is_synchronizer(name, synchronizers)],
+                        cells, pins, ports)
+    test_clock = sum(1 for root in roots.values() if root == "tck")
+    others = sorted(name for name, root in roots.items() if root != "tck")
+    check(not others, f"{label}: {len(unscanned)} registers outside the chains, {synchronizer_count} of them "
+          f"synchronizer flops and {test_clock} on tck, {len(others)} others"
+          + (f" (first {others[0]}, clock from {roots[others[0]]})" if others else ""))
 
 
 def chain_probes(chains, prefix):
@@ -196,22 +233,23 @@ def main():
     synchronizers = synchronizer_instances(args.rtl)
     check(bool(synchronizers), f"synchronizer instances in {args.rtl}: {' '.join(sorted(synchronizers))}")
 
-    ports, cells = read_netlist(args.netlist, args.level)
+    ports, cells, pins = read_netlist(args.netlist, args.level)
     chains = read_chains(args.chains)
-    check_level(args.level, chains, cells, synchronizers)
+    check_level(args.level, chains, cells, synchronizers, pins, ports)
     probes = chain_probes(chains, "dut.")
     chain_ports = [chain["port"] for chain in chains]
     lengths = [chain["length"] for chain in chains]
 
     if args.partition_chains:
         partition_chains = read_chains(args.partition_chains)
-        _, partition_cells = read_netlist(args.partition_netlist, "reduce_partition")
+        partition_ports_list, partition_cells, partition_pins = read_netlist(args.partition_netlist, "reduce_partition")
         instances = partition_ports(Path(args.rtl) / "reduce_slice.sv")
         check(len(instances) == 4, f"partition scan ports in the RTL: "
               + ", ".join(f"{name} from scan_in[{base}]" for name, base in sorted(instances.items())))
         placed = sorted(name for name, cell in cells.items() if cell == "reduce_partition")
         check(placed == sorted(instances), f"partition instances in the netlist: {' '.join(placed)}")
-        check_level("reduce_partition", partition_chains, partition_cells, synchronizers)
+        check_level("reduce_partition", partition_chains, partition_cells, synchronizers,
+                    partition_pins, partition_ports_list)
         for instance, base in sorted(instances.items()):
             probes += chain_probes(partition_chains, f"dut.{instance}.")
             chain_ports += [base + chain["port"] for chain in partition_chains]

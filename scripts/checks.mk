@@ -124,7 +124,7 @@ check-scan-partition-bad:
 		SCAN_PARTITION_DIR=$(SCAN_BAD_DIR)/run > $(SCAN_BAD_DIR)/make.log 2>&1
 	grep -m 4 'error: chain on scan_in\[0\]' $(SCAN_BAD_DIR)/run/shift.log
 
-# broken chain files, each must fail
+# broken chain files and an unscanned register on clk, each must fail
 check-scan-structure-bad:
 	rm -rf $(SCAN_BAD_DIR)/structure && mkdir -p $(SCAN_BAD_DIR)/structure
 	python3 tests/scan/bad_chains.py synchronizer $(SCAN_TOP_NETLIST:.v=.chains) $(SCAN_BAD_DIR)/structure/synchronizer.chains
@@ -143,6 +143,12 @@ check-scan-structure-bad:
 		--partition-chains $(SCAN_PARTITION_NETLIST:.v=.chains) --bench $(SCAN_BAD_DIR)/structure/bench.svh \
 		> $(SCAN_BAD_DIR)/structure/extra.log
 	grep 'FAIL.*25 chains' $(SCAN_BAD_DIR)/structure/extra.log
+	sed '/u_tap.data_shift\[0\]\$$_DFFE_PP_ /s/\.CLK(tck)/.CLK(clk)/' $(SCAN_TOP_NETLIST) > $(SCAN_BAD_DIR)/structure/unscanned.v
+	grep -c 'u_tap.data_shift\[0\].*CLK(clk)' $(SCAN_BAD_DIR)/structure/unscanned.v
+	! python3 scripts/check_scan.py --level reduce_slice --netlist $(SCAN_BAD_DIR)/structure/unscanned.v \
+		--chains $(SCAN_TOP_NETLIST:.v=.chains) --bench $(SCAN_BAD_DIR)/structure/bench.svh \
+		> $(SCAN_BAD_DIR)/structure/unscanned.log
+	grep 'FAIL.*registers outside the chains' $(SCAN_BAD_DIR)/structure/unscanned.log
 
 # cell use
 layout_of = $(firstword $(wildcard $(foreach stage,final route cts place,$(1)/$(stage)/$(2).def)) $(1)/synth/$(2).v)
