@@ -125,30 +125,31 @@ check-scan-partition-bad:
 	grep -m 4 'error: chain on scan_in\[0\]' $(SCAN_BAD_DIR)/run/shift.log
 
 # broken chain files and an unscanned register on clk, each must fail
+STRUCTURE_BAD_DIR = $(CHECKS_DIR)/scan_structure_bad
 check-scan-structure-bad:
-	rm -rf $(SCAN_BAD_DIR)/structure && mkdir -p $(SCAN_BAD_DIR)/structure
-	python3 tests/scan/bad_chains.py synchronizer $(SCAN_TOP_NETLIST:.v=.chains) $(SCAN_BAD_DIR)/structure/synchronizer.chains
+	rm -rf $(STRUCTURE_BAD_DIR) && mkdir -p $(STRUCTURE_BAD_DIR)
+	python3 tests/scan/bad_chains.py synchronizer $(SCAN_TOP_NETLIST:.v=.chains) $(STRUCTURE_BAD_DIR)/synchronizer.chains
 	! python3 scripts/check_scan.py --level reduce_slice --netlist $(SCAN_TOP_NETLIST) \
-		--chains $(SCAN_BAD_DIR)/structure/synchronizer.chains --bench $(SCAN_BAD_DIR)/structure/bench.svh \
-		> $(SCAN_BAD_DIR)/structure/synchronizer.log
-	grep 'FAIL.*synchronizer' $(SCAN_BAD_DIR)/structure/synchronizer.log
-	python3 tests/scan/bad_chains.py unbalanced $(SCAN_PARTITION_NETLIST:.v=.chains) $(SCAN_BAD_DIR)/structure/unbalanced.chains
+		--chains $(STRUCTURE_BAD_DIR)/synchronizer.chains --bench $(STRUCTURE_BAD_DIR)/bench.svh \
+		> $(STRUCTURE_BAD_DIR)/synchronizer.log
+	grep 'FAIL.*synchronizer' $(STRUCTURE_BAD_DIR)/synchronizer.log
+	python3 tests/scan/bad_chains.py unbalanced $(SCAN_PARTITION_NETLIST:.v=.chains) $(STRUCTURE_BAD_DIR)/unbalanced.chains
 	! python3 scripts/check_scan.py --level reduce_partition --netlist $(SCAN_PARTITION_NETLIST) \
-		--chains $(SCAN_BAD_DIR)/structure/unbalanced.chains --bench $(SCAN_BAD_DIR)/structure/bench.svh \
-		> $(SCAN_BAD_DIR)/structure/unbalanced.log
-	grep 'FAIL.*longest chain' $(SCAN_BAD_DIR)/structure/unbalanced.log
-	python3 tests/scan/bad_chains.py extra $(SCAN_TOP_NETLIST:.v=.chains) $(SCAN_BAD_DIR)/structure/extra.chains
+		--chains $(STRUCTURE_BAD_DIR)/unbalanced.chains --bench $(STRUCTURE_BAD_DIR)/bench.svh \
+		> $(STRUCTURE_BAD_DIR)/unbalanced.log
+	grep 'FAIL.*longest chain' $(STRUCTURE_BAD_DIR)/unbalanced.log
+	python3 tests/scan/bad_chains.py extra $(SCAN_TOP_NETLIST:.v=.chains) $(STRUCTURE_BAD_DIR)/extra.chains
 	! python3 scripts/check_scan.py --level reduce_slice --netlist $(SCAN_TOP_NETLIST) \
-		--chains $(SCAN_BAD_DIR)/structure/extra.chains --partition-netlist $(SCAN_PARTITION_NETLIST) \
-		--partition-chains $(SCAN_PARTITION_NETLIST:.v=.chains) --bench $(SCAN_BAD_DIR)/structure/bench.svh \
-		> $(SCAN_BAD_DIR)/structure/extra.log
-	grep 'FAIL.*25 chains' $(SCAN_BAD_DIR)/structure/extra.log
-	sed '/u_tap.data_shift\[0\]\$$_DFFE_PP_ /s/\.CLK(tck)/.CLK(clk)/' $(SCAN_TOP_NETLIST) > $(SCAN_BAD_DIR)/structure/unscanned.v
-	grep -c 'u_tap.data_shift\[0\].*CLK(clk)' $(SCAN_BAD_DIR)/structure/unscanned.v
-	! python3 scripts/check_scan.py --level reduce_slice --netlist $(SCAN_BAD_DIR)/structure/unscanned.v \
-		--chains $(SCAN_TOP_NETLIST:.v=.chains) --bench $(SCAN_BAD_DIR)/structure/bench.svh \
-		> $(SCAN_BAD_DIR)/structure/unscanned.log
-	grep 'FAIL.*registers outside the chains' $(SCAN_BAD_DIR)/structure/unscanned.log
+		--chains $(STRUCTURE_BAD_DIR)/extra.chains --partition-netlist $(SCAN_PARTITION_NETLIST) \
+		--partition-chains $(SCAN_PARTITION_NETLIST:.v=.chains) --bench $(STRUCTURE_BAD_DIR)/bench.svh \
+		> $(STRUCTURE_BAD_DIR)/extra.log
+	grep 'FAIL.*25 chains' $(STRUCTURE_BAD_DIR)/extra.log
+	sed '/u_tap.data_shift\[0\]\$$_DFFE_PP_ /s/\.CLK(tck)/.CLK(clk)/' $(SCAN_TOP_NETLIST) > $(STRUCTURE_BAD_DIR)/unscanned.v
+	grep -c 'u_tap.data_shift\[0\].*CLK(clk)' $(STRUCTURE_BAD_DIR)/unscanned.v
+	! python3 scripts/check_scan.py --level reduce_slice --netlist $(STRUCTURE_BAD_DIR)/unscanned.v \
+		--chains $(SCAN_TOP_NETLIST:.v=.chains) --bench $(STRUCTURE_BAD_DIR)/bench.svh \
+		> $(STRUCTURE_BAD_DIR)/unscanned.log
+	grep 'FAIL.*registers outside the chains' $(STRUCTURE_BAD_DIR)/unscanned.log
 
 # cell use
 layout_of = $(firstword $(wildcard $(foreach stage,final route cts place,$(1)/$(stage)/$(2).def)) $(1)/synth/$(2).v)
