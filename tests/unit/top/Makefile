@@ -7,6 +7,7 @@ test: $(BUILD)/Vtb_top_units
 	$(BUILD)/Vtb_top_units
 
 $(BUILD)/Vtb_top_units: tb_top_units.sv $(RTL)
+	mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_top_units -Mdir $(BUILD) -j 1 $(RTL) tb_top_units.sv
 
 SLICE_RTL := $(ROOT)/rtl/reduce_pkg.sv $(ROOT)/rtl/partition_pkg.sv $(ROOT)/sim/macros/*.sv \
@@ -17,4 +18,5 @@ smoke: $(BUILD)/smoke/Vtb_slice_smoke
 	$(BUILD)/smoke/Vtb_slice_smoke
 
 $(BUILD)/smoke/Vtb_slice_smoke: tb_slice_smoke.sv $(SLICE_RTL)
+	mkdir -p $(BUILD)/smoke
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_slice_smoke -Mdir $(BUILD)/smoke -j 1 $(SLICE_RTL) tb_slice_smoke.sv

@@ -16,6 +16,7 @@ run: $(BUILD)/Vtag_tracker_tb
 	$(BUILD)/Vtag_tracker_tb +seed=$(SEED)
 
 $(BUILD)/Vtag_tracker_tb: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 1 -Wno-fatal -Wno-WIDTH -Wno-UNUSEDPARAM \
 		--top-module tag_tracker_tb -Mdir $(BUILD) -o Vtag_tracker_tb $(SOURCES)
 
