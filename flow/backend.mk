@@ -1,1 +1,73 @@
-.PHONY: cts-partition route-partition finish-partition
+.PHONY: cts-partition groute-partition route-partition finish-partition gds-partition check-clock-partition \
+	check-clock-broken signoff-partition
+
+PARTITION_LIBS_GDS = $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+PARTITION_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(MACRO_LEF_DIR)/fakeregfile_128x64.lef
+
+cts-partition: $(PARTITION_DIR)/cts/reduce_partition.odb
+groute-partition: $(PARTITION_DIR)/groute/reduce_partition.odb
+route-partition: $(PARTITION_DIR)/route/reduce_partition.odb
+finish-partition: $(PARTITION_DIR)/final/reduce_partition.gds doc/images/reduce_partition_final.png
+
+# partition, after placement
+$(PARTITION_DIR)/cts/reduce_partition.odb: $(PARTITION_DIR)/place/reduce_partition.odb $(PARTITION_SDC) \
+		flow/reduce_partition/cts.tcl
+	$(call run_stage,$(PARTITION_ENV),flow/reduce_partition/cts.tcl,$(@D)/cts.log)
+
+$(PARTITION_DIR)/cts/reduce_partition.def: $(PARTITION_DIR)/cts/reduce_partition.odb
+
+$(PARTITION_DIR)/groute/reduce_partition.odb: $(PARTITION_DIR)/cts/reduce_partition.odb flow/reduce_partition/route_global.tcl
+	$(call run_stage,$(PARTITION_ENV),flow/reduce_partition/route_global.tcl,$(@D)/groute.log)
+
+$(PARTITION_DIR)/route/reduce_partition.odb: $(PARTITION_DIR)/groute/reduce_partition.odb flow/reduce_partition/route.tcl
+	$(call run_stage,$(PARTITION_ENV),flow/reduce_partition/route.tcl,$(@D)/route.log)
+
+$(PARTITION_DIR)/eco/reduce_partition.odb: $(PARTITION_DIR)/route/reduce_partition.odb flow/reduce_partition/eco.tcl
+	$(call run_stage,$(PARTITION_ENV),flow/reduce_partition/eco.tcl,$(@D)/eco.log)
+
+$(PARTITION_DIR)/final/reduce_partition.odb: $(PARTITION_DIR)/eco/reduce_partition.odb flow/reduce_partition/finish.tcl
+	$(call run_stage,$(PARTITION_ENV),flow/reduce_partition/finish.tcl,$(@D)/finish.log)
+
+$(PARTITION_DIR)/final/reduce_partition.def: $(PARTITION_DIR)/final/reduce_partition.odb
+
+# The merge takes the cell layouts of all three flavours. The reorder buffer macro has only an
+# abstract, so its cell is allowed to stay empty.
+$(PARTITION_DIR)/final/reduce_partition.gds: $(PARTITION_DIR)/final/reduce_partition.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(@D)/klayout.lyt --lef-files $(PARTITION_LEFS) --reference-dir $(abspath $(@D))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=reduce_partition -rd in_def=$(abspath $<) \
+		-rd in_files="$(PARTITION_LIBS_GDS)" -rd seal_file="" -rd layer_map="" \
+		-rd tech_file=$(abspath $(@D))/klayout.lyt -rd out_file=$(abspath $(@D))/merging.gds \
+		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	mv $(@D)/merging.gds $@
+
+doc/images/reduce_partition_final.png: $(PARTITION_DIR)/final/reduce_partition.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(PARTITION_DIR)/final/final.png IMAGE_WIDTH=700 \
+		MACRO_LEFS="$(MACRO_LEF_DIR)/fakeregfile_128x64.lef" $(RUN_OPENROAD) flow/image.tcl
+	convert $(PARTITION_DIR)/final/final.png -colors 8 $@
+
+# timing views of the partition from its final layout
+PARTITION_VIEW_STAGE = final
+$(foreach corner,$(CORNERS),$(PARTITION_DIR)/views/reduce_partition_$(corner).lib): \
+	$(PARTITION_DIR)/final/reduce_partition.odb
+
+# insertion delay, skew and port registers at the slow and fast corners, after the tree and at the end
+check-clock-partition: $(PARTITION_DIR)/cts/reduce_partition.def $(PARTITION_DIR)/final/reduce_partition.def
+	for corner in SS FF; do \
+		DEF=$(PARTITION_DIR)/cts/reduce_partition.def CORNER=$$corner DESIGN=reduce_partition \
+			$(RUN_OPENROAD) scripts/check_clock.tcl || exit 1; \
+		DEF=$(PARTITION_DIR)/final/reduce_partition.def CORNER=$$corner DESIGN=reduce_partition ROUTED=1 \
+			$(RUN_OPENROAD) scripts/check_clock.tcl || exit 1; \
+	done
+
+# the same check on a tree with one leaf buffer turned into a delay cell; it must fail
+check-clock-broken: $(PARTITION_DIR)/cts/reduce_partition.def
+	awk '!done && /^ *- clkbuf_leaf_.* BUFx(4|8|12f)_ASAP7_75t_L / { sub(/BUFx(4|8|12f)_ASAP7_75t_L/, "HB4xp67_ASAP7_75t_L"); done = 1 } 1' \
+		$< > $(PARTITION_DIR)/cts/slow_leaf.def
+	grep -c 'HB4xp67_ASAP7_75t_L' $(PARTITION_DIR)/cts/slow_leaf.def
+	! DEF=$(PARTITION_DIR)/cts/slow_leaf.def CORNER=SS DESIGN=reduce_partition $(RUN_OPENROAD) scripts/check_clock.tcl
+
+signoff-partition: $(PARTITION_DIR)/final/reduce_partition.gds
+	signoff run signoff/reduce_partition.toml -j 8 --out $(BUILD)/signoff/reduce_partition

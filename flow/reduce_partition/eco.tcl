@@ -1,0 +1,108 @@
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../common.tcl
+source $script_dir/settings.tcl
+
+# slow and fast corners
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach {vt tag} $vt_tags {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+        }
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $lib_dir/$rob_macro.lib
+}
+read_db $build_dir/route/reduce_partition.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+set block [ord::get_db_block]
+set rcx_rules $platform_dir/rcx_patterns.rules
+file mkdir $build_dir/eco
+
+# timing takes the extracted wires from a parasitics file
+proc extract {file} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $file
+    read_spef $file
+}
+extract $build_dir/eco/routed.spef
+
+puts "eco: routed"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# Only paths that fail on extracted wires are repaired. The hold target is above 0 because
+# flat timing of the slice reads a few ps worse than the partition alone.
+set hold_target 5
+if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_target} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin $hold_target
+
+    # cells that were there stay where they are, new and resized ones are legalized around them
+    set kept {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend kept $inst
+        }
+    }
+    detailed_placement
+    foreach inst $kept {
+        $inst setPlacementStatus PLACED
+    }
+
+    # wires of every net at a new, resized or moved cell are routed again
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq
+                [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] nets routed again"
+    global_route -end_incremental -congestion_report_file $build_dir/eco/congestion.rpt
+    detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
+    check_antennas -report_file $build_dir/eco/antenna.rpt
+
+    extract $build_dir/eco/repaired.spef
+    puts "eco: after repair"
+    report_tns
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/eco/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/eco/hold_paths.rpt
+report_design_area
+
+write_db $build_dir/eco/reduce_partition.odb

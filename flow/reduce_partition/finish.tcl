@@ -1,0 +1,51 @@
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../common.tcl
+source $script_dir/settings.tcl
+
+# slow and fast corners, for the final figures
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach {vt tag} $vt_tags {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+        }
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $lib_dir/$rob_macro.lib
+}
+read_db $build_dir/eco/reduce_partition.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# fill every free site, in each flavour, since a gap takes fill of its neighbours' implant
+set fill_cells {}
+foreach {vt tag} $vt_tags {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${name}_ASAP7_75t_$tag
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+file mkdir $build_dir/final
+write_db $build_dir/final/reduce_partition.odb
+write_def $build_dir/final/reduce_partition.def
+write_verilog $build_dir/final/reduce_partition.v
+file copy -force $build_dir/cts/reduce_partition.chains $build_dir/final/reduce_partition.chains
+
+# final figures on extracted wires, after the database is written
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final/reduce_partition.spef
+read_spef $build_dir/final/reduce_partition.spef
+puts "final: extracted"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+report_design_area
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/final/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/final/hold_paths.rpt
