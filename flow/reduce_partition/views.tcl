@@ -19,10 +19,18 @@ foreach line [split [read $functional] \n] {
 }
 close $functional
 close $view_sdc
-read_sdc $view_sdc_file
 
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+# the final layout brings its tree and extracted wires, an earlier one estimates them
+set final [expr {$::env(VIEW_STAGE) eq "final"}]
+set ::clock_tree_built $final
+read_sdc $view_sdc_file
+if {$final} {
+    set_propagated_clock [all_clocks]
+    read_spef $build_dir/final/reduce_partition.spef
+} else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+}
 write_timing_model -library_name reduce_partition_$corner $build_dir/views/reduce_partition_$corner.lib
 
 if {$corner eq "SS"} {
