@@ -43,9 +43,9 @@ $(PARTITION_DIR)/final/reduce_partition.gds: $(PARTITION_DIR)/final/reduce_parti
 		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	mv $(@D)/merging.gds $@
 
-doc/images/reduce_partition_final.png: $(PARTITION_DIR)/final/reduce_partition.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(PARTITION_DIR)/final/final.png IMAGE_WIDTH=700 \
-		MACRO_LEFS="$(MACRO_LEF_DIR)/fakeregfile_128x64.lef" $(RUN_OPENROAD) flow/image.tcl
+doc/images/reduce_partition_final.png: $(PARTITION_DIR)/final/reduce_partition.def flow/reduce_partition/finish_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(PARTITION_DIR)/final/final.png IMAGE_WIDTH=600 \
+		$(RUN_OPENROAD) flow/reduce_partition/finish_image.tcl
 	convert $(PARTITION_DIR)/final/final.png -colors 8 $@
 
 # timing views of the partition from its final layout
