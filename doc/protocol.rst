@@ -60,28 +60,43 @@ Channel c carries member c, so ``READ_CYCLES`` is 2 and W is 1 here.
 Checks
 ------
 
-============  ==========================================================  ==========
-Property      Check                                                       Model
-============  ==========================================================  ==========
-Ownership     A tag is free exactly when it is in the free list, a        both
-              picked tag is in the result FIFO or tag FIFO exactly
-              once, and every outstanding request waits in exactly one
-              place (request FIFO, tag or reply queue)
-Data          No flit of an ended life of its tag (an earlier use of the  both
-              tag, or a read before ``rst_n``) is accepted. The sum reads
-              only reorder buffer entries written in the tag's current
-              life, and each write takes the data of its own flit
-Data          No read and write of one reorder buffer address in one      tracker
-              cycle
-Order         Replies leave in request order, and each result leaves      both
-              with the tag whose members were read
-Credits       Every credit loop conserves its count, and no credit        messages
-              returns beyond its grant
-Drain         While every tag is free, no reorder buffer write, read or   tracker
-              sum is in flight
-Deadlock      From every reachable state every request can still be       both
-              answered (liveness), and no state is without a transition
-============  ==========================================================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Property
+     - Check
+     - Model
+   * - Ownership
+     - A tag is free exactly when it is in the free list, a picked tag is in
+       the result FIFO or tag FIFO exactly once, and every outstanding
+       request waits in exactly one place (request FIFO, tag or reply queue).
+     - both
+   * - Data
+     - No flit of an ended life of its tag (an earlier use of the tag, or a
+       read before ``rst_n``) is accepted. The sum reads only reorder buffer
+       entries written in the tag's current life, and each write takes the
+       data of its own flit.
+     - both
+   * - Data
+     - No read and write of one reorder buffer address in one cycle.
+     - tracker
+   * - Order
+     - Replies leave in request order, and each result leaves with the tag
+       whose members were read.
+     - both
+   * - Credits
+     - Every credit loop conserves its count, and no credit returns beyond
+       its grant.
+     - messages
+   * - Drain
+     - While every tag is free, no reorder buffer write, read or sum is in
+       flight.
+     - tracker
+   * - Deadlock
+     - From every reachable state every request can still be answered
+       (liveness), and no state is without a transition.
+     - both
 
 Each check was seen to fail once on a changed model, besides the findings
 below: a reply sent out of order, a release that loses a tag, a pick that
