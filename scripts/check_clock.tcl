@@ -1,6 +1,7 @@
 set design $::env(DESIGN)
 set corner $::env(CORNER)
 set def_file $::env(DEF)
+set stage [file tail [file dirname $def_file]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 
@@ -146,12 +147,12 @@ set macro_middles [lmap name [dict keys $all] {
     if {[dict exists $registers $name]} continue
     lindex [dict get $all $name] 0
 }]
-puts [format "clock %s %s: %d registers, %d macro clock pins, %d port registers" $design $corner \
+puts [format "clock %s %s %s: %d registers, %d macro clock pins, %d port registers" $design $stage $corner \
     [dict size $registers] [llength $macro_middles] $port_count]
-puts [format "clock %s %s: register arrival %.1f to %.1f ps, mean %.1f ps" $design $corner \
+puts [format "clock %s %s %s: register arrival %.1f to %.1f ps, mean %.1f ps" $design $stage $corner \
     [tcl::mathfunc::min {*}$register_middles] [tcl::mathfunc::max {*}$register_middles] $mean]
 if {[llength $macro_middles]} {
-    puts [format "clock %s %s: macro arrival %.1f to %.1f ps" $design $corner \
+    puts [format "clock %s %s %s: macro arrival %.1f to %.1f ps" $design $stage $corner \
         [tcl::mathfunc::min {*}$macro_middles] [tcl::mathfunc::max {*}$macro_middles]]
 }
 

@@ -270,7 +270,8 @@ foreach port $scan_ports {
             set latch [odb::dbInst_create $block $lockup_master $name]
             [$latch findITerm D] connect $previous_net
             [$latch findITerm CLK] connect [[[lindex $previous 3] findITerm CLK] getNet]
-            set previous_net [odb::dbNet_create $block $name]
+            # the net takes its own name, since Verilog keeps one namespace for cells and wires
+            set previous_net [odb::dbNet_create $block ${name}_q]
             [$latch findITerm Q] connect $previous_net
             $latch setLocation {*}[$flop getLocation]
             $latch setPlacementStatus PLACED
@@ -294,12 +295,71 @@ close $chain_file
 puts "cts: $chains chains of [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}] flops, $lockups lockup latches"
 global_connect
 
-# scan wires that the new order made long
+# A buffer stands between a port and any gate behind it, so that the top sees one known
+# load and drive at each pin; ports at registers and buffers keep them.
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] eq "clk" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] && [$inst findITerm CLK] eq "NULL"} {
+            set logic 1
+        }
+    }
+    if {!$logic} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$port_buffers"]
+    set inner [odb::dbNet_create $block "port_net_$port_buffers"]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$bterm getName] buffered"
+    incr port_buffers
+}
+global_connect
+
+# scan wires that the new order made long, with a margin for routing
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 
 # Port budgets count from the mean clock arrival, which the constraints take from the built tree.
 set ::clock_tree_built 1
+
+# Hold in scan shift is repaired first, with scan_en and the self-test select free as the
+# shift constraints leave them. A read constraint file adds to the session's, so the case
+# values of the functional file are taken off first. The functional file read after it
+# replaces every shift value.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins {u_reorder_buffer.bist_select_q*/QN}]
+read_sdc [file dirname $::env(SDC)]/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: scan shift"
+report_worst_slack -min
+repair_timing -hold -hold_margin 15
+
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
