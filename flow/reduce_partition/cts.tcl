@@ -317,18 +317,17 @@ foreach bterm [$block getBTerms] {
     }
     set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$port_buffers"]
     set inner [odb::dbNet_create $block "port_net_$port_buffers"]
+    # the port keeps its net, whose name the netlist gives to the port
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        foreach iterm [$net getITerms] {
-            $iterm disconnect
-            $iterm connect $inner
-        }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner
     } else {
-        $bterm disconnect
-        $bterm connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
     }
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $dbu)}]

@@ -43,6 +43,31 @@ foreach bpin [$clock_pin getBPins] {
     }
 }
 
+# The router dropped M4-M5 vias on the M5 track just inside a macro's pin edge, too close to
+# the macro's M4 obstruction. A strip of M5 along the inside of each pin edge is kept free,
+# so that those vias land in the channel.
+set edge_strip [expr {round(0.2 * [$block getDefUnits])}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set pin_x 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            set pin_box [$iterm getBBox]
+            incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            incr pins
+        }
+    }
+    if {$pin_x / $pins > ([$box xMin] + [$box xMax]) / 2} {
+        odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $edge_strip}] [$box yMin] [$box xMax] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $edge_strip}] [$box yMax]
+    }
+}
+
 # clock nets on M4 and M5, where their resistance is lowest
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
@@ -55,7 +80,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on the routed estimate, then the changed nets are routed again
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 12
 global_route -start_incremental
