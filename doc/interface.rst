@@ -23,7 +23,8 @@ Groups                                    32
 Response credits on each channel          8
 Request credits                           4
 Result FIFO entries                       64
-Response lifetime, ``RESPONSE_LIFETIME``  1024 cycles
+Response lifetime                         960 cycles
+Quiet period after ``rst_n``              1024 cycles
 Members read per lane per cycle (W)       2
 ========================================  =========
 
@@ -314,10 +315,15 @@ round trip from a read request at the pins to its response at the pins must
 stay within 480 cycles for that rate. A longer round trip lowers the rate in
 proportion and does not stop the slice.
 
-A response must reach the slice within ``RESPONSE_LIFETIME`` (1024 cycles) of
-its read request. This bound is what makes a generation bit sufficient: a
-response that is late by more than one release of its tag is outside the
-bound.
+Every response, a duplicate included, must reach the slice within 960
+cycles of its read request (the response lifetime). One generation bit tells
+only two lives of a tag apart, so a tag is not allocated again with the
+generation of an earlier life until 960 cycles after the last read request of
+that life. A late or duplicated flit is therefore always dropped and counted.
+At one result every four cycles a tag returns to the same generation after
+1,024 cycles, so this hold costs no throughput at the stated rate. It slows
+only bursts of requests that release their tags faster, such as requests to
+an empty group.
 
 Resets
 ------
@@ -347,7 +353,7 @@ Quiet period after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Reads issued before a reset can still be answered after it. For
-``RESPONSE_LIFETIME`` cycles after its reset ends the slice therefore accepts
+1,024 cycles after its reset ends the slice therefore accepts
 and drops every response flit, returns its credit, does not count it as an
 error, and takes no packet out of the request FIFO. Request credits are
 returned as usual, so up to four requests wait in the FIFO. Memory self-test

@@ -174,12 +174,18 @@ Because each (tag, member) pair has its own reorder buffer slot, a flit is
 never refused for space, and its credit returns in the cycle after it is
 accepted.
 
-Reads issued before an ``rst_n`` can be answered after it, and a tag can then
-be reused with the same generation. For ``RESPONSE_LIFETIME`` (1024) cycles
-after its reset ends the slice drops every flit without counting it and takes
-no request from its FIFO. The crossbar and the members must answer every read
-within that lifetime. The protocol and its checks are described in
-``protocol.rst``.
+Every response arrives within the response lifetime of 960 cycles from its
+read. One generation bit tells two lives of a tag apart, so the allocator
+holds a tag back from a life with the generation of an earlier one until 960
+cycles after that life's last read. Each tag keeps saturating ages, in units
+of 32 cycles, since the last read of its current life and of the two lives
+before. At one result every four cycles a tag comes back to the same
+generation after 1,024 cycles, so the hold stalls nothing at the stated rate.
+
+Reads issued before an ``rst_n`` can be answered after it, and the ages are
+lost with the reset. For ``RESPONSE_LIFETIME`` (1024) cycles after its reset
+ends the slice drops every flit without counting it and takes no request from
+its FIFO. The protocol and its checks are described in ``protocol.rst``.
 
 Resets
 ------
