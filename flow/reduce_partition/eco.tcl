@@ -41,11 +41,15 @@ global_route -start_incremental
 # timing of the slice reads a few ps worse than the partition alone.
 set hold_target 5
 
-# scan shift first, where scan_en is free
+# Scan shift comes first, with scan_en and the self-test select free. Slew is repaired here
+# too, because the functional case values leave nets such as the self-test compare enables
+# constant, and the repair passes them by, where the sign-off limit still holds. A tenth of
+# each limit is kept in hand for the sign-off extraction.
 read_sdc [file dirname $::env(SDC)]/shift.sdc
 set_propagated_clock [all_clocks]
 puts "eco: routed, scan shift"
 report_worst_slack -min
+repair_design -slew_margin 10 -cap_margin 10
 if {[worst_slack -min] < $hold_target} {
     repair_timing -hold -hold_margin $hold_target
 }
@@ -56,7 +60,7 @@ puts "eco: routed"
 report_tns
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0
 }
