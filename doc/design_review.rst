@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it
 and were given only the requirements and the plan. Each finding below was
 shown with a concrete failing case and checked against the plan, which was then
-corrected. A second reading of the corrected plan added the cases S1 to S4.
+corrected. A second reading of the corrected plan added the cases S1 to S4, and the
+protocol models (``protocol.rst``) added M1.
 The last column names the testbench run (``+test=`` argument of
 ``tb/tb_reduce_slice.sv``) or the flow run that covers each one.
 
@@ -61,7 +62,7 @@ The last column names the testbench run (``+test=`` argument of
      - serious
      - Least recently released allocation and a generation bit in tag bit 7,
        checked by the tracker.
-     - ``errors``: late duplicate after release and reallocation
+     - ``config``: a late response after its tag came round again
    * - R7
      - A partner's first credit pulse met a counter still in reset, and the
        link ran one credit short for good.
@@ -76,43 +77,47 @@ The last column names the testbench run (``+test=`` argument of
      - serious
      - One-shot toggle start, ``trst_n`` abort through its own synchronizer,
        ``rst_n`` clears done and sets every fail flag.
-     - ``reset``: ``rst_n`` after a finished run with the instruction loaded,
-       status reads in every TCK cycle around ``rst_n``
+     - ``bist_resets``: ``rst_n`` after one and two finished runs with the
+       instruction loaded, status captures in every TCK cycle around ``rst_n``
    * - R9
      - March C- left background patterns in the group table that could pass
        parity as a group whose members never answer.
      - minor
      - The last step writes every entry empty with correct parity, and an
        empty group or a parity error gives an error result.
-     - ``bist``: a request right after the test. ``errors``: a forced parity
+     - ``bist``: a request right after the test. ``config``: a forced parity
        error
    * - R10
      - A chain stitched in placement order could end on the first stage of a
        synchronizer.
      - minor
      - No synchronizer flop is scanned.
-     - The chain check lists the first and last flop of every chain
+     - ``make check-scan-partition`` and ``make check-scan-top``: no
+       synchronizer flop in a chain or at its end
    * - R11
      - Eight 8.36 by 33.6 um reorder buffer macros do not fit in one row of a
        72 um partition.
      - serious
      - Two rows of four upright macros, mirrored in pairs around a shared pin
        channel.
-     - Partition floorplan and global route, the floorplan check
+     - ``make check-floorplan`` (orientation, shared channels, keep-outs),
+       global route of the partition without overflow
    * - R12
      - North input registers 80 ps late on a tree entering from the south put
        the mean 57 ps from the output registers, beyond sign-off's 50 ps.
      - serious
      - Port registers planned within 35 ps of the mean arrival and checked
        after each tree build.
-     - Clock script after the tree, sign-off's clocks check
+     - ``make check-clock-partition`` after each tree build, then sign-off's
+       clocks check
    * - R13
      - Alternating bumps at 50 um give about 3.4% of drop at 2.1 W/mm2,
        beyond the top's share.
      - serious
      - Top share 2.0%, partition 0.4%, wide and dense M8 and M9 mesh, bumps
        modeled across their pads, early estimate on the first floorplan.
-     - Early static IR estimate, then sign-off's ir check at each level
+     - ``runs/ir-estimate.rst`` (1.08% at the top, 0.29% in the partition),
+       then sign-off's ir check at each level
    * - R14
      - W of 1 takes eight cycles per result against the required four.
      - minor
@@ -124,21 +129,21 @@ The last column names the testbench run (``+test=`` argument of
      - serious
      - A TAP reset alone blocks only the test access port and aborts the
        self-test. The functional ports follow ``rst_n`` alone.
-     - ``reset``: ``trst_n`` alone in mid-traffic
+     - ``resets``: ``trst_n`` alone in traffic, which goes on
    * - S2
      - A read outstanding across ``rst_n`` answered a reallocated tag of the
        same generation, and a wrong sum was returned.
      - serious
      - After each ``rst_n`` the slice drops every flit and takes no request for
        the response lifetime (1024 cycles).
-     - ``reset``: stale response after ``rst_n``
+     - ``resets``: stale responses after ``rst_n``
    * - S3
      - After one BIST run the toggle flop held 1, and ``rst_n`` alone reset
        the ``clk`` side to 0, which then saw a start.
      - serious
      - The edge register is loaded from the settled synchronizer after
        ``rst_n`` and armed only then.
-     - ``reset``: ``rst_n`` alone after one and after two runs
+     - ``bist_resets``: ``rst_n`` alone after one and after two runs
    * - S4
      - Table B held random bits after power-up that passed parity one time in
        four, so reads went to random destinations.
@@ -146,4 +151,14 @@ The last column names the testbench run (``+test=`` argument of
      - A valid bit per entry in flops, cleared by ``rst_n`` and when the
        self-test takes the macros, set by a write. An invalid entry has no
        members.
-     - ``config``: a request to a group with only table A written
+     - ``config``: empty and invalid groups
+   * - M1
+     - A member answers one read twice. After the tag is released twice
+       within the response lifetime (the second life an error result), the
+       copy matches the third life's generation and is summed.
+     - serious
+     - A response lifetime of 960 cycles, and a hold in the allocator: a tag
+       takes the generation of an earlier life only 960 cycles after that
+       life's last read.
+     - Unit test of the tag tracker, and a directed duplicate in the
+       testbench
