@@ -8,6 +8,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/backend_top.mk
 include scripts/checks.mk
 -include tools/sim.mk
 

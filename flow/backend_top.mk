@@ -1,0 +1,1 @@
+.PHONY: cts-top route-top finish-top
