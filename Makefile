@@ -18,6 +18,15 @@ model:
 bench:
 	signoff run signoff/reduce_slice.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
+# every level to GDS, partition first, then the sign-off runs and the project's own checks
+signoff:
+	$(MAKE) finish-partition views-partition
+	$(MAKE) finish-top
+	signoff run signoff/reduce_partition.toml -j 8; echo $$? > $(BUILD)/signoff_partition.status
+	signoff run signoff/reduce_slice.toml -j 8; echo $$? > $(BUILD)/signoff_slice.status
+	$(MAKE) checks check-clock-partition check-floorplan
+	test "$$(cat $(BUILD)/signoff_partition.status)" = 0 && test "$$(cat $(BUILD)/signoff_slice.status)" = 0
+
 clean:
 	rm -rf $(BUILD)/reduce_partition $(BUILD)/reduce_slice
 
