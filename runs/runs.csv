@@ -12,3 +12,13 @@ place-t04,reduce_slice,place,24.4,0,-1.66,25,not run,42737
 place-t05,reduce_slice,place,-20.9,-55.0,-0.95,28,not run,47493
 place-t06,reduce_slice,place,63.4,0,-5.64,202,not run,47252
 place-t07,reduce_slice,place,57.1,0,-5.37,44,not run,47256
+cts-p01,reduce_partition,cts,27.0,0,14.8,not run,not run,5363
+groute-p01,reduce_partition,groute,17.2,0,12.4,7,not run,5375
+final-p01,reduce_partition,final,26.2,0,10.5,7,0,5375
+signoff-p01,reduce_partition,signoff,14.2,0,-40.5,7,0,5375
+cts-p02,reduce_partition,cts,34.4,0,14.9,not run,not run,5366
+groute-p02,reduce_partition,groute,23.8,0,14.1,2,not run,5377
+final-p02,reduce_partition,final,39.7,0,14.1,2,0,5378
+signoff-p02,reduce_partition,signoff,38.0,0,14.0,2,0,5378
+final-p03,reduce_partition,final,39.7,0,14.5,2,0,5378
+signoff-p03,reduce_partition,signoff,47.3,0,14.0,2,0,5378
