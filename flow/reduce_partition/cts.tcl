@@ -295,6 +295,57 @@ close $chain_file
 puts "cts: $chains chains of [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}] flops, $lockups lockup latches"
 global_connect
 
+# Clock buffers switch every cycle and draw more current than any other cell. Each is
+# centred on the nearest VDD strap whose vias reach its row, to avoid the drop along a
+# thin rail that ends at a macro's keep-out. The rows are legalized below.
+set m5 [[$db getTech] findLayer M5]
+set vdd_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach sbox [$swire getWires] {
+        if {[$sbox getTechLayer] eq $m5 && [$sbox getDX] < [$sbox getDY]} {
+            lappend vdd_straps [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        }
+    }
+}
+set keep_outs {}
+set margin [expr {round(1.6 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keep_outs [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+}
+lassign [site_size] site_width row_height
+set site_step [expr {round($site_width * $dbu)}]
+set core [$block getCoreArea]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|macro_clock_buffer_)} [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set centre [expr {$x + $width / 2}]
+    set best ""
+    foreach strap $vdd_straps {
+        set free 1
+        foreach box $keep_outs {
+            lassign $box left bottom right top
+            if {$strap >= $left && $strap <= $right && $y >= $bottom && $y <= $top} {
+                set free 0
+            }
+        }
+        if {$free && ($best eq "" || abs($strap - $centre) < abs($best - $centre))} {
+            set best $strap
+        }
+    }
+    set new_x [expr {[$core xMin] + round(($best - $width / 2 - [$core xMin]) / double($site_step)) * $site_step}]
+    $inst setLocation $new_x $y
+    incr moved
+}
+puts "cts: $moved clock buffers centred on VDD straps"
+
 # A buffer stands between a port and any gate behind it, so that the top sees one known
 # load and drive at each pin; ports at registers and buffers keep them.
 set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
