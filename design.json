@@ -73,7 +73,9 @@
       "tb/tb_reduce_slice.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/reduce_vectors.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
