@@ -20,10 +20,6 @@ module read_issue
   output logic [ADDRESS_BITS-1:0]       rrq_address,
   input  logic                          rrq_credit,
 
-  // the read request at the pins, for the tag reuse hold
-  output logic                          issued_valid,
-  output logic [TAG_BITS-1:0]           issued_tag,
-
   output logic                          empty
 );
 
@@ -107,15 +103,11 @@ module read_issue
   );
 
   // output register
-  // the tracker takes its own copy of the request, which keeps its load off
-  // the registers that drive the pins
   always_ff @(posedge clk) begin
     if (reset) begin
       rrq_valid <= 1'b0;
-      issued_valid <= 1'b0;
     end else begin
       rrq_valid <= issue;
-      issued_valid <= issue;
     end
   end
 
@@ -125,7 +117,6 @@ module read_issue
       rrq_member <= member;
       rrq_destination <= entry_destinations[read_pointer][DESTINATION_BITS*member +: DESTINATION_BITS];
       rrq_address <= entry_address[read_pointer];
-      issued_tag <= entry_tag[read_pointer][TAG_BITS-1:0];
     end
   end
 

@@ -25,9 +25,6 @@ package reduce_pkg;
   localparam int CREDIT_START_DELAY = 8;
   localparam int CREDIT_COUNT_BITS = 5;
   localparam int RESPONSE_LIFETIME = 1024;
-  // Every response, a duplicate included, reaches the pins within this many
-  // cycles of its read request. RESPONSE_LIFETIME is the quiet period after reset.
-  localparam int RESPONSE_LATENCY_LIMIT = 960;
 
   // result path
   localparam int RESULT_FIFO_DEPTH = 64;

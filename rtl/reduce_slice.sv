@@ -269,12 +269,8 @@ module reduce_slice
   );
 
   // read-request channels
-  logic                read_empty0;
-  logic                read_empty1;
-  logic                issued0_valid;
-  logic [TAG_BITS-1:0] issued0_tag;
-  logic                issued1_valid;
-  logic [TAG_BITS-1:0] issued1_tag;
+  logic read_empty0;
+  logic read_empty1;
 
   read_issue u_read_issue0 (
     .clk               (clk),
@@ -291,8 +287,6 @@ module reduce_slice
     .rrq_destination   (rrq0_destination),
     .rrq_address       (rrq0_address),
     .rrq_credit        (rrq0_credit),
-    .issued_valid      (issued0_valid),
-    .issued_tag        (issued0_tag),
     .empty             (read_empty0)
   );
 
@@ -311,8 +305,6 @@ module reduce_slice
     .rrq_destination   (rrq1_destination),
     .rrq_address       (rrq1_address),
     .rrq_credit        (rrq1_credit),
-    .issued_valid      (issued1_valid),
-    .issued_tag        (issued1_tag),
     .empty             (read_empty1)
   );
 
@@ -372,10 +364,6 @@ module reduce_slice
     .alloc_ready       (alloc_ready),
     .alloc_tag         (alloc_tag),
     .alloc_generation  (alloc_generation),
-    .issued0_valid     (issued0_valid),
-    .issued0_tag       (issued0_tag),
-    .issued1_valid     (issued1_valid),
-    .issued1_tag       (issued1_tag),
     .pick_enable       (pick_enable),
     .pick_valid        (pick_valid),
     .pick_tag          (pick_tag),

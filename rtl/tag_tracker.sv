@@ -29,12 +29,6 @@ module tag_tracker
   output logic [TAG_BITS-1:0]     alloc_tag,
   output logic                    alloc_generation,
 
-  // read requests at the pins
-  input  logic                    issued0_valid,
-  input  logic [TAG_BITS-1:0]     issued0_tag,
-  input  logic                    issued1_valid,
-  input  logic [TAG_BITS-1:0]     issued1_tag,
-
   // pick
   input  logic                    pick_enable,
   output logic                    pick_valid,
@@ -55,13 +49,6 @@ module tag_tracker
   // smaller, because the pointer is updated from the registered grant.
   localparam int PICK_SPACING = READ_CYCLES > 2 ? READ_CYCLES : 2;
   localparam int SPACING_BITS = $clog2(PICK_SPACING);
-
-  // Ages count epochs of AGE_UNIT cycles and saturate. An age of n epochs
-  // guarantees only (n-1)*AGE_UNIT cycles, hence the epoch added to the hold.
-  localparam int AGE_UNIT = 32;
-  localparam int EPOCH_BITS = $clog2(AGE_UNIT);
-  localparam int HOLD_EPOCHS = (RESPONSE_LATENCY_LIMIT + AGE_UNIT - 1) / AGE_UNIT + 1;
-  localparam int AGE_BITS = $clog2(HOLD_EPOCHS + 1);
 
   // per-tag state
   logic [TAG_COUNT-1:0]                   busy;
@@ -186,67 +173,6 @@ module tag_tracker
 
   assign release_taken = |release_hit;
 
-  // tag reuse hold
-  // One generation bit tells only two lives of a tag apart, so a tag starts a
-  // life only once every response to its life before last is due. Each tag
-  // keeps the age of the last read of its present life and of the two lives
-  // before. The present life's age is needed only while the tag is busy and
-  // the age of the life before last only while it is free, so one register
-  // holds both and the release swaps it with the last life's age. A life
-  // without reads starts its age saturated and holds nothing back.
-  logic [EPOCH_BITS-1:0]              epoch;
-  logic                               tick;
-  logic [TAG_COUNT-1:0]               read_hit;
-  logic [TAG_COUNT-1:0][AGE_BITS-1:0] swap_age;
-  logic [TAG_COUNT-1:0][AGE_BITS-1:0] last_age;
-  logic [TAG_COUNT-1:0]               reusable;
-
-  function automatic logic [AGE_BITS-1:0] older(input logic [AGE_BITS-1:0] age);
-    return &age ? age : age + 1'b1;
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      epoch <= '0;
-      tick <= 1'b0;
-    end else begin
-      epoch <= epoch + 1'b1;
-      tick <= &epoch;
-    end
-  end
-
-  for (genvar t = 0; t < TAG_COUNT; t++) begin : g_age
-    assign read_hit[t] = (issued0_valid && issued0_tag == TAG_BITS'(t))
-                         || (issued1_valid && issued1_tag == TAG_BITS'(t));
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        swap_age[t] <= '1;
-        last_age[t] <= '1;
-      end else begin
-        if (release_hit[t]) begin
-          swap_age[t] <= last_age[t];
-          last_age[t] <= swap_age[t];
-        end else begin
-          if (read_hit[t]) begin
-            swap_age[t] <= '0;
-          end else if (alloc_hit[t]) begin
-            swap_age[t] <= '1;
-          end else if (tick) begin
-            swap_age[t] <= older(swap_age[t]);
-          end
-          if (tick) begin
-            last_age[t] <= older(last_age[t]);
-          end
-        end
-      end
-    end
-
-    // read only for free tags, whose swap register holds the life before last
-    assign reusable[t] = swap_age[t] >= AGE_BITS'(HOLD_EPOCHS);
-  end
-
-  // free list, least recently released first
   tag_allocator u_allocator (
     .clk             (clk),
     .reset           (reset),
@@ -255,8 +181,7 @@ module tag_tracker
     .tag             (alloc_tag),
     .offer           (release_valid),
     .give            (release_taken),
-    .give_tag        (release_tag),
-    .reusable        (reusable)
+    .give_tag        (release_tag)
   );
 
   // ready detect and pick

@@ -8,12 +8,6 @@ module tag_tracker_tb;
   localparam int DRAIN_LIMIT = 20000;
   localparam int PICK_SPACING = READ_CYCLES > 2 ? READ_CYCLES : 2;
 
-  // tag reuse hold: ages in epochs of 32 cycles, saturating at 31
-  localparam int AGE_UNIT = 32;
-  localparam int HOLD_EPOCHS = 31;
-  localparam int AGE_SATURATED = 31;
-  localparam longint NEVER = -1000000;
-
   typedef enum int {FREE, WAITING, PICKED} tag_state_t;
 
   logic                    clk = 1'b0;
@@ -37,10 +31,6 @@ module tag_tracker_tb;
   logic                    alloc_ready;
   logic [TAG_BITS-1:0]     alloc_tag;
   logic                    alloc_generation;
-  logic                    issued0_valid = 1'b0;
-  logic [TAG_BITS-1:0]     issued0_tag = '0;
-  logic                    issued1_valid = 1'b0;
-  logic [TAG_BITS-1:0]     issued1_tag = '0;
   logic                    pick_enable = 1'b0;
   logic                    pick_valid;
   logic [TAG_BITS-1:0]     pick_tag;
@@ -62,22 +52,6 @@ module tag_tracker_tb;
   int         pointer;
   int         spacing;
   int         grants_waited [TAG_COUNT];
-
-  // reuse hold, as the plan describes it: epoch, ages and the registered
-  // hold of the head of the free list
-  int         epoch;
-  bit         tick;
-  int         current_age [TAG_COUNT];
-  int         last_age [TAG_COUNT];
-  int         before_age [TAG_COUNT];
-  bit         head_reusable;
-  bit         head_bypassed;
-
-  // cycles of the last read of the present life and of the two before,
-  // for the check of the hold in cycles
-  longint     read_current [TAG_COUNT];
-  longint     read_last [TAG_COUNT];
-  longint     read_before [TAG_COUNT];
 
   // expected outputs, kept for four cycles ahead
   bit         write_due [4][2];
@@ -103,7 +77,6 @@ module tag_tracker_tb;
   int         release_percent;
   int         enable_percent;
   int         drop_window;
-  int         read_percent;
   bit         draining;
 
   // tallies
@@ -117,9 +90,6 @@ module tag_tracker_tb;
   longint     silent_drops;
   longint     both_channel_same_tag;
   longint     bypass_refills;
-  longint     reads;
-  longint     held_cycles;
-  longint     refused_allocations;
 
   function automatic void fail(string message);
     errors++;
@@ -139,18 +109,8 @@ module tag_tracker_tb;
       sent[t] = '0;
       picks_since_alloc[t] = 0;
       grants_waited[t] = 0;
-      current_age[t] = AGE_SATURATED;
-      last_age[t] = AGE_SATURATED;
-      before_age[t] = AGE_SATURATED;
-      read_current[t] = NEVER;
-      read_last[t] = NEVER;
-      read_before[t] = NEVER;
       free_list.push_back(t);
     end
-    epoch = 0;
-    tick = 1'b0;
-    head_reusable = 1'b1;
-    head_bypassed = 1'b0;
     releasable.delete();
     pointer = 0;
     spacing = 0;
@@ -164,14 +124,6 @@ module tag_tracker_tb;
     for (int c = 0; c < 2; c++) begin
       last_valid[c] = 1'b0;
     end
-  endfunction
-
-  function automatic int older(int age);
-    return age < AGE_SATURATED ? age + 1 : age;
-  endfunction
-
-  function automatic bit expected_alloc_ready();
-    return free_list.size() != 0 && head_reusable;
   endfunction
 
   function automatic bit is_ready(int t);
@@ -246,36 +198,12 @@ module tag_tracker_tb;
       releasable.push_back(t);
     end
 
-    if (alloc_ready !== expected_alloc_ready()) begin
-      fail($sformatf("alloc_ready %b with %0d free tags, head held %b", alloc_ready, free_list.size(),
-                     !head_reusable));
-    end
-
-    // the head is offered while it is held too, and nothing behind it is
-    if (free_list.size() != 0) begin
+    if (alloc_ready !== (free_list.size() != 0)) begin
+      fail($sformatf("alloc_ready %b with %0d free tags", alloc_ready, free_list.size()));
+    end else if (alloc_ready) begin
       if (int'(alloc_tag) != free_list[0] || alloc_generation !== generation[free_list[0]]) begin
         fail($sformatf("allocation offers tag %0d generation %b, expected %0d generation %b",
                        alloc_tag, alloc_generation, free_list[0], generation[free_list[0]]));
-      end
-    end
-
-    // the hold in cycles: every response to the life before last is in, at
-    // most RESPONSE_LATENCY_LIMIT cycles after its read, before the tag is
-    // offered; and it is held no longer than the epochs and the two releases
-    // can round it up
-    if (free_list.size() != 0) begin
-      longint since;
-      since = cycle - read_before[free_list[0]];
-      if (alloc_ready === 1'b1 && since <= RESPONSE_LATENCY_LIMIT) begin
-        fail($sformatf("tag %0d offered %0d cycles after the last read of its life before last", free_list[0],
-                       since));
-      end
-      if (alloc_ready === 1'b0 && !head_bypassed) begin
-        held_cycles++;
-        if (since > RESPONSE_LATENCY_LIMIT + 3 * AGE_UNIT + 4) begin
-          fail($sformatf("tag %0d still held %0d cycles after the last read of its life before last",
-                         free_list[0], since));
-        end
       end
     end
 
@@ -364,40 +292,6 @@ module tag_tracker_tb;
     tag = {generation[t], 7'(t)};
   endtask
 
-  task automatic idle_inputs();
-    rsp0_valid = 1'b0;
-    rsp1_valid = 1'b0;
-    alloc_valid = 1'b0;
-    release_valid = 1'b0;
-    issued0_valid = 1'b0;
-    issued1_valid = 1'b0;
-  endtask
-
-  task automatic issue_read(int c, int t);
-    if (c == 0) begin
-      issued0_valid = 1'b1;
-      issued0_tag = 7'(t);
-    end else begin
-      issued1_valid = 1'b1;
-      issued1_tag = 7'(t);
-    end
-  endtask
-
-  task automatic drive_read(int c);
-    int candidates [$];
-    if ($urandom_range(99) >= read_percent) begin
-      return;
-    end
-    for (int t = 0; t < TAG_COUNT; t++) begin
-      if (state[t] == WAITING && expected[t] != '0) begin
-        candidates.push_back(t);
-      end
-    end
-    if (candidates.size() != 0) begin
-      issue_read(c, candidates[$urandom_range(candidates.size() - 1)]);
-    end
-  endtask
-
   // inputs of the current cycle
   task automatic drive_inputs(output bit reset_now);
     bit       valid [2];
@@ -406,7 +300,10 @@ module tag_tracker_tb;
 
     reset_now = cycle >= RESET_AT && cycle < RESET_AT + 3;
     reset = reset_now;
-    idle_inputs();
+    rsp0_valid = 1'b0;
+    rsp1_valid = 1'b0;
+    alloc_valid = 1'b0;
+    release_valid = 1'b0;
     if (reset_now) begin
       return;
     end
@@ -416,8 +313,6 @@ module tag_tracker_tb;
       alloc_percent = $urandom_range(10, 90);
       release_percent = $urandom_range(5, 60);
       enable_percent = $urandom_range(0, 9) < 2 ? $urandom_range(0, 30) : $urandom_range(60, 100);
-      // phases without reads keep the free list short, as before the hold
-      read_percent = $urandom_range(0, 9) < 4 ? 0 : $urandom_range(1, 60);
     end
     if (drop_window > 0) begin
       drop_window--;
@@ -428,8 +323,7 @@ module tag_tracker_tb;
 
     pick_enable = draining || $urandom_range(99) < enable_percent;
 
-    // an allocation is also asked for while the tracker refuses it
-    if (!draining && (alloc_ready || $urandom_range(9) == 0) && $urandom_range(99) < alloc_percent) begin
+    if (!draining && alloc_ready && $urandom_range(99) < alloc_percent) begin
       int kind;
       alloc_valid = 1'b1;
       kind = $urandom_range(99);
@@ -461,12 +355,6 @@ module tag_tracker_tb;
       end
     end
 
-    // read requests leave for waiting tags only, as in the slice
-    if (!draining) begin
-      drive_read(0);
-      drive_read(1);
-    end
-
     make_header(0, -1, valid[0], tag[0], member[0]);
     if (valid[0] && tag[0][7] == generation[tag[0][6:0]] && state[tag[0][6:0]] == WAITING
         && $urandom_range(99) < 30) begin
@@ -493,9 +381,6 @@ module tag_tracker_tb;
     int slot;
     bit [7:0] arrive [TAG_COUNT];
     int grant;
-    int released;
-    int allocated;
-    bit reusable [TAG_COUNT];
 
     if (reset_now) begin
       clear_model();
@@ -506,44 +391,6 @@ module tag_tracker_tb;
     for (int t = 0; t < TAG_COUNT; t++) begin
       arrive[t] = '0;
     end
-
-    // ages at the end of the cycle, from their values during it
-    released = -1;
-    if (release_valid && state[release_tag] != FREE) begin
-      released = int'(release_tag);
-    end
-    allocated = -1;
-    if (alloc_valid && alloc_ready) begin
-      allocated = free_list[0];
-    end
-    for (int t = 0; t < TAG_COUNT; t++) begin
-      bit read_now;
-      reusable[t] = before_age[t] >= HOLD_EPOCHS;
-      read_now = (issued0_valid && int'(issued0_tag) == t) || (issued1_valid && int'(issued1_tag) == t);
-      if (read_now) begin
-        read_current[t] = cycle;
-        reads++;
-      end
-      if (t == released) begin
-        before_age[t] = last_age[t];
-        last_age[t] = current_age[t];
-        read_before[t] = read_last[t];
-        read_last[t] = read_current[t];
-      end else if (tick) begin
-        before_age[t] = older(before_age[t]);
-        last_age[t] = older(last_age[t]);
-      end
-      if (read_now) begin
-        current_age[t] = 0;
-      end else if (t == allocated) begin
-        current_age[t] = AGE_SATURATED;
-        read_current[t] = NEVER;
-      end else if (tick) begin
-        current_age[t] = older(current_age[t]);
-      end
-    end
-    tick = epoch == AGE_UNIT - 1;
-    epoch = (epoch + 1) % AGE_UNIT;
 
     // headers registered last cycle are checked now
     for (int c = 0; c < 2; c++) begin
@@ -633,17 +480,6 @@ module tag_tracker_tb;
       if (alloc_mask == '0) begin
         releasable.push_back(t);
       end
-    end else if (alloc_valid) begin
-      refused_allocations++;
-    end
-
-    // the hold of the new head is registered; a tag released straight to
-    // the head is looked up a cycle later
-    head_bypassed = free_list.size() != 0 && free_list[0] == released;
-    if (free_list.size() == 0 || head_bypassed) begin
-      head_reusable = 1'b0;
-    end else begin
-      head_reusable = reusable[free_list[0]];
     end
 
     last_valid[0] = rsp0_valid;
@@ -652,143 +488,6 @@ module tag_tracker_tb;
     last_valid[1] = rsp1_valid;
     last_tag[1] = rsp1_tag;
     last_member[1] = rsp1_member;
-  endtask
-
-  // directed cases, one cycle at a time: outputs checked, then inputs driven
-  task automatic begin_cycle();
-    check_outputs();
-    idle_inputs();
-    drop_all = 1'b0;
-    pick_enable = 1'b1;
-  endtask
-
-  task automatic end_cycle(bit reset_now = 1'b0);
-    reset = reset_now;
-    update_model(reset_now);
-    @(posedge clk);
-    #0.2;
-    cycle++;
-  endtask
-
-  // lives without reads, allocated whenever offered and released a cycle later
-  task automatic empty_lives();
-    alloc_valid = 1'b1;
-    alloc_mask = '0;
-    if (releasable.size() != 0) begin
-      release_valid = 1'b1;
-      release_tag = 7'(releasable.pop_front());
-    end
-  endtask
-
-  // A tag whose life L1 reads, followed by a quick empty life L2, is held
-  // from L3 until the lifetime after L1's last read has passed. Bursts of
-  // lives without reads, before and after, never stall.
-  task automatic directed_hold();
-    int     watched;
-    int     lives;
-    longint last_read;
-    longint held_from;
-    longint allocated_at;
-
-    repeat (3) begin
-      begin_cycle();
-      end_cycle(1'b1);
-    end
-    last_pick_cycle = -1;
-
-    repeat (700 + $urandom_range(0, AGE_UNIT - 1)) begin
-      begin_cycle();
-      if (alloc_ready !== 1'b1) begin
-        fail("a burst of lives without reads stalled");
-      end
-      empty_lives();
-      end_cycle();
-    end
-
-    // L1 reads member 0 on channel 0, then member 4 on channel 1
-    begin_cycle();
-    watched = free_list[0];
-    alloc_valid = 1'b1;
-    alloc_mask = 8'h11;
-    end_cycle();
-    repeat (2) begin
-      begin_cycle();
-      end_cycle();
-    end
-    begin_cycle();
-    issue_read(0, watched);
-    end_cycle();
-    repeat (3) begin
-      begin_cycle();
-      end_cycle();
-    end
-    begin_cycle();
-    issue_read(1, watched);
-    last_read = cycle;
-    end_cycle();
-    begin_cycle();
-    rsp0_valid = 1'b1;
-    rsp0_tag = {generation[watched], 7'(watched)};
-    rsp0_member = 2'd0;
-    rsp1_valid = 1'b1;
-    rsp1_tag = {generation[watched], 7'(watched)};
-    rsp1_member = 2'd0;
-    end_cycle();
-
-    // L1 is picked and released among empty lives, L2 follows at once
-    lives = 1;
-    held_from = -1;
-    allocated_at = -1;
-    while (lives < 3 && cycle < last_read + 2 * RESPONSE_LATENCY_LIMIT) begin
-      begin_cycle();
-      if (free_list.size() != 0 && free_list[0] == watched && state[watched] == FREE) begin
-        if (alloc_ready === 1'b1) begin
-          lives++;
-          if (lives == 3) begin
-            allocated_at = cycle;
-          end
-        end else if (lives == 2 && held_from < 0) begin
-          held_from = cycle;
-        end else if (lives == 1) begin
-          fail($sformatf("life L2 of tag %0d held", watched));
-        end
-      end else if (alloc_ready !== 1'b1 && free_list.size() != 0) begin
-        fail($sformatf("tag %0d held, only tag %0d should be", free_list[0], watched));
-      end
-      empty_lives();
-      end_cycle();
-    end
-
-    if (held_from < 0 || held_from - last_read >= RESPONSE_LATENCY_LIMIT) begin
-      fail($sformatf("life L3 of tag %0d was not held before %0d cycles (held from %0d cycles)", watched,
-                     RESPONSE_LATENCY_LIMIT, held_from < 0 ? -1 : held_from - last_read));
-    end
-    if (allocated_at < 0 || allocated_at - last_read <= RESPONSE_LATENCY_LIMIT
-        || allocated_at - last_read > RESPONSE_LATENCY_LIMIT + 3 * AGE_UNIT + 4) begin
-      fail($sformatf("life L3 of tag %0d allocated %0d cycles after the last read of L1", watched,
-                     allocated_at < 0 ? -1 : allocated_at - last_read));
-    end
-    $display("hold: L3 of tag %0d held from %0d to %0d cycles after the last read of L1", watched,
-             held_from - last_read, allocated_at - last_read);
-
-    repeat (300) begin
-      begin_cycle();
-      if (alloc_ready !== 1'b1) begin
-        fail("a burst of lives without reads stalled after the hold");
-      end
-      empty_lives();
-      end_cycle();
-    end
-
-    // drain
-    repeat (8) begin
-      begin_cycle();
-      if (releasable.size() != 0) begin
-        release_valid = 1'b1;
-        release_tag = 7'(releasable.pop_front());
-      end
-      end_cycle();
-    end
   endtask
 
   initial begin
@@ -844,8 +543,6 @@ module tag_tracker_tb;
       cycle++;
     end
 
-    directed_hold();
-
     for (int t = 0; t < TAG_COUNT; t++) begin
       if (state[t] != FREE) begin
         fail($sformatf("tag %0d not free at the end", t));
@@ -860,8 +557,6 @@ module tag_tracker_tb;
              accepted, dropped_expected, dropped_seen, silent_drops);
     $display("same tag on both channels %0d, releases into an empty free list %0d",
              both_channel_same_tag, bypass_refills);
-    $display("reads %0d, cycles with the head held %0d, allocations refused %0d", reads, held_cycles,
-             refused_allocations);
     if (errors == 0) begin
       $display("PASS");
     end else begin
