@@ -157,8 +157,8 @@ The last column names the testbench run (``+test=`` argument of
        within the response lifetime (the second life an error result), the
        copy matches the third life's generation and is summed.
      - serious
-     - A response lifetime of 960 cycles, and a hold in the allocator: a tag
-       takes the generation of an earlier life only 960 cycles after that
-       life's last read.
-     - Unit test of the tag tracker, and a directed duplicate in the
-       testbench
+     - None in the design. A hold of the tag for the response lifetime was
+       built and lowered the sustained rate to 4.53 cycles per result, so the
+       interface requires that a member never answers a read twice.
+     - Directed duplicate in the testbench (``config``), listed as a miss;
+       ``runs/tag-reuse-hold.rst``

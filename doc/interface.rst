@@ -23,7 +23,7 @@ Groups                                    32
 Response credits on each channel          8
 Request credits                           4
 Result FIFO entries                       64
-Response lifetime                         960 cycles
+Response lifetime                         1024 cycles
 Quiet period after ``rst_n``              1024 cycles
 Members read per lane per cycle (W)       2
 ========================================  =========
@@ -315,15 +315,15 @@ round trip from a read request at the pins to its response at the pins must
 stay within 480 cycles for that rate. A longer round trip lowers the rate in
 proportion and does not stop the slice.
 
-Every response, a duplicate included, must reach the slice within 960
-cycles of its read request (the response lifetime). One generation bit tells
-only two lives of a tag apart, so a tag is not allocated again with the
-generation of an earlier life until 960 cycles after the last read request of
-that life. A late or duplicated flit is therefore always dropped and counted.
-At one result every four cycles a tag returns to the same generation after
-1,024 cycles, so this hold costs no throughput at the stated rate. It slows
-only bursts of requests that release their tags faster, such as requests to
-an empty group.
+Every response must reach the slice within 1,024 cycles of its read request
+(the response lifetime), which is also the length of the quiet period after
+reset. The generation bit tells two successive lives of a tag apart, so a late
+or duplicated flit is dropped and counted while its tag has been released at
+most once since the read. A copy that arrives after the second release of its
+tag can be taken for a response of the tag's third life. A member must
+therefore never answer one read twice. The slice does not hold tags back to
+close this case, because such a hold lowers the sustained rate below one
+result every four cycles.
 
 Resets
 ------

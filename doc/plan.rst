@@ -174,17 +174,18 @@ Because each (tag, member) pair has its own reorder buffer slot, a flit is
 never refused for space, and its credit returns in the cycle after it is
 accepted.
 
-Every response arrives within the response lifetime of 960 cycles from its
-read. One generation bit tells two lives of a tag apart, so the allocator
-holds a tag back from a life with the generation of an earlier one until 960
-cycles after that life's last read. Each tag keeps saturating ages, in units
-of 32 cycles, since the last read of its current life and of the two lives
-before. At one result every four cycles a tag comes back to the same
-generation after 1,024 cycles, so the hold stalls nothing at the stated rate.
+One generation bit tells only two lives of a tag apart. A copy of a flit
+that arrives after the second release of its tag can match the third life
+(``protocol.rst``). A hold that kept a tag from the generation of an earlier
+life for the response lifetime was built and measured: it lowered the
+sustained rate to one result every 4.53 cycles, because random crossbar
+latencies bring a tag back to its generation within 768 to 960 cycles
+(``runs/tag-reuse-hold.rst``). It was taken out, and the interface requires
+that a member never answers one read twice.
 
-Reads issued before an ``rst_n`` can be answered after it, and the ages are
-lost with the reset. For ``RESPONSE_LIFETIME`` (1024) cycles after its reset
-ends the slice drops every flit without counting it and takes no request from
+Reads issued before an ``rst_n`` can be answered after it, and a tag can then
+be reused with the same generation. For ``RESPONSE_LIFETIME`` (1024) cycles
+after its reset ends the slice drops every flit without counting it and takes no request from
 its FIFO. The protocol and its checks are described in ``protocol.rst``.
 
 Resets
