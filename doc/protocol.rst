@@ -131,7 +131,10 @@ A's response is accepted for C. C's own response is then dropped as a
 duplicate. The model passes once a tag is held in the free list while a read
 of its next generation may still be answered, that is for
 ``RESPONSE_LIFETIME`` cycles after the last read of the life before last.
-This hold is not yet in the plan or the interface specification.
+Such a hold was built and lowered the sustained rate below one result every
+four cycles (``runs/tag-reuse-hold.rst``), so the design leaves it out and the
+interface specification requires instead that a member never answers one read
+twice. The directed test below stays as a listed miss.
 
 **The quiet period is needed.** Without it a read issued before ``rst_n`` is
 answered after it and accepted for the tag's first new life, which again has
