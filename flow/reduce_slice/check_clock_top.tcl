@@ -1,0 +1,193 @@
+set corner $::env(CORNER)
+set def_file $::env(DEF)
+set stage [file tail [file dirname $def_file]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set partition_lib $::env(PARTITION_VIEWS)/reduce_partition_$corner.lib
+
+# limits in ps
+set latency_limit 595
+set skew_limit 100
+set port_limit 35
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach tag {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set memories {fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46}
+foreach memory $memories {
+    read_lef $platform_dir/lef/$memory.lef
+}
+read_lef $::env(PARTITION_VIEWS)/reduce_partition.lef
+foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach memory $memories {
+    read_liberty $lib_dir/$memory.lib
+}
+read_liberty $partition_lib
+read_def $def_file
+
+set ::clock_tree_built 1
+read_sdc constraints/reduce_slice/func.sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+
+# The partition's registers sit behind its own tree. Its view gives the earliest and the latest
+# of them as clock tree paths from its clock pin, early and late derates included, as tables
+# over the slew at the pin.
+proc view_table {text type} {
+    if {![regexp "timing_type : $type;\\s*cell_rise\\(\\w+\\) \{\\s*values\\(\"(\[^\"\]+)\"" $text -> values]} {
+        puts "FAIL: no $type in the partition's view"
+        exit 1
+    }
+    split $values ,
+}
+set view [open $partition_lib]
+set view_text [read $view]
+close $view
+regexp {lu_table_template\(template_8\) \{[^\}]*index_1\("([^"]+)"\)} $view_text -> slews
+set slews [split $slews ,]
+set earliest_table [view_table $view_text min_clock_tree_path]
+set latest_table [view_table $view_text max_clock_tree_path]
+proc lookup {table slew} {
+    global slews
+    for {set index 1} {$index < [llength $slews] - 1 && $slew > [lindex $slews $index]} {incr index} {}
+    set x0 [lindex $slews [expr {$index - 1}]]
+    set x1 [lindex $slews $index]
+    set y0 [lindex $table [expr {$index - 1}]]
+    set y1 [lindex $table $index]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+# arrival of the rising edge at a pin: early, late and their middle
+proc arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        puts "FAIL: no clock arrival at [get_full_name $pin]"
+        exit 1
+    }
+    list $early $late [expr {($early + $late) / 2}]
+}
+
+# clock pins of the rising-edge registers of clk, and of the memories and partitions
+set block_cells {}
+set memory_pins {}
+set partition_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    dict set block_cells [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$master in $memories} {
+            lappend memory_pins $pin
+        } else {
+            lappend partition_pins $pin
+        }
+    }
+}
+set registers {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {![dict exists $block_cells [get_full_name [get_cells -of_objects $pin]]]} {
+        dict set registers [get_full_name $pin] [arrival $pin]
+    }
+}
+if {![dict size $registers] || ![llength $memory_pins] || [llength $partition_pins] != 4} {
+    puts "FAIL: [dict size $registers] registers, [llength $memory_pins] memory clock pins, [llength $partition_pins] partition clock pins"
+    exit 1
+}
+
+set middles [lmap times [dict values $registers] {lindex $times 2}]
+set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+set lates [lmap times [dict values $registers] {lindex $times 1}]
+puts [format "clock reduce_slice %s %s: %d registers of clk, arrival %.1f to %.1f ps, mean %.1f ps" $stage $corner \
+    [dict size $registers] [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] $mean]
+
+foreach pin $memory_pins {
+    lassign [arrival $pin] early late middle
+    lappend middles $middle
+    lappend lates $late
+}
+set memory_middles [lrange $middles [dict size $registers] end]
+puts [format "clock reduce_slice %s %s: %d memory clock pins, arrival %.1f to %.1f ps" $stage $corner \
+    [llength $memory_pins] [tcl::mathfunc::min {*}$memory_middles] [tcl::mathfunc::max {*}$memory_middles]]
+
+# a partition's registers lie between its earliest and latest tree paths, each taken at the middle
+# of the 5% derates that the view carries
+foreach pin $partition_pins {
+    lassign [arrival $pin] early late middle
+    set slew [get_property $pin slew_max_rise]
+    set earliest [expr {[lookup $earliest_table $slew] / 0.95}]
+    set latest [expr {[lookup $latest_table $slew] / 1.05}]
+    lappend middles [expr {$middle + $earliest}] [expr {$middle + $latest}]
+    lappend lates [expr {$late + [lookup $latest_table $slew]}]
+    puts [format "clock reduce_slice %s %s: %s at %.1f ps, its registers %.1f to %.1f ps" $stage $corner \
+        [get_full_name $pin] $middle [expr {$middle + $earliest}] [expr {$middle + $latest}]]
+}
+
+set insertion [tcl::mathfunc::max {*}$lates]
+set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
+
+# registers on port paths: fed by a data input or feeding an output
+set data_inputs [delete_from_list [all_inputs] [get_ports {clk tck scan_en}]]
+set port_pins {}
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_pins [$path pin]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 20] {
+    lappend port_pins [get_property $path startpoint]
+}
+set port_cells {}
+foreach pin $port_pins {
+    if {![catch {get_full_name [get_cells -of_objects $pin]} cell]} {
+        dict set port_cells $cell 1
+    }
+}
+set worst_port 0.0
+set worst_name ""
+set port_count 0
+dict for {name times} $registers {
+    if {[dict exists $port_cells [string range $name 0 [expr {[string last / $name] - 1}]]]} {
+        incr port_count
+        set gap [expr {abs([lindex $times 2] - $mean)}]
+        if {$gap > $worst_port} {
+            set worst_port $gap
+            set worst_name $name
+        }
+    }
+}
+if {$port_count == 0} {
+    puts "FAIL: no port register found"
+    exit 1
+}
+puts "clock reduce_slice $stage $corner: $port_count port registers"
+
+set failures 0
+proc judge {label value limit} {
+    set verdict [expr {$value <= $limit ? "pass" : "FAIL"}]
+    puts [format "%s: %s %.1f ps, limit %.1f ps" $verdict $label $value $limit]
+    if {$verdict eq "FAIL"} {
+        incr ::failures
+    }
+}
+judge "$corner insertion delay to every register, the partitions' included" $insertion $latency_limit
+judge "$corner skew over registers, memories and the partitions' registers" $skew $skew_limit
+judge "$corner port register furthest from the mean ($worst_name)" $worst_port $port_limit
+exit [expr {$failures > 0}]

@@ -1,0 +1,461 @@
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../common.tcl
+source $script_dir/settings.tcl
+
+# slow and fast corners in one session, so that setup and hold are repaired together
+source $script_dir/corners_top.tcl
+read_db $build_dir/place/reduce_slice.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# The platform's clock wire is 51 ohm per um; the branches are routed on M4 and M5 at about 20.
+set_wire_rc -clock -layer M5
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set clock_net [$block findNet clk]
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDefUnits])}
+}
+proc dbu {value} {
+    expr {round($value * [[ord::get_db_block] getDefUnits])}
+}
+
+# The floorplan left the blocks' pins between the routing tracks (the partitions' M5 pins 12 nm
+# off theirs, the memories' M4 pins 8 to 18 nm), where the router finds no access to them. Each
+# block moves by less than a track so that its pins lie on the M5 tracks in x and the M4 tracks
+# in y, and the supply grid is built again around the blocks where they now stand.
+proc track_pattern {layer axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    if {$axis eq "x"} {
+        lassign [$grid getGridPatternX 0] origin count step
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+    }
+    list $origin $step
+}
+proc shift_onto {center pattern low high low_limit high_limit} {
+    lassign $pattern origin step
+    set shift [expr {-(($center - $origin) % $step)}]
+    if {$shift < -$step / 2 || $low + $shift < $low_limit} {
+        incr shift $step
+    }
+    if {$high + $shift > $high_limit} {
+        incr shift -$step
+    }
+    return $shift
+}
+set x_tracks [track_pattern M5 x]
+set y_tracks [track_pattern M4 y]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin_x ""
+    set pin_y ""
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+        set box [$iterm getBBox]
+        if {$layer eq "M5" && $pin_x eq ""} {
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        } elseif {$layer eq "M4" && $pin_y eq ""} {
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$box getDX] == [$box getDY]} {
+                set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    set box [$inst getBBox]
+    set dx [expr {$pin_x eq "" ? 0 : [shift_onto $pin_x $x_tracks [$box xMin] [$box xMax] [$core xMin] [$core xMax]]}]
+    set dy [expr {$pin_y eq "" ? 0 : [shift_onto $pin_y $y_tracks [$box yMin] [$box yMax] [$core yMin] [$core yMax]]}]
+    if {$dx || $dy} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+        $inst setPlacementStatus FIRM
+        # the keep-out stays where the rows were cut around it
+        set halo [$inst getHalo]
+        set keep_out [list [expr {[$halo xMin] + $dx}] [expr {[$halo yMin] + $dy}] \
+            [expr {[$halo xMax] - $dx}] [expr {[$halo yMax] - $dy}]]
+        odb::dbBox_destroy $halo
+        odb::dbBox_create $inst {*}$keep_out
+        puts "cts: [$inst getName] moved by $dx, $dy nm onto the tracks"
+    }
+}
+
+# the grid's M9 pins go too, or the new M9 straps stop at them
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                odb::dbBPin_destroy $bpin
+            }
+        }
+    }
+}
+source $script_dir/pdn.tcl
+
+# The memory clock pins come off the net before the tree is built, so that the builder does
+# not put them on one macro tree with the partitions, ahead of the registers.
+set memory_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in $memory_macros} {
+        dict lappend memory_clock_pins [$inst getName] [[$iterm getMTerm] getName]
+        $iterm disconnect
+    }
+}
+puts "cts: [dict size $memory_clock_pins] memories taken off the clock net"
+
+# partitions west to east, their clock pins and the channels between them
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_macro} {
+        lappend partitions [list [lindex [$inst getLocation] 0] $inst]
+    }
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+set partition_box [[lindex $partitions 0] getBBox]
+set partition_bottom [microns [$partition_box yMin]]
+set partition_top [microns [$partition_box yMax]]
+set partition_pins {}
+foreach inst $partitions {
+    set box [[$inst findITerm clk] getBBox]
+    lappend partition_pins [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set channels {}
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    lappend channels [microns [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]]
+}
+
+# The trunk runs in the south strip's rows just below the partitions' keep-out, from a root
+# beside the clock pin east to the middle channel, and splits there into a west and an east
+# half, each of which feeds the pins of two partitions, and a branch up the middle channel
+# to the north strip. Every tap is three buffers below the root.
+set south_y [expr {$partition_bottom - $halo_y - 2.0}]
+set north_y [expr {$partition_top + $halo_y + 2.0}]
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set root_master [$db findMaster BUFx16f_ASAP7_75t_L]
+proc trunk_buffer {name master input x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master clock_trunk_$name]
+    # the net takes its own name, since Verilog keeps one namespace for cells and wires
+    set net [odb::dbNet_create $block clock_trunk_${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+set sinks [lmap iterm [$clock_net getITerms] {set iterm}]
+set root [trunk_buffer root $root_master $clock_net [expr {[microns [$core xMin]] + 2.0}] $south_y]
+set middle [trunk_buffer middle $trunk_master $root [lindex $channels 1] $south_y]
+set west [trunk_buffer west $trunk_master $middle [lindex $channels 0] $south_y]
+set east [trunk_buffer east $trunk_master $middle [lindex $channels 2] $south_y]
+set riser [trunk_buffer riser $trunk_master $middle [lindex $channels 1] $south_y]
+set taps {}
+foreach pin_x $partition_pins half [list $west $west $east $east] index {0 1 2 3} {
+    lappend taps [trunk_buffer south$index $trunk_master $half $pin_x $south_y]
+}
+lappend taps [trunk_buffer north $trunk_master $riser [lindex $channels 1] $north_y]
+
+# Sinks above the middle of the partitions hang on the north tap, the others on the south tap
+# nearest in x; a partition's own pin on the tap below it.
+set north_from [expr {($partition_bottom + $partition_top) / 2}]
+set tap_loads [dict create]
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set index [lsearch $partitions $inst]
+    if {$index < 0 && $y > $north_from} {
+        set index 4
+    } elseif {$index < 0} {
+        set index 0
+        foreach pin_x $partition_pins candidate {0 1 2 3} {
+            if {abs($pin_x - $x) < abs([lindex $partition_pins $index] - $x)} {
+                set index $candidate
+            }
+        }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $taps $index]
+    dict incr tap_loads [[lindex $taps $index] getName]
+}
+dict for {name count} $tap_loads {
+    puts "cts: $name takes $count clock pins"
+}
+
+# The tree below each tap is balanced against the partition's insertion delay from its view,
+# and the trees against each other. The test clock gets a tree of its own.
+set tree_nets [lmap net $taps {$net getName}]
+lappend tree_nets [[[$block findBTerm tck] getNet] getName]
+clock_tree_synthesis -clk_nets $tree_nets \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -max_slew 60
+
+# clock tree cells and the nets that they drive
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# the trunk tap above a clock net
+proc tap_of {net} {
+    while {![string match clock_trunk_* [$net getName]]} {
+        set driver [clock_driver $net]
+        if {$driver eq "NULL" || [set net [input_net $driver]] eq "NULL"} {
+            return ""
+        }
+    }
+    $net getName
+}
+
+# leaf buffers: tree cells that drive register clock pins
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set driver [clock_driver [$clock_pin getNet]]
+    if {$driver ne "NULL" && [string match clock_trunk_* [tap_of [$clock_pin getNet]]]} {
+        dict set leaf_buffers [$driver getName] $driver
+    }
+}
+puts "cts: [dict size $leaf_buffers] leaf buffers"
+
+# Each memory gets its own buffer, fed from the net that feeds the nearest leaf buffer, so
+# that its clock pins arrive with the registers around it.
+set memory_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set memory_count 0
+dict for {name pins} $memory_clock_pins {
+    set inst [$block findInst $name]
+    set box [[$inst findITerm [lindex $pins 0]] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf [dict values $leaf_buffers] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set feed [input_net $best]
+    set buffer [odb::dbInst_create $block $memory_buffer_master "memory_clock_buffer_$memory_count"]
+    set memory_net [odb::dbNet_create $block "memory_clock_$memory_count"]
+    $memory_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $memory_net
+    foreach pin $pins {
+        [$inst findITerm $pin] connect $memory_net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s fed from %s, %.1f um from its leaf" $name [$feed getName] [microns $best_distance]]
+    incr memory_count
+}
+
+# A chain that passes between trunk taps needs a lockup latch at each crossing, and one that
+# runs through a channel or along the line between the north and south taps would cross back
+# and forth. Within each chain the flops are therefore grouped by tap, in the order of the
+# placement inside each group, with the tap of the first flop first and that of the last flop
+# last, so that both ends stay at the scan pins.
+set chains_in [open $build_dir/place/reduce_slice.chains]
+set chains {}
+foreach line [split [string trimright [read $chains_in]] \n] {
+    if {[regexp {^chain } $line]} {
+        lappend chains [list $line {}]
+    } else {
+        set flop [$block findInst [string map {\\ {}} [string trim $line]]]
+        set entry [lindex $chains end]
+        lset chains end 1 [linsert [lindex $entry 1] end [list $flop [tap_of [[$flop findITerm CLK] getNet]]]]
+    }
+}
+close $chains_in
+
+proc scan_output {flop} {
+    set output [$flop findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create [ord::get_db_block] "scan_[$flop getName]"]
+    }
+    $output getNet
+}
+
+# the latch sits beside the flop that launches into it and takes that flop's clock, so that the
+# data wire crosses between the taps instead of a clock wire
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+file mkdir $build_dir/cts
+set chains_out [open $build_dir/cts/reduce_slice.chains w]
+set lockups 0
+set moved 0
+foreach chain $chains {
+    lassign $chain header members
+    regexp {^chain (\d+)} $header -> port
+    set first [lindex $members 0 1]
+    set last [lindex $members end 1]
+    set order [list $first]
+    foreach member $members {
+        set tap [lindex $member 1]
+        if {$tap ni $order && $tap ne $last} {
+            lappend order $tap
+        }
+    }
+    if {$last ni $order} {
+        lappend order $last
+    }
+    set grouped {}
+    foreach tap $order {
+        foreach member $members {
+            if {[lindex $member 1] eq $tap} {
+                lappend grouped $member
+            }
+        }
+    }
+    puts $chains_out $header
+    set predecessor {}
+    set before ""
+    foreach member $members {
+        dict set predecessor [[lindex $member 0] getName] $before
+        set before [[lindex $member 0] getName]
+    }
+    set previous ""
+    foreach member $grouped {
+        lassign $member flop tap
+        set scan_input [$flop findITerm SI]
+        if {$previous ne ""} {
+            lassign $previous launch launch_tap
+            if {$tap ne $launch_tap} {
+                set name "scan_lockup_${port}_$lockups"
+                set latch [odb::dbInst_create $block $lockup_master $name]
+                [$latch findITerm D] connect [scan_output $launch]
+                [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+                # the net takes its own name, since Verilog keeps one namespace for cells and wires
+                set latch_net [odb::dbNet_create $block ${name}_q]
+                [$latch findITerm Q] connect $latch_net
+                $scan_input disconnect
+                $scan_input connect $latch_net
+                $latch setLocation {*}[$launch getLocation]
+                $latch setPlacementStatus PLACED
+                puts $chains_out "  lockup $name"
+                incr lockups
+            } elseif {[dict get $predecessor [$flop getName]] ne [$launch getName]} {
+                $scan_input disconnect
+                $scan_input connect [scan_output $launch]
+                incr moved
+            }
+        }
+        puts $chains_out "  [$flop getName]"
+        set previous $member
+    }
+}
+close $chains_out
+
+# buffers that the placement's repair put on scan wires and that now drive nothing
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set again 1
+        }
+    }
+}
+puts "cts: [llength $chains] chains grouped by tap, $moved flops take a new predecessor, $lockups lockup latches, $removed buffers without a load removed"
+global_connect
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
+# scan wires that the new order made long, with a margin for routing
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+# Port budgets count from the mean clock arrival, which the constraints take from the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Hold in scan shift is repaired first, with scan_en and test_mode free and the self-test
+# select as the shift constraints leave it. A read constraint file adds to the session's, so
+# the case values of the functional file come off first; the functional file read after it
+# sets them again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_pins {bus_select*/QN}]
+read_sdc [file dirname $::env(SDC)]/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: scan shift"
+report_worst_slack -min
+repair_timing -hold -hold_margin 15
+
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup at the slow corner and hold at both, then legal rows
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement
+
+estimate_parasitics -placement
+puts "cts: after repair"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/cts/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/cts/hold_paths.rpt
+report_design_area
+
+write_db $build_dir/cts/reduce_slice.odb
+write_def $build_dir/cts/reduce_slice.def

@@ -1,0 +1,138 @@
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../common.tcl
+source $script_dir/settings.tcl
+
+source $script_dir/corners_top.tcl
+read_db $build_dir/route/reduce_slice.odb
+set ::clock_tree_built 1
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+set block [ord::get_db_block]
+set rcx_rules $platform_dir/rcx_patterns.rules
+file mkdir $build_dir/eco
+
+# timing takes the extracted wires from a parasitics file
+proc extract {file} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $file
+    read_spef $file
+}
+
+# Extraction refuses a layout with shorts, which the router can leave at the memories' pins.
+# The routed database then passes on unrepaired, so that the later stages and sign-off still run.
+if {[catch {extract $build_dir/eco/routed.spef} message]} {
+    puts "eco: no repair, extraction refused the routed layout: $message"
+    write_db $build_dir/eco/reduce_slice.odb
+    exit
+}
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# only what fails on extracted wires is repaired
+set hold_target 5
+
+# Scan shift comes first, with scan_en free. Slew is repaired here too, because the functional
+# case values leave some nets constant, and the repair passes them by, where the sign-off limit
+# still holds. A tenth of each limit is kept in hand for the sign-off extraction. The case values
+# of the functional file come off first, since a read constraint file adds to the session's.
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_pins {bus_select*/QN}]
+read_sdc [file dirname $::env(SDC)]/shift.sdc
+set_propagated_clock [all_clocks]
+puts "eco: routed, scan shift"
+report_worst_slack -min
+repair_design -slew_margin 10 -cap_margin 10
+if {[worst_slack -min] < $hold_target} {
+    repair_timing -hold -hold_margin $hold_target
+}
+
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+puts "eco: routed"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+repair_design -slew_margin 10 -cap_margin 10
+if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0
+}
+if {[worst_slack -min] < $hold_target} {
+    repair_timing -hold -hold_margin $hold_target
+}
+
+# cells that were there stay where they are, new and resized ones are legalized around them
+set kept {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend kept $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] cells new or resized"
+if {[llength $changed]} {
+    detailed_placement
+}
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
+}
+
+# wires of every net at a new, resized or moved cell are routed again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+            [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $build_dir/eco/congestion.rpt
+if {[dict size $touched]} {
+    detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
+    check_antennas -report_file $build_dir/eco/antenna.rpt
+    extract $build_dir/eco/repaired.spef
+}
+
+puts "eco: after repair"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/eco/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/eco/hold_paths.rpt
+report_design_area
+
+# the functional case values come off before the shift constraints are read again
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_pins {bus_select*/QN}]
+read_sdc [file dirname $::env(SDC)]/shift.sdc
+set_propagated_clock [all_clocks]
+puts "eco: after repair, scan shift"
+report_worst_slack -min
+
+write_db $build_dir/eco/reduce_slice.odb

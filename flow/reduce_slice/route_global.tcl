@@ -1,0 +1,46 @@
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../common.tcl
+source $script_dir/settings.tcl
+
+source $script_dir/corners_top.tcl
+read_db $build_dir/cts/reduce_slice.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# signals up to M7 over the partitions, clock nets on M4 to M7
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+file mkdir $build_dir/groute
+global_route -congestion_report_file $build_dir/groute/congestion.rpt
+
+estimate_parasitics -global_routing
+puts "groute: before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on the routed estimate, then the changed nets are routed again
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 12
+global_route -start_incremental
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $build_dir/groute/congestion_incremental.rpt
+check_placement
+
+estimate_parasitics -global_routing
+puts "groute: after repair"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/groute/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/groute/hold_paths.rpt
+report_design_area
+
+write_db $build_dir/groute/reduce_slice.odb
