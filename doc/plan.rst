@@ -362,12 +362,29 @@ upright in two rows of four in the north half of each partition, mirrored in
 pairs so that two pin edges share a channel of about 15 um for routing and
 hold buffers. The lanes fill the south half.
 
-The first estimate, which the first synthesis replaces, is 26,000 cells of
-0.12 um2 (3,100 um2) and eight macros (2,250 um2) per partition, about
-9,900 um2 at 54% utilization, for example 72 by 138 um. The top's own 16,000
-cells and seven macros need about 6,500 um2 in the strips, which makes the
-die about 330 by 165 um. The derived outline, from synthesized cell counts,
-replaces these figures at the RTL freeze.
+The outline is derived from the synthesized cell counts
+(``runs/synth-sizing.rst``). A partition holds 19,500 cells of logic
+(2,650 um2) and eight macros (2,200 um2), which at 54% utilization with taps
+needs a core of about 8,550 um2. The top's own logic of about 28,000 cells
+(4,040 um2) needs about 50 um of height in the two strips together, so that
+the tag tracker packs next to the crossbar header pins
+(``runs/top-floorplan.rst``). The partition width then follows from the 2:1
+die: four partitions, three channels of 11.99 um and one channel's width at
+each end make the die width, and half of it less the strips makes the
+partition height.
+
+=====================  ======================  ==========================
+Item                   Size, um                Note
+=====================  ======================  ==========================
+Die                    368.39 x 184.19         2:1
+Partition, outline     76.57 x 132.03          core 74.41 x 129.87
+Channels               11.99                   limit 12
+North strip            26.24                   tag tracker, read issue
+South strip            23.76                   memories, result path
+=====================  ======================  ==========================
+
+The die is larger than the plan's first estimate of 330 by 165 um because
+the top's own logic is 75% over the planned 16,000 cells.
 
 Partitions route on M1 to M5 and carry their power pins on M5. The top routes
 up to M7 and crosses the partitions on M6 and M7. M8 and M9 form the top's
