@@ -94,9 +94,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $leaf_buffers] leaf buffers"
 
-# Each macro gets its own buffer, fed from the net that feeds the nearest leaf buffer, so
-# that its clock pins arrive with the registers and the leaf keeps its load.
+# Each macro clock pin gets its own buffer, fed from the net that feeds the nearest leaf
+# buffer, so that the pins arrive with the registers and the leaf keeps its load. One
+# buffer a pin, two rows apart, halves the current that a rail carries to a strap.
 set macro_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set row_step [expr {round(0.27 * $dbu)}]
 set macro_count 0
 dict for {name pins} $macro_clock_pins {
     set inst [$block findInst $name]
@@ -114,25 +116,28 @@ dict for {name pins} $macro_clock_pins {
         }
     }
     set feed [input_net $best]
-    set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$macro_count"]
-    set macro_net [odb::dbNet_create $block "macro_clock_$macro_count"]
-    $macro_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $macro_net
-    foreach pin $pins {
-        [$inst findITerm $pin] connect $macro_net
-    }
-    # beside the pin edge, in the channel; legalized below
     set macro_box [$inst getBBox]
-    if {$pin_x <= [$macro_box xMin] + $dbu} {
-        set x [expr {$pin_x - round(2.0 * $dbu)}]
-    } else {
-        set x [expr {$pin_x + round(1.0 * $dbu)}]
+    set offset 0
+    foreach pin $pins {
+        set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$macro_count"]
+        set macro_net [odb::dbNet_create $block "macro_clock_$macro_count"]
+        $macro_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $macro_net
+        [$inst findITerm $pin] connect $macro_net
+
+        # beside the pin edge, in the channel; legalized below
+        if {$pin_x <= [$macro_box xMin] + $dbu} {
+            set x [expr {$pin_x - round(2.0 * $dbu)}]
+        } else {
+            set x [expr {$pin_x + round(1.0 * $dbu)}]
+        }
+        $buffer setLocation $x [expr {$pin_y - round(1.0 * $dbu) - $offset * 2 * $row_step}]
+        $buffer setPlacementStatus PLACED
+        incr offset
+        incr macro_count
     }
-    $buffer setLocation $x [expr {$pin_y - round(1.0 * $dbu)}]
-    $buffer setPlacementStatus PLACED
     puts [format "cts: %s fed from %s, %.1f um from its leaf" $name [$feed getName] [expr {$best_distance / double($dbu)}]]
-    incr macro_count
 }
 
 # The branches of the tree are the subtrees below the first net that feeds more than one
@@ -296,17 +301,24 @@ puts "cts: $chains chains of [expr {$total / $chains}] to [expr {($total + $chai
 global_connect
 
 # Clock buffers switch every cycle and draw more current than any other cell. Each is
-# centred on the nearest VDD strap whose vias reach its row, to avoid the drop along a
-# thin rail that ends at a macro's keep-out. The rows are legalized below.
+# centred between the nearest VDD and VSS straps whose vias reach its row, and whose outer
+# neighbours reach it too, to keep them off the thin rail ends beside a macro's keep-out,
+# where the drop was worst. The rows are legalized below.
 set m5 [[$db getTech] findLayer M5]
-set vdd_straps {}
-foreach swire [[$block findNet VDD] getSWires] {
-    foreach sbox [$swire getWires] {
-        if {[$sbox getTechLayer] eq $m5 && [$sbox getDX] < [$sbox getDY]} {
-            lappend vdd_straps [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+proc strap_centres {net layer} {
+    set centres {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox getTechLayer] eq $layer && [$sbox getDX] < [$sbox getDY]} {
+                lappend centres [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            }
         }
     }
+    lsort -integer $centres
 }
+set vdd_straps [strap_centres [$block findNet VDD] $m5]
+set vss_straps [strap_centres [$block findNet VSS] $m5]
+set strap_gap [expr {abs([lindex $vdd_straps 0] - [lindex $vss_straps 0])}]
 set keep_outs {}
 set margin [expr {round(1.6 * $dbu)}]
 foreach inst [$block getInsts] {
@@ -315,6 +327,15 @@ foreach inst [$block getInsts] {
         lappend keep_outs [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
+}
+proc reaches_row {x y} {
+    foreach box $::keep_outs {
+        lassign $box left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            return 0
+        }
+    }
+    return 1
 }
 lassign [site_size] site_width row_height
 set site_step [expr {round($site_width * $dbu)}]
@@ -328,23 +349,27 @@ foreach inst [$block getInsts] {
     set width [[$inst getMaster] getWidth]
     set centre [expr {$x + $width / 2}]
     set best ""
-    foreach strap $vdd_straps {
-        set free 1
-        foreach box $keep_outs {
-            lassign $box left bottom right top
-            if {$strap >= $left && $strap <= $right && $y >= $bottom && $y <= $top} {
-                set free 0
+    foreach vdd $vdd_straps {
+        foreach vss $vss_straps {
+            set left [expr {min($vdd, $vss) - $strap_gap}]
+            set right [expr {max($vdd, $vss) + $strap_gap}]
+            if {abs($vdd - $vss) > 3 * $dbu || ![reaches_row $left $y] || ![reaches_row $right $y]} {
+                continue
+            }
+            set middle [expr {($vdd + $vss) / 2}]
+            if {$best eq "" || abs($middle - $centre) < abs($best - $centre)} {
+                set best $middle
             }
         }
-        if {$free && ($best eq "" || abs($strap - $centre) < abs($best - $centre))} {
-            set best $strap
-        }
+    }
+    if {$best eq ""} {
+        continue
     }
     set new_x [expr {[$core xMin] + round(($best - $width / 2 - [$core xMin]) / double($site_step)) * $site_step}]
     $inst setLocation $new_x $y
     incr moved
 }
-puts "cts: $moved clock buffers centred on VDD straps"
+puts "cts: $moved clock buffers centred between supply straps"
 
 # A buffer stands between a port and any gate behind it, so that the top sees one known
 # load and drive at each pin; ports at registers and buffers keep them.

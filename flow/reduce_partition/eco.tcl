@@ -54,15 +54,18 @@ if {[worst_slack -min] < $hold_target} {
     repair_timing -hold -hold_margin $hold_target
 }
 
-read_sdc $::env(SDC)
+# The capture constraints hold scan_en at 0 and leave the self-test select free, so they
+# time the functional and self-test paths together; sign-off read capture up to 18 ps worse
+# than the functional mode alone.
+read_sdc [file dirname $::env(SDC)]/capture.sdc
 set_propagated_clock [all_clocks]
-puts "eco: routed"
+puts "eco: routed, capture"
 report_tns
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin 10 -cap_margin 10
-if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0
+if {[worst_slack -max] < 5} {
+    repair_timing -setup -setup_margin 5
 }
 if {[worst_slack -min] < $hold_target} {
     repair_timing -hold -hold_margin $hold_target
@@ -119,7 +122,7 @@ if {[dict size $touched]} {
     extract $build_dir/eco/repaired.spef
 }
 
-puts "eco: after repair"
+puts "eco: after repair, capture"
 report_tns
 report_worst_slack -max
 report_worst_slack -min
@@ -129,9 +132,8 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
     > $build_dir/eco/hold_paths.rpt
 report_design_area
 
-# the functional case values come off before the shift constraints are read again
+# the capture case value comes off before the shift constraints are read again
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins {u_reorder_buffer.bist_select_q*/QN}]
 read_sdc [file dirname $::env(SDC)]/shift.sdc
 set_propagated_clock [all_clocks]
 puts "eco: after repair, scan shift"

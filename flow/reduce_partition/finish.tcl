@@ -14,9 +14,6 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib_dir/$rob_macro.lib
 }
 read_db $build_dir/eco/reduce_partition.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 
 # fill every free site, in each flavour, since a gap takes fill of its neighbours' implant
 set fill_cells {}
@@ -39,6 +36,11 @@ file copy -force $build_dir/cts/reduce_partition.chains $build_dir/final/reduce_
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final/reduce_partition.spef
 read_spef $build_dir/final/reduce_partition.spef
+
+# the constraints after the wires, so that the port budgets take the mean arrival that they give
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 puts "final: extracted"
 report_tns
 report_worst_slack -max
