@@ -53,9 +53,10 @@ PARTITION_VIEW_STAGE = final
 $(foreach corner,$(CORNERS),$(PARTITION_DIR)/views/reduce_partition_$(corner).lib): \
 	$(PARTITION_DIR)/final/reduce_partition.odb
 
-# insertion delay, skew and port registers at the slow and fast corners, after the tree and at the end
+# insertion delay, skew and port registers at the slow and fast corners, and the clock pin
+# slew at the typical one, after the tree and at the end
 check-clock-partition: $(PARTITION_DIR)/cts/reduce_partition.def $(PARTITION_DIR)/final/reduce_partition.def
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 		DEF=$(PARTITION_DIR)/cts/reduce_partition.def CORNER=$$corner DESIGN=reduce_partition \
 			$(RUN_OPENROAD) scripts/check_clock.tcl || exit 1; \
 		DEF=$(PARTITION_DIR)/final/reduce_partition.def CORNER=$$corner DESIGN=reduce_partition ROUTED=1 \

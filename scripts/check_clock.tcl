@@ -11,6 +11,9 @@ set latency_limit [dict get {reduce_partition 300 reduce_slice 595} $design]
 set skew_limit [dict get {reduce_partition 80 reduce_slice 100} $design]
 set port_limit 35
 
+# clock pin slew, judged at the typical corner as sign-off does
+set slew_limit 60
+
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -42,6 +45,10 @@ set_propagated_clock [all_clocks]
 
 # routed layouts are extracted, placed ones estimated as the tree builder saw them
 if {[info exists ::env(ROUTED)]} {
+    # the kit's via resistances, which its technology LEF leaves out, in ohm per cut
+    foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [[[ord::get_db] getTech] findLayer $cut] setResistance $ohms
+    }
     set spef [file rootname $def_file].$corner.spef
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
@@ -96,6 +103,9 @@ set all $registers
 dict for {name times} [arrivals $macro_pins] {
     dict set all $name $times
 }
+
+set slews [lmap pin [concat $register_pins $macro_pins] {get_property $pin slew_max}]
+set worst_slew [tcl::mathfunc::max {*}$slews]
 
 set middles [lmap times [dict values $all] {lindex $times 0}]
 set lates [lmap times [dict values $all] {lindex $times 1}]
@@ -163,6 +173,11 @@ proc judge {label value limit} {
     if {$verdict eq "FAIL"} {
         incr ::failures
     }
+}
+if {$corner eq "TT"} {
+    judge "$corner clock pin slew" $worst_slew $slew_limit
+} else {
+    puts [format "clock %s %s %s: clock pin slew up to %.1f ps" $design $stage $corner $worst_slew]
 }
 judge "$corner insertion delay" $insertion $latency_limit
 judge "$corner skew (registers alone [format %.1f $register_skew] ps)" $skew $skew_limit

@@ -301,9 +301,11 @@ puts "cts: $chains chains of [expr {$total / $chains}] to [expr {($total + $chai
 global_connect
 
 # Clock buffers switch every cycle and draw more current than any other cell. Each is
-# centred between the nearest VDD and VSS straps whose vias reach its row, and whose outer
-# neighbours reach it too, to keep them off the thin rail ends beside a macro's keep-out,
-# where the drop was worst. The rows are legalized below.
+# centred between the nearest VDD and VSS straps whose vias reach its row. A macro clock
+# buffer, which drives 25 fF, also needs the outer neighbours of that pair to reach the
+# row, to keep it off the thin rail ends beside the macro's keep-out, where the drop was
+# worst. Tree buffers move at most to the nearest pair, so that the tree keeps its shape.
+# The rows are legalized below.
 set m5 [[$db getTech] findLayer M5]
 proc strap_centres {net layer} {
     set centres {}
@@ -348,11 +350,12 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     set centre [expr {$x + $width / 2}]
+    set reach [expr {[string match macro_clock_buffer_* [$inst getName]] ? $strap_gap : 0}]
     set best ""
     foreach vdd $vdd_straps {
         foreach vss $vss_straps {
-            set left [expr {min($vdd, $vss) - $strap_gap}]
-            set right [expr {max($vdd, $vss) + $strap_gap}]
+            set left [expr {min($vdd, $vss) - $reach}]
+            set right [expr {max($vdd, $vss) + $reach}]
             if {abs($vdd - $vss) > 3 * $dbu || ![reaches_row $left $y] || ![reaches_row $right $y]} {
                 continue
             }

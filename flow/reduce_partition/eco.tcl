@@ -23,6 +23,12 @@ set block [ord::get_db_block]
 set rcx_rules $platform_dir/rcx_patterns.rules
 file mkdir $build_dir/eco
 
+# The technology LEF gives the cuts no resistance, so the platform's values go into the
+# database before extraction, in ohm per cut.
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[[ord::get_db] getTech] findLayer $cut] setResistance $ohms
+}
+
 # timing takes the extracted wires from a parasitics file
 proc extract {file} {
     extract_parasitics -ext_model_file $::rcx_rules

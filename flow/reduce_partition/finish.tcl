@@ -32,6 +32,12 @@ write_def $build_dir/final/reduce_partition.def
 write_verilog $build_dir/final/reduce_partition.v
 file copy -force $build_dir/cts/reduce_partition.chains $build_dir/final/reduce_partition.chains
 
+# The technology LEF gives the cuts no resistance, so the platform's values go into the
+# database before extraction, in ohm per cut.
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[[ord::get_db] getTech] findLayer $cut] setResistance $ohms
+}
+
 # final figures on extracted wires, after the database is written
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final/reduce_partition.spef
