@@ -16,8 +16,9 @@ groute     ``route_global.tcl``                   global route on M2 to M5, repa
                                                   estimates, incremental route
 route      ``route.tcl``                          detailed route, antenna check
 eco        ``eco.tcl``                            extraction, repair of what fails on
-                                                  extracted wires in scan shift and in
-                                                  operation, incremental detailed route
+                                                  extracted wires in scan shift and under
+                                                  the capture constraints, incremental
+                                                  detailed route
 final      ``finish.tcl``, ``finish_image.tcl``   fill, final DEF, netlist and parasitics;
                                                   GDS merged by KLayout, picture
 =========  =====================================  ==========================================
@@ -37,8 +38,8 @@ with clock wires estimated on M5 and routed on M4 and M5. It has a root
 buffer near the pin, one buffer in the middle of the partition and three
 branches (south, middle, north) over eight subtrees and 60 leaf buffers.
 The 16 macro clock pins (25 fF each) are taken off the clock net before the
-build. Each macro then gets its own ``BUFx12f``, fed from the net that feeds
-the nearest leaf buffer, so that its pins arrive with the registers.
+build. Each pin then gets its own ``BUFx12f``, fed from the net that feeds
+the nearest leaf buffer, so that it arrives with the registers.
 
 The chains of the placement crossed between branches 159 times, which would
 have needed as many lockup latches. They are stitched again by branch, south
@@ -47,23 +48,24 @@ to north, each branch in bands of ten rows, so that four chains of 860 and
 ``build/reduce_partition/final/reduce_partition.chains``.
 
 ``scripts/check_clock.tcl`` (``make check-clock-partition``) measures the
-tree after the clock tree stage and on the final layout, at SS and FF. On
-the final layout of ``final-p03``:
+tree after the clock tree stage and on the final layout, at SS, TT and FF,
+with the kit's via resistances in the extraction. On the final layout of
+``final-p05``:
 
-=============================================  ========  ========  =====
-Figure                                         SS, ps    FF, ps    Limit
-=============================================  ========  ========  =====
-Insertion delay, clock pin to any clock pin    197.7     118.3     300
-Skew over registers and macros                 25.8      16.1      80
-Skew over registers                            17.4      12.8
-Port register furthest from the mean arrival   7.4       4.9       35
-=============================================  ========  ========  =====
+=============================================  ======  ======  ======  =====
+Figure, ps                                     SS      TT      FF      Limit
+=============================================  ======  ======  ======  =====
+Insertion delay, clock pin to any clock pin    203.0   153.4   126.4   300
+Skew over registers and macros                 23.0    19.0    17.4    80
+Port register furthest from the mean arrival   11.7    9.3     8.3     35
+Clock pin slew                                 51.4    38.5    34.4    60 at TT
+=============================================  ======  ======  ======  =====
 
 The partition keeps 300 ps of the slice's 595 ps, and the top's trunk to
 the far partition's pin has the rest. ``make check-clock-broken`` turns one
 leaf buffer into an ``HB4xp67`` in a copy of the clock tree's DEF and passes
-only when the check fails. It failed on all three figures (insertion delay
-525.8 ps, skew 291.6 ps, port register 279.9 ps from the mean).
+only when the check fails. It failed on all three figures at SS (insertion
+delay 526.5 ps, skew 292.6 ps, port register 279.6 ps from the mean).
 
 First pass
 ----------
@@ -118,14 +120,55 @@ Each cause was fixed in the stage where it arises:
   macro's pin edge is now an obstruction, and nets that the router still
   names are routed again from scratch, up to three times.
 
+Static drop
+-----------
+
+``signoff-p02`` measured 0.77% on VDD and 0.45% on VSS against the
+partition's 0.4%. The map in 10 um squares showed 1 to 1.5 mV over the
+lanes and 2.5 to 5.4 mV at the top of each macro row in the pin channels,
+each at a macro clock buffer or a leaf buffer. Those rows end at a macro's
+keep-out, where no strap reaches them, so the buffer's current runs along up
+to 4 um of the thin M1 and M2 rails to the last strap. A macro clock buffer
+draws 31 uW, against 1 to 4 uW for most cells. The clock tree stage now
+moves each clock buffer between the nearest VDD and VSS straps, gives each
+macro clock pin a buffer of its own, and keeps the macro clock buffers off
+the rail ends. The power and drop checks ran alone on each layout:
+
+=================================================  ========  ========
+Clock buffer placement                             VDD, %    VSS, %
+=================================================  ========  ========
+as built (``signoff-p02``)                         0.77      0.45
+centred on the nearest VDD strap                   pass      0.51
+centred between VDD and VSS straps                 0.42      pass
+and one buffer for each macro clock pin            0.41      pass
+and every clock buffer off the rail ends           0.27      0.24
+and only macro clock buffers off them (``p05``)    0.29      0.33
+=================================================  ========  ========
+
+Moving every tree buffer off the rail ends (``signoff-p04``) stretched the
+leaf wires, and 22 clock pins read up to 62 ps of slew at TT against 60,
+with 40 ps of skew. ``p05`` moves the tree buffers only to the nearest pair
+of straps. The macros draw 44.2 mW of the partition's 55.1 mW in the power
+report, from their Liberty at the workload's activity, where the plan takes
+2 mW for each, so the drop rests on the typical-only macro model and is an
+estimate.
+
+Extraction
+----------
+
+The technology LEF gives the cuts no resistance, and the flow's extraction
+left them out, while sign-off adds the platform's values. From ``p05`` on
+the eco and final stages and the clock check set the same values (17.2 ohm
+a cut up to V3, 11.8 on V4) before they extract. Before that, one clock pin
+slew read 54 ps here and 62 ps in sign-off.
+
 Results
 -------
 
 Slack is in ps at the slow corner for setup and the worse of both corners
 for hold. Stage figures are the flow's own (estimates up to global route,
 extraction from the eco stage on). The sign-off figures are the worst over
-the four modes and three corners. ``p02`` is the flow with the fixes above
-but the last one, ``p03`` adds the slew repair in scan shift.
+the four modes and three corners.
 
 ============  =========  ===========  ==========  ==================  ==========  ========
 Run           Setup WNS  Hold WNS     Overflow    Router violations   DRC rules   Area um2
@@ -140,57 +183,53 @@ final-p02     39.7       14.1                     0                             
 signoff-p02   38.0       14.0                     0                   0           5,378
 final-p03     39.7       14.5                     0                               5,378
 signoff-p03   47.3       14.0                     0                   0           5,378
+final-p04     5.2        13.3                     0                               5,407
+signoff-p04   10.0       12.1                     0                   0           5,407
+cts-p05       40.4       14.8                                                     5,371
+groute-p05    35.2       12.4         7 edges                                     5,387
+final-p05     43.6       14.2                     0                               5,387
+signoff-p05   51.3       13.8                     0                   0           5,387
 ============  =========  ===========  ==========  ==================  ==========  ========
 
-The overflow counts gcell edges over the capacity less the layer
-adjustment of 0.25. Every such edge still had free tracks, so no edge was
-over its real capacity. Before the eco stage of ``p03`` the worst hold in
-scan shift was -29.5 ps, and the stage repaired 9 cells and routed 16 nets
-again. In ``signoff-p03`` the clock latency at SS is 170 ps, the skew 19.5 ps,
-the port registers lie within 9.6 ps of the mean and the clock pin slew at
-TT is 38 ps. Slew, capacitance and port buffers passed, as did slack in
-every mode and corner.
+``p02`` is the flow with the fixes above but the slew repair in scan shift,
+which ``p03`` adds. ``p04`` and ``p05`` are the drop fixes. The overflow
+counts gcell edges over the capacity less the layer adjustment of 0.25.
+Every such edge still had free tracks, so no edge was over its real
+capacity. In ``p04`` hold buffers on the ``read_valid`` input left 5 ps of
+setup, and ``p05`` recovered it.
+
+``signoff-p05`` passed slack in every mode and corner, clocks (latency
+173 ps at SS, skew 23 ps, port registers within 14 ps of the mean, clock pin
+slew 40 ps at TT), electrical, drop (0.29% on VDD, 0.33% on VSS), power
+(55.1 mW), routing, DRC (no rule beyond 11,796 stock markers), LVS,
+equivalence, the gate-level simulations of both netlists, crossings and
+the RTL checks.
 
 Open
 ----
 
-``signoff-p03`` ended with SIGNOFF FAIL on these items:
+``signoff-p05`` ended with SIGNOFF FAIL on these items:
 
 =================  =========================================================  ==========================
 Item               Sign-off report                                            Next
 =================  =========================================================  ==========================
 structure/latch    2 latches not listed under [[allow]]: scan_lockup_1_0,     an allow entry for the
                    scan_lockup_2_1                                            lockup latches
-gatesim, power,    test=workload gave one result every 4.526 cycles against   the run again once the
-ir, mutants        4, on the RTL and on both netlists                         testbench and top settle
+bench, coverage,   test=config: element 0 is 4021, expected becf, on the      testbench or RTL
+mutants            RTL                                                        
 record             no row for reduce_partition in runs/signoff.csv            a recorded run
 =================  =========================================================  ==========================
 
-The workload test failed on the RTL as well as on the synthesized and final
-netlists, while the top's RTL and the testbench had changes in progress in
-the working tree, so power and drop were not measured on ``p03``. On
-``p02``, whose layout differs by one buffer, the run passed the gate-level
-simulations and measured:
-
-=================  =========================================================  ==========================
-Item               Sign-off report                                            Next
-=================  =========================================================  ==========================
-ir/VDD, ir/VSS     drop 0.77% on VDD and 0.45% on VSS, limit 0.4%, at the     power grid over the north
-                   top of the west pin channel (24.9, 123.9)                  band and channels
-mutants            83.3%, limit 85% (25 of 30 caught)                         testbench
-=================  =========================================================  ==========================
-
-The drop is largest at the top of each macro row in the west pin channel,
-5.4 mV at (24.9, 123.9) against 1 to 1.5 mV over the lanes. The power
-report gives the eight macros 44.2 mW of the partition's 55.0 mW from their
-Liberty at the workload's activity, where the plan takes 2 mW for each. The
-macro timing views are typical only, so every slack on a path through a
-macro is an estimate.
+The config test fails on the RTL itself, after new testbench cases landed,
+so coverage and mutation could not run; ``signoff-p02`` had measured
+mutation coverage at 83.3% (25 of 30 caught) against 85%. The macro timing
+views are typical only, so every slack on a path through a macro is an
+estimate.
 
 Not checked
 -----------
 
 Hold at the top with the final views, flat timing across the slice and the
 partition's figures inside the top's tree have not been run. The slice's
-insertion delay therefore rests on the partition's 197.7 ps and an estimate
+insertion delay therefore rests on the partition's 203.0 ps and an estimate
 of the top's trunk.

@@ -22,3 +22,9 @@ final-p02,reduce_partition,final,39.7,0,14.1,2,0,5378
 signoff-p02,reduce_partition,signoff,38.0,0,14.0,2,0,5378
 final-p03,reduce_partition,final,39.7,0,14.5,2,0,5378
 signoff-p03,reduce_partition,signoff,47.3,0,14.0,2,0,5378
+final-p04,reduce_partition,final,5.2,0,13.3,1,0,5407
+signoff-p04,reduce_partition,signoff,10.0,0,12.1,1,0,5407
+cts-p05,reduce_partition,cts,40.4,0,14.8,not run,not run,5371
+groute-p05,reduce_partition,groute,35.2,0,12.4,7,not run,5387
+final-p05,reduce_partition,final,43.6,0,14.2,7,0,5387
+signoff-p05,reduce_partition,signoff,51.3,0,13.8,7,0,5387
