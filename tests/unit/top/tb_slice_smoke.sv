@@ -265,7 +265,7 @@ module tb_slice_smoke;
       check(replies[0] == {KIND_REPLY, 9'h003, 2'b00, GROUP, 46'b0}, "table read info");
       check(reply_datas[0] == FLIT_BITS'({1'b1, ~^write_a[43:22], ~^write_a[21:0], write_a[43:0]}), "table read data");
       check(replies[1][61:53] == 9'h005 && reply_datas[1] == FLIT_BITS'(1), "group error count");
-      check(replies[2][61:53] == 9'h006 && reply_datas[2] == FLIT_BITS'(32'h0840_8002), "sizes register");
+      check(replies[2][61:53] == 9'h006 && reply_datas[2] == FLIT_BITS'({24'h08_4080, 4'd0, 4'(MEMBERS_PER_CYCLE)}), "sizes register");
       check(replies[3] == {KIND_ERROR_REPLY, 9'h007, 2'b10, 5'd5, 46'b0} && reply_datas[3] == '0, "missing register");
       check(replies[4] == {KIND_ERROR_REPLY, 9'h008, 53'h1F_FFFF} && reply_datas[4] == '0, "opcode 00");
     end
