@@ -132,3 +132,8 @@ sources.VSS = [
     ["M9", 308.580, 161.097], ["M9", 308.580, 165.097], ["M9", 308.580, 169.097], ["M9", 308.580, 173.097],
     ["M9", 314.580, 161.097], ["M9", 314.580, 165.097], ["M9", 314.580, 169.097], ["M9", 314.580, 173.097],
 ]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between two branches of the clock tree"
