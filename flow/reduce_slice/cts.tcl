@@ -402,6 +402,50 @@ while {$again} {
     }
 }
 puts "cts: [llength $chains] chains grouped by tap, $moved flops take a new predecessor, $lockups lockup latches, $removed buffers without a load removed"
+# A buffer stands between a port and any gate, block or register reset behind it, so that the pin
+# sees one known load and drive; ports at buffers and at registers' data pins keep them.
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk tck} || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set data_pin [expr {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] in {D SI}}]
+        if {![string match BUF* [[$inst getMaster] getName]] && !$data_pin} {
+            set logic 1
+        }
+    }
+    if {!$logic} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$port_buffers"]
+    set inner [odb::dbNet_create $block "port_net_$port_buffers"]
+    # the port keeps its net, whose name the netlist gives to the port
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "cts: $port_buffers ports buffered"
+
 global_connect
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
@@ -437,10 +481,14 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup at the slow corner and hold at both, then legal rows
+# Setup at the slow corner and hold at both, then legal rows. The self-test select is left free,
+# so that the paths from the self-test registers through the memory collars, which capture and
+# self-test time and operation does not, are repaired too.
+unset_case_analysis [get_pins {bus_select*/QN}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
+set_case_analysis 1 [get_pins {bus_select*/QN}]
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -58,6 +58,7 @@ puts "eco: routed"
 report_tns
 report_worst_slack -max
 report_worst_slack -min
+unset_case_analysis [get_pins {bus_select*/QN}]
 repair_design -slew_margin 10 -cap_margin 10
 if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0
@@ -65,6 +66,7 @@ if {[worst_slack -max] < 0} {
 if {[worst_slack -min] < $hold_target} {
     repair_timing -hold -hold_margin $hold_target
 }
+set_case_analysis 1 [get_pins {bus_select*/QN}]
 
 # cells that were there stay where they are, new and resized ones are legalized around them
 set kept {}

@@ -21,10 +21,13 @@ puts "groute: before repair"
 report_worst_slack -max
 report_worst_slack -min
 
-# repair on the routed estimate, then the changed nets are routed again
+# repair on the routed estimate, with the self-test select free as after the tree, then the
+# changed nets are routed again
+unset_case_analysis [get_pins {bus_select*/QN}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 12
+set_case_analysis 1 [get_pins {bus_select*/QN}]
 global_route -start_incremental
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
