@@ -46,19 +46,19 @@ if {[info exists ::env(SPEF)]} {
 # of them as clock tree paths from its clock pin, early and late derates included, as tables
 # over the slew at the pin.
 proc view_table {text type} {
-    if {![regexp "timing_type : $type;\\s*cell_rise\\(\\w+\\) \{\\s*values\\(\"(\[^\"\]+)\"" $text -> values]} {
+    if {![regexp "timing_type : $type;\\s*cell_rise\\((\\w+)\\) \{\\s*values\\(\"(\[^\"\]+)\"" $text -> template values]} {
         puts "FAIL: no $type in the partition's view"
         exit 1
     }
-    split $values ,
+    list $template [split $values ,]
 }
 set view [open $partition_lib]
 set view_text [read $view]
 close $view
-regexp {lu_table_template\(template_8\) \{[^\}]*index_1\("([^"]+)"\)} $view_text -> slews
+lassign [view_table $view_text min_clock_tree_path] template earliest_table
+lassign [view_table $view_text max_clock_tree_path] template latest_table
+regexp "lu_table_template\\($template\\) \{\[^\}\]*index_1\\(\"(\[^\"\]+)\"\\)" $view_text -> slews
 set slews [split $slews ,]
-set earliest_table [view_table $view_text min_clock_tree_path]
-set latest_table [view_table $view_text max_clock_tree_path]
 proc lookup {table slew} {
     global slews
     for {set index 1} {$index < [llength $slews] - 1 && $slew > [lindex $slews $index]} {incr index} {}

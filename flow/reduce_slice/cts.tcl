@@ -445,6 +445,8 @@ foreach bterm [$block getBTerms] {
     incr port_buffers
 }
 puts "cts: $port_buffers ports buffered"
+# the repairs take out a buffer that they find idle, as at trst_n, unless it is held
+set_dont_touch [get_cells port_buffer_*]
 
 global_connect
 set_placement_padding -global -left $cell_padding -right $cell_padding
