@@ -28,3 +28,17 @@ cts-p05,reduce_partition,cts,40.4,0,14.8,not run,not run,5371
 groute-p05,reduce_partition,groute,35.2,0,12.4,7,not run,5387
 final-p05,reduce_partition,final,43.6,0,14.2,7,0,5387
 signoff-p05,reduce_partition,signoff,51.3,0,13.8,7,0,5387
+place-t08,reduce_slice,place,49.7,0,-5.01,137,not run,47228
+cts-t01,reduce_slice,cts,34.2,0,15.03,not run,not run,47229
+groute-t01,reduce_slice,groute,28.7,0,13.03,97,not run,47626
+route-t01,reduce_slice,route,not run,not run,not run,not run,4788,47626
+cts-t02,reduce_slice,cts,34.1,0,14.88,not run,not run,47230
+groute-t02,reduce_slice,groute,30.0,0,12.90,100,not run,47628
+route-t02,reduce_slice,route,not run,not run,not run,not run,4783,47628
+cts-t03,reduce_slice,cts,34.1,0,14.88,not run,not run,47231
+groute-t03,reduce_slice,groute,30.1,0,12.82,87,not run,47631
+route-t03,reduce_slice,route,not run,not run,not run,not run,4788,47631
+signoff-t01,reduce_slice,signoff,-1008.3,-282800,6.79,not run,5735,47565
+signoff-t02,reduce_slice,signoff,39.2,0,10.67,not run,not run,47626
+signoff-t03,reduce_slice,signoff,36.5,0,10.57,not run,not run,47628
+signoff-t04,reduce_slice,signoff,47.5,0,9.11,not run,not run,47631
