@@ -32,23 +32,24 @@ $(SLICE_DIR)/final/reduce_slice.def: $(SLICE_DIR)/final/reduce_slice.odb
 
 # The merge takes the cell layouts and the partition's GDS. The memories have only an abstract,
 # so their cells are allowed to stay empty.
-$(SLICE_DIR)/final/reduce_slice.gds: $(SLICE_DIR)/final/reduce_slice.def $(PARTITION_DIR)/final/reduce_partition.gds
+# The DEF is written with the database, so rules that read it depend on the database.
+$(SLICE_DIR)/final/reduce_slice.gds: $(SLICE_DIR)/final/reduce_slice.odb $(PARTITION_DIR)/final/reduce_partition.gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output $(@D)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(abspath $(@D))
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=reduce_slice -rd in_def=$(abspath $<) \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=reduce_slice -rd in_def=$(abspath $(@D))/reduce_slice.def \
 		-rd in_files="$(SLICE_LIBS_GDS)" -rd seal_file="" -rd layer_map="" \
 		-rd tech_file=$(abspath $(@D))/klayout.lyt -rd out_file=$(abspath $(@D))/merging.gds \
 		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	mv $(@D)/merging.gds $@
 
-doc/images/reduce_slice_final.png: $(SLICE_DIR)/final/reduce_slice.def flow/reduce_slice/finish_image_top.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(SLICE_DIR)/final/final.png IMAGE_WIDTH=1200 \
+doc/images/reduce_slice_final.png: $(SLICE_DIR)/final/reduce_slice.odb flow/reduce_slice/finish_image_top.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE_DIR)/final/reduce_slice.def IMAGE=$(SLICE_DIR)/final/final.png IMAGE_WIDTH=1200 \
 		PARTITION_LEF=$(PARTITION_DIR)/views/reduce_partition.lef $(RUN_OPENROAD) flow/reduce_slice/finish_image_top.tcl
 	convert $(SLICE_DIR)/final/final.png -colors 8 $@
 
 # insertion delay, skew and port registers at the slow and fast corners, after the tree and on the
 # final layout, with the partitions' registers placed behind their pins by their views
-check-clock-top: $(SLICE_DIR)/cts/reduce_slice.def $(SLICE_DIR)/final/reduce_slice.def
+check-clock-top: $(SLICE_DIR)/cts/reduce_slice.odb $(SLICE_DIR)/final/reduce_slice.odb
 	for corner in SS FF; do \
 		DEF=$(SLICE_DIR)/cts/reduce_slice.def CORNER=$$corner PARTITION_VIEWS=$(PARTITION_DIR)/views \
 			$(RUN_OPENROAD) flow/reduce_slice/check_clock_top.tcl || exit 1; \
@@ -57,9 +58,9 @@ check-clock-top: $(SLICE_DIR)/cts/reduce_slice.def $(SLICE_DIR)/final/reduce_sli
 	done
 
 # the same check on a tree whose tap below the east partition is a delay cell; it must fail
-check-clock-top-broken: $(SLICE_DIR)/cts/reduce_slice.def
+check-clock-top-broken: $(SLICE_DIR)/cts/reduce_slice.odb
 	sed -E '/^ *- clock_trunk_south3 BUFx12f_ASAP7_75t_L / s/BUFx12f_ASAP7_75t_L/HB4xp67_ASAP7_75t_L/' \
-		$< > $(SLICE_DIR)/cts/slow_tap.def
+		$(SLICE_DIR)/cts/reduce_slice.def > $(SLICE_DIR)/cts/slow_tap.def
 	grep -c 'clock_trunk_south3 HB4xp67_ASAP7_75t_L' $(SLICE_DIR)/cts/slow_tap.def
 	! DEF=$(SLICE_DIR)/cts/slow_tap.def CORNER=SS PARTITION_VIEWS=$(PARTITION_DIR)/views \
 		$(RUN_OPENROAD) flow/reduce_slice/check_clock_top.tcl
