@@ -137,3 +137,39 @@ sources.VSS = [
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between two branches of the clock tree"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done", "u_tap.bist_start_toggle"]
+reason = "self-test done into tck and the start toggle into clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "core reset: it sets the three stages of the reset synchronizer at once, whose last stage is every register's synchronous reset, so assertion reaches the registers without a clock and release comes through three stages; registers taken mid-assertion are reset again in the next cycle"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode at 1 the reset synchronizer is bypassed and the tester drives rst_n as a pin timed to clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_bist.u_start_detect.u_trst_sync.stage1"]
+reason = "a TAP reset aborts self-test through its own two-stage synchronizer in the clk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.result"]
+to = ["u_tap.data_shift"]
+gated_by = ["u_tap.u_done_sync"]
+reason = "the fail flags are held once done is set, and BIST_STATUS captures them only when the synchronized done is 1"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.bist_start_toggle", "u_tap.instruction", "u_tap.tdo", "u_tap.u_state_machine.state"]
+reason = "IEEE 1149.1 TAP reset, asynchronous to tck; the test program releases it with tms high, so the state machine stays in Test-Logic-Reset"
