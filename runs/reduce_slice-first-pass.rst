@@ -182,6 +182,11 @@ slack) passed both::
     PASS  slack        84 of 84 items passed, 161 s
     PASS  electrical   25 of 25 items passed, 161 s
 
+``signoff-t05`` (structure, grid, placement, ir, lvs, routing) on the same
+layout passed structure, with the lockup latches now allowed, grid,
+placement and ir (1.89%), and failed lvs (14 shorts) and routing (5,743
+markers), all at the memory pin rows as before.
+
 Results
 -------
 
@@ -206,12 +211,14 @@ signoff-t01   -1008.3    -282,800  6.8                   5,735
 signoff-t02   39.2       0         10.7
 signoff-t03   36.5       0         10.6
 signoff-t04   47.5       0         9.1
+signoff-t05                                              5,743
 ============  =========  ========  ========  ==========  ==============  ========
 
 ``signoff-t01`` judged the layout before ``t01`` (no port buffers, repair in
 the functional mode only), ``signoff-t02`` to ``t04`` the layouts of
-``route-t01`` to ``t03``. The overflow counts edges over the capacity less
-the layer adjustment; none is over its real capacity.
+``route-t01`` to ``t03``, and ``signoff-t05`` that of ``route-t03``. The
+overflow counts edges over the capacity less the layer adjustment; none is
+over its real capacity.
 
 Not run
 -------
