@@ -8,15 +8,18 @@ the slow corner, as one top level with seven SRAM macros and four copies of
 the hardened partition `reduce_partition`, each with eight reorder buffer
 macros and four element lanes.
 
-![Placed slice: four partitions in a row, north and south strips](doc/images/reduce_slice_place.png)
+![Routed slice: four partitions in a row, north and south strips](doc/images/reduce_slice_final.png)
 
-The design is **not signed off**. The function, the floorplan and placement of
-both levels, and the partition's layout through routing are in place; the
-top's clock tree, routing and the full sign-off runs are open (see Status).
+The partition is **signed off**: `signoff run signoff/reduce_partition.toml`
+gave SIGNOFF PASS on the layout of commit `c083c58`, with every check in
+every mode and corner passed or not applicable. The slice as a whole is
+**not signed off**: the top reaches GDS, but its routing is not clean at the
+pins of its seven memories (see Status).
 
 ## Targets and results
 
-Figures come from commit `aaeb8e4` unless a row names another run.
+Figures come from the runs named in the last column, on commits `c083c58`
+to `c5817a0`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -25,38 +28,50 @@ Figures come from commit `aaeb8e4` unless a row names another run.
 | Memory self-test of all 39 macros | 20,000 cycles | 2,682 cycles | testbench `+test=bist` |
 | Partition size (plan 26,000 cells) | 78,000 cells synthesized | 19,504 cells | `runs/synth-sizing.rst` |
 | Top's own size (plan 16,000 cells) | 48,000 cells synthesized | 28,132 cells | `runs/synth-sizing.rst` |
-| Placed setup slack at SS, partition | no worse than -50 ps | +41.7 ps | run `place-p06`, `runs/runs.csv` |
-| Placed setup slack at SS, top | no worse than -50 ps | +57.1 ps | run `place-t07`, `runs/runs.csv` |
+| Partition setup and hold slack, all modes, SS and FF | 0 | +51.3 ps, +13.8 ps | partition sign-off, `runs/signoff.csv` |
+| Top setup and hold slack on the routed top | 0 | +47.5 ps, +9.1 ps | `signoff-t04`, `runs/reduce_slice-first-pass.rst` |
+| Insertion delay, slice | 595 ps | 489 ps at SS (estimated wires) | `cts-t03`, `make check-clock-top` |
+| Skew, slice | 100 ps | 75.6 ps estimated, 88.3 ps routed (top registers) | `cts-t03`, `signoff-t04` |
+| Skew, partition | 80 ps | 23.0 ps at SS | `make check-clock-partition` |
+| Port registers from the mean arrival | 35 ps planned, 50 ps sign-off | partition 11.7 ps, top 36.6 ps | `check-clock-partition`, `signoff-t04` |
 | Partition utilization | 54% | 53.9% at floorplan | `runs/partition-floorplan.rst` |
 | Top outline | 2:1, channels at most 12 um | 368.4 x 184.2 um, channels 11.99 um | `runs/top-floorplan.rst` |
-| Static drop, top (estimate) | 2.0% | 1.08% VDD, 0.70% VSS | `runs/ir-estimate.rst` |
-| Static drop, partition (estimate) | 0.4% | 0.26% VDD, 0.29% VSS | `runs/ir-estimate.rst` |
+| Static drop, top | 2.0% | 1.88% | `signoff-t01` with the bumps as sources |
+| Static drop, partition | 0.4% | 0.29% VDD, 0.33% VSS | partition sign-off |
 | Scan chains | at most 24, longest within 10% of average | 24, longest 0.7% over | `make check-scan-top` |
 | SLVT cells | at most 35% | 3.0% over the slice | `make check-cells` |
-| Hold buffers | under 10% of cell area | 2.3% in the partition; top not yet built | `make check-cells` |
-| Insertion delay, skew | 595 ps, 100 ps (80 ps in a partition) | partition only, see `runs/` | `make check-clock-partition` |
+| Hold buffers | under 10% of cell area | 2.3% in the partition | `make check-cells` |
 
-The drop figures are estimates from the first floorplan with an assumed
-logic activity, and every figure that involves the SRAMs rests on their
-typical-only model.
+Power, drop and the timing of paths through the SRAMs rest on the SRAMs'
+typical-only model and are estimates.
 
 ## Status
 
 Closed:
-- Specification (`doc/plan.rst`, `doc/interface.rst`, `doc/protocol.rst`) and
-  the review table (`doc/design_review.rst`).
-- The whole RTL at full size, with the reference model, its arithmetic
-  vectors, the self-checking testbench (twelve runs) and the protocol models.
-- Synthesis and equivalence of both levels, the floorplans and placement of
-  both levels, scan insertion and stitching, the early static drop estimate.
+- Specification (`doc/plan.rst`, `doc/interface.rst`, `doc/protocol.rst`),
+  the review table (`doc/design_review.rst`) and the integration notes.
+- The whole RTL at full size with W = 3, the reference model and its
+  arithmetic vectors, the self-checking testbench (twelve runs, coverage and
+  mutant bars met at both levels) and the two protocol models.
+- Synthesis and equivalence of both levels, floorplans, power grids, scan,
+  placement, clock trees, routing and GDS of both levels.
+- The partition's full sign-off (SIGNOFF PASS).
+- The project's own checks: scan shift through every chain, the four-state
+  reset check, cell use, clock figures, floorplan and scan targets.
 
-Open:
-- The top's clock tree, routing and GDS, the hand-off views of the top, and
-  the full sign-off at both levels (`make signoff`). The items that fail are
-  listed in `signoff/pending` as runs record them.
-- The mutant bar at the partition level: 25 of 30 mutants caught against 26
-  (the survivors are rounding corners of the adders), see `tb/pending`.
-- Coverage has not been measured yet.
+Open (rows in `signoff/pending` and `tb/pending`):
+- The top's routing, LVS and DRC: the memories of the south strip are turned
+  on their side to fit its 23.76 um, and the router cannot enter their pin
+  rows (about 5,700 markers, 14 shorts). The strip must be made tall enough
+  for upright memories. The top's grid also breaks M6.W.2 at its M5 to M8 via
+  stacks.
+- Extraction, flat timing and the clock check on the final top, which wait
+  for a clean route.
+- A duplicated flit that arrives after the second release of its tag is
+  summed (`runs/tag-reuse-hold.rst`). The interface requires members never to
+  answer a read twice.
+- RTL freeze is not declared, since the top's routing may still ask for
+  floorplan-driven RTL changes.
 
 ## Building and testing
 
