@@ -9,21 +9,26 @@ specified in ``interface.rst``. The structure, budgets and floorplan are in
 Hand-off views
 --------------
 
-``make views`` writes every view from the committed sources into ``build/``.
+``make finish-partition views-partition finish-top`` writes the views below
+into ``build/`` from the committed sources.
 
 ==========================  ============================================================
 View                        File
 ==========================  ============================================================
 GDS                         ``build/reduce_slice/final/reduce_slice.gds``
-LEF abstract                ``build/reduce_slice/views/reduce_slice.lef``
-Liberty, SS, TT and FF      ``build/reduce_slice/views/reduce_slice_{SS,TT,FF}.lib``
 Netlist of the top          ``build/reduce_slice/final/reduce_slice.v``
 Netlist of the partition    ``build/reduce_partition/final/reduce_partition.v``
-Parasitics                  ``build/reduce_slice/final/reduce_slice_{SS,FF}.spef``
+Parasitics of the partition ``build/reduce_partition/final/reduce_partition.{SS,TT,FF}.spef``
+Partition abstract, timing  ``build/reduce_partition/views/reduce_partition.lef`` and
+                            ``reduce_partition_{SS,TT,FF}.lib``
 Constraints by mode         ``constraints/reduce_slice/{func,shift,capture,bist}.sdc``
-Scan chain definition       ``build/reduce_slice/final/reduce_slice.chains``
+Scan chain definition       ``build/reduce_slice/final/reduce_slice.chains`` and
+                            ``build/reduce_partition/final/reduce_partition.chains``
 TAP instruction table       ``interface.rst``, section "Test access port"
 ==========================  ============================================================
+
+The top's own LEF abstract, Liberty views and parasitics are not written yet,
+because extraction waits for a clean route of the top.
 
 The partition is a hardened block inside the top's GDS. It is not delivered on
 its own.
