@@ -416,3 +416,11 @@ Cell use limits
 SLVT cells are at most 35% of the cells and hold buffers take under 10% of
 the cell area. Both, with skew, insertion delay, utilization and the scan
 chain lengths, are measured by the project's own scripts.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``3c77b4f``, whose RTL equals that of the first
+synthesis at W = 3 and that of the partition's passing sign-off. From then on
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit. The outline derived above stands at the freeze.

@@ -56,6 +56,7 @@ Closed:
 - Synthesis and equivalence of both levels, floorplans, power grids, scan,
   placement, clock trees, routing and GDS of both levels.
 - The partition's full sign-off (SIGNOFF PASS).
+- RTL freeze, from commit `3c77b4f` (`doc/plan.rst`).
 - The project's own checks: scan shift through every chain, the four-state
   reset check, cell use, clock figures, floorplan and scan targets.
 
@@ -70,8 +71,6 @@ Open (rows in `signoff/pending` and `tb/pending`):
 - A duplicated flit that arrives after the second release of its tag is
   summed (`runs/tag-reuse-hold.rst`). The interface requires members never to
   answer a read twice.
-- RTL freeze is not declared, since the top's routing may still ask for
-  floorplan-driven RTL changes.
 
 ## Building and testing
 
