@@ -60,7 +60,7 @@ Closed:
 - The project's own checks: scan shift through every chain, the four-state
   reset check, cell use, clock figures, floorplan and scan targets.
 
-Open (rows in `signoff/pending` and `tb/pending`):
+Open (rows in `signoff/pending`):
 - The top's routing, LVS and DRC: the memories of the south strip are turned
   on their side to fit its 23.76 um, and the router cannot enter their pin
   rows (about 5,700 markers, 14 shorts). The strip must be made tall enough
