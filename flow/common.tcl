@@ -9,10 +9,12 @@ set_thread_count $::env(THREADS)
 set vt_tags {RVT R LVT L SLVT SL}
 
 # outline of the slice, shared by both levels: channels between the partitions, the core margin, and
-# the height of the north and south strips together, which the top's cells and its row of memories need
+# the height of the north and south strips together
+# The south strip holds the tag metadata upright (33.6 um and its keep-outs, 36.72 um on the
+# partitions' grid), and the north strip about 25 um of the tracker's rows.
 set slice_channel_limit 12.0
 set slice_margin 1.08
-set slice_strips 50.0
+set slice_strips 62.0
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 

@@ -21,7 +21,7 @@ define run_stage
 endef
 
 .PHONY: floorplan-partition place-partition views-partition floorplan-top place-top \
-	ir-estimate check-floorplan check-floorplan-turned layout-images
+	ir-estimate check-floorplan check-floorplan-turned check-floorplan-turned-top layout-images
 
 # partition
 floorplan-partition: $(PARTITION_DIR)/floorplan/reduce_partition.odb
@@ -87,6 +87,15 @@ check-floorplan-turned: $(PARTITION_DIR)/place/reduce_partition.def
 		> $(PARTITION_DIR)/place/turned.log 2>&1; test $$? -ne 0
 	grep 'FAIL' $(PARTITION_DIR)/place/turned.log
 	grep -q 'FAIL: member 3 upright' $(PARTITION_DIR)/place/turned.log
+
+# the same check on a top with the tag metadata turned on its side; it must fail, and on that memory
+check-floorplan-turned-top: $(SLICE_DIR)/place/reduce_slice.def
+	sed -E '/u_tag_metadata[./].* FIXED / s/\) F?N \+/) E +/' $< > $(SLICE_DIR)/place/turned.def
+	grep -c 'u_tag_metadata.* ) E +' $(SLICE_DIR)/place/turned.def
+	DEF=$(SLICE_DIR)/place/turned.def DESIGN=reduce_slice PARTITION_LEF=$(PARTITION_DIR)/views/reduce_partition.lef \
+		$(RUN_OPENROAD) scripts/check_floorplan.tcl > $(SLICE_DIR)/place/turned.log 2>&1; test $$? -ne 0
+	grep 'FAIL' $(SLICE_DIR)/place/turned.log
+	grep -q 'FAIL: u_tag_metadata upright' $(SLICE_DIR)/place/turned.log
 
 # layout pictures for the documents, cut to a few colours to stay small
 layout-images: $(PARTITION_DIR)/place/reduce_partition.def $(SLICE_DIR)/place/reduce_slice.def

@@ -7,6 +7,7 @@ set utilization_tolerance 2.0
 set keep_out_min 1.0
 set rob_channel_min 14.0
 set rob_channel_max 20.0
+set memory_open_min 8.0
 set partition_channel_max 12.0
 set aspect_target 2.0
 set layer_limit [dict create reduce_partition M5 reduce_slice M7]
@@ -269,7 +270,6 @@ if {$design eq "reduce_partition"} {
         set centre [expr {([$fifo_box xMin] + [$fifo_box xMax]) / 2}]
         check [expr {$centre > [$box xMin] && $centre < [$box xMax] && [$fifo_box yMax] <= [$box yMin]}] \
             "result FIFO $index below partition $index"
-        check [expr {[pin_edge $fifo] eq "north"}] "result FIFO $index pins face its partition"
 
         # crossbar data above and result data below partition p
         set misplaced 0
@@ -283,6 +283,33 @@ if {$design eq "reduce_partition"} {
             }
         }
         check [expr {$misplaced == 0}] "$misplaced data pins of partition $index outside its width"
+    }
+
+    # every memory stands upright, so that its M4 pins run along the rows, and faces open rows
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq "reduce_partition"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set side [pin_edge $inst]
+        regsub {(\.g_macro)?\.u_sram\.u_macro$} [$inst getName] {} name
+        set name [lindex [split $name ./] end]
+        check [expr {[$box getDY] > [$box getDX] && $side in {west east}}] \
+            "$name upright ([$inst getOrient]), pins on its $side edge"
+        set open [expr {$side eq "west" ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$other eq $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+                continue
+            }
+            if {$side eq "west" && [$other_box xMax] <= [$box xMin]} {
+                set open [expr {min($open, [$box xMin] - [$other_box xMax])}]
+            } elseif {$side eq "east" && [$other_box xMin] >= [$box xMax]} {
+                set open [expr {min($open, [$other_box xMin] - [$box xMax])}]
+            }
+        }
+        check [expr {[um $open] >= $memory_open_min}] \
+            [format "%s faces %.2f um of open rows, at least %.1f" $name [um $open] $memory_open_min]
     }
 }
 

@@ -37,9 +37,9 @@ proc track_pattern {layer axis} {
     }
     list $origin $step
 }
-proc shift_onto {center pattern low high low_limit high_limit} {
+proc shift_onto {center pattern low high low_limit high_limit {phase 0}} {
     lassign $pattern origin step
-    set shift [expr {-(($center - $origin) % $step)}]
+    set shift [expr {-(($center - $origin - $phase) % $step)}]
     if {$shift < -$step / 2 || $low + $shift < $low_limit} {
         incr shift $step
     }
@@ -57,6 +57,7 @@ foreach inst [$block getInsts] {
     }
     set pin_x ""
     set pin_y ""
+    set phase_x 0
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
@@ -68,23 +69,27 @@ foreach inst [$block getInsts] {
             set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
         } elseif {$layer eq "M4" && $pin_y eq ""} {
             set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            # A memory's M4 pin ends 24 nm short of its supply rails, so the M5 tracks are kept
+            # half a pitch off the pin, and the router enters it from outside the memory.
             if {[$box getDX] == [$box getDY]} {
                 set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set phase_x [expr {[lindex $x_tracks 1] / 2}]
             }
         }
     }
     set box [$inst getBBox]
-    set dx [expr {$pin_x eq "" ? 0 : [shift_onto $pin_x $x_tracks [$box xMin] [$box xMax] [$core xMin] [$core xMax]]}]
+    set dx [expr {$pin_x eq "" ? 0 : [shift_onto $pin_x $x_tracks [$box xMin] [$box xMax] [$core xMin] [$core xMax] $phase_x]}]
     set dy [expr {$pin_y eq "" ? 0 : [shift_onto $pin_y $y_tracks [$box yMin] [$box yMax] [$core yMin] [$core yMax]]}]
     if {$dx || $dy} {
         lassign [$inst getLocation] x y
         $inst setPlacementStatus PLACED
         $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
         $inst setPlacementStatus FIRM
-        # the keep-out stays where the rows were cut around it
+        # The keep-out shrinks by the move on every side, so that it stays inside the gap where
+        # the rows were cut around it; pdngen refuses a keep-out over a row.
         set halo [$inst getHalo]
-        set keep_out [list [expr {[$halo xMin] + $dx}] [expr {[$halo yMin] + $dy}] \
-            [expr {[$halo xMax] - $dx}] [expr {[$halo yMax] - $dy}]]
+        set keep_out [list [expr {[$halo xMin] - abs($dx)}] [expr {[$halo yMin] - abs($dy)}] \
+            [expr {[$halo xMax] - abs($dx)}] [expr {[$halo yMax] - abs($dy)}]]
         odb::dbBox_destroy $halo
         odb::dbBox_create $inst {*}$keep_out
         puts "cts: [$inst getName] moved by $dx, $dy nm onto the tracks"

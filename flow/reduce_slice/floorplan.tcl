@@ -53,30 +53,17 @@ set die_height [expr {$die_width / 2}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set strips_height [expr {$core_height - $partition_height}]
 
-# the south strip holds a row of turned memories; the height left over is shared by the register
-# area of the units, since only registers keep their unit's name in the netlist
-set register_north 0.0
-set register_south 0.0
-set memory_band 0.0
+# The south strip is as tall as its memories standing upright, so that their M4 pins run along
+# the rows; the north strip takes the rest.
+set memory_height 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set unit [lindex [split [$inst getName] ./] 0]
     if {[$master isBlock] && [$master getName] ne $partition_macro && $unit ni $north_units} {
-        set memory_band [expr {max($memory_band, [microns [$master getWidth]] + $halo_y)}]
-    }
-    if {![regexp {^(DFF|SDF)} [$master getName]]} {
-        continue
-    }
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {$unit in $north_units} {
-        set register_north [expr {$register_north + $area}]
-    } else {
-        set register_south [expr {$register_south + $area}]
+        set memory_height [expr {max($memory_height, [microns [$master getHeight]])}]
     }
 }
-set logic_height [expr {$strips_height - $memory_band}]
-set south_height [snap_down [expr {$memory_band + $logic_height * $register_south / ($register_north + $register_south)}] \
-    $partition_grid_y]
+set south_height [snap_up [expr {$memory_height + 2 * $halo_y}] $partition_grid_y]
 set partition_y [expr {$core_margin + $south_height}]
 set north_height [expr {$core_height - $south_height - $partition_height}]
 puts [format "outline: die %.2f x %.2f um, partitions %.2f x %.2f um, channels %.2f um, south strip %.2f um, north strip %.2f um" \
@@ -107,29 +94,28 @@ for {set index 0} {$index < 4} {incr index} {
     place_macro_at [dict get $partitions $index] $x $partition_y R0
 }
 
-# result FIFO p centred below partition p, pins up towards the partition's result pins
+# Result FIFO p stands below the east end of partition p with its pins to the west, under the
+# partition's result pins, and clear of the clock tap below the partition's clock pin.
 foreach index {0 1 2 3} {
     set inst [dict get $memories result_fifo$index]
-    set width [microns [[$inst getMaster] getHeight]]
-    set x [snap_down [expr {[lindex $partition_x $index] + ($partition_width - $width) / 2}] $site_width]
-    place_macro_at $inst $x $core_ly R270
+    set width [microns [[$inst getMaster] getWidth]]
+    set x [snap_down [expr {[lindex $partition_x $index] + $partition_width - $memory_inset - $width}] $site_width]
+    place_macro_at $inst $x $core_ly R0
 }
 
-# tag metadata between the first two result FIFOs, pins up
+# tag metadata below the west end of the second partition, pins to the west across the first channel
 set inst [dict get $memories tag_metadata]
-set width [microns [[$inst getMaster] getHeight]]
-set x [snap_down [expr {[lindex $partition_x 0] + $partition_width + ($channel - $width) / 2}] $site_width]
-place_macro_at $inst $x $core_ly R270
+set x [snap_up [expr {[lindex $partition_x 1] + $memory_inset}] $site_width]
+place_macro_at $inst $x $core_ly R0
 
-# group tables at the west end of the north strip, pins down towards the strip's rows
-set x $core_lx
-foreach table {a b} {
-    set inst [dict get $memories group_table_$table]
-    set width [microns [[$inst getMaster] getHeight]]
-    set height [microns [[$inst getMaster] getWidth]]
-    place_macro_at $inst $x [snap_down [expr {$core_uy - $height}] $row_height] R90
-    set x [snap_up [expr {$x + $width + 2 * $halo_x}] $site_width]
-}
+# group tables back to back near the west end of the north strip, pins away from each other
+set inst [dict get $memories group_table_a]
+set width [microns [[$inst getMaster] getWidth]]
+set height [microns [[$inst getMaster] getHeight]]
+set y [snap_down [expr {$core_uy - $height}] $row_height]
+set x [snap_up [expr {$core_lx + $table_inset}] $site_width]
+place_macro_at $inst $x $y R0
+place_macro_at [dict get $memories group_table_b] [snap_up [expr {$x + $width + 2 * $halo_x}] $site_width] $y MY
 
 # rows, taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

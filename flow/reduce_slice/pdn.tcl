@@ -3,9 +3,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# pdngen packs the cuts of V5 to V7 34 nm apart, under the 45 nm that the rules ask above M5,
-# so their arrays get a wider cut pitch
 # rails and M5 straps in the strips and channels, a dense M8 and M9 mesh over the whole die
+# The M8 straps are narrower than M6 may be wide, since each M5 to M8 via stack leaves an M6
+# pad as tall as the M8 strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
@@ -24,17 +24,10 @@ add_pdn_connect -grid core -layers {M8 M9}
 define_pdn_grid -name partitions -macro -cells $partition_macro -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch [list $cut_pitch $cut_pitch]
 
-# the memories lie turned, so their M4 rails run north to south and get M6 and M7 straps of their own
-# up to the M8 mesh; the grid stops half a keep-out short of the rows, so that the M5 straps still reach
-# the rail of the row next to each memory
-define_pdn_grid -name memories -macro -cells $memory_macros \
-    -voltage_domains CORE -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_stripe -grid memories -layer M6 -width $m6_width -spacing [expr {$m6_pitch / 2 - $m6_width}] \
-    -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
-add_pdn_stripe -grid memories -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-    -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
-add_pdn_connect -grid memories -layers {M4 M6}
-add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch [list $wide_cut_pitch $cut_pitch]
-add_pdn_connect -grid memories -layers {M7 M8} -cut_pitch [list $cut_pitch $cut_pitch]
+# The memories stand upright, so their M4 rails meet the M5 straps that cross them. The grid
+# stops half a keep-out short of the rows, which the move onto the tracks may bring closer.
+define_pdn_grid -name memories -macro -cells $memory_macros -voltage_domains CORE \
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen

@@ -13,6 +13,8 @@ set partition_grid_x 0.432
 set partition_grid_y 2.16
 set north_units {u_tag_tracker u_read_issue0 u_read_issue1 u_group_table u_response_credit0 u_response_credit1}
 set result_pin_span 40.0
+set memory_inset 2.16
+set table_inset 14.0
 
 # rows and taps
 set tap_distance 25
@@ -21,15 +23,10 @@ set tap_distance 25
 set rail_width 0.018
 set grid_halo 0.54
 set cut_pitch 0.08
-set wide_cut_pitch 0.34
 set m5_width 0.12
 set m5_pitch 4.32
-set m6_width 0.288
-set m6_pitch 2.56
-set m7_width 0.288
-set m7_pitch 2.56
-set m8_width 1.5
-set m8_pitch 6.0
+set m8_width 0.6
+set m8_pitch 2.4
 set m9_width 2.0
 set m9_pitch 6.0
 
