@@ -10,6 +10,8 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/backend_top.mk
 include scripts/checks.mk
+-include scripts/timing.mk
+-include scripts/power.mk
 -include tools/sim.mk
 
 model:
