@@ -210,7 +210,7 @@ set tree_nets [lmap net $taps {$net getName}]
 lappend tree_nets [[[$block findBTerm tck] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -max_slew 60
+    -root_buf BUFx12f_ASAP7_75t_L -max_skew 20 -max_slew 60
 
 # clock tree cells and the nets that they drive
 proc clock_driver {net} {
