@@ -1,4 +1,4 @@
-.PHONY: FORCE checks check-bad check-cells check-cells-bad check-x-reset check-x-reset-placed check-x-reset-bad \
+.PHONY: FORCE checks checks-final check-x-reset-final check-scan-final check-bad check-cells check-cells-bad check-x-reset check-x-reset-placed check-x-reset-bad \
 	check-scan-partition check-scan-partition-layout check-scan-top check-scan-partition-bad check-scan-structure-bad \
 	scan-structure-partition scan-structure-top
 
@@ -6,6 +6,7 @@ CHECKS_DIR = $(BUILD)/checks
 
 checks: check-x-reset check-x-reset-placed check-scan-partition check-scan-partition-layout check-scan-top \
 	check-cells
+checks-final: check-x-reset-final check-scan-final check-cells
 check-bad: check-x-reset-bad check-scan-partition-bad check-scan-structure-bad check-cells-bad
 
 # cell models for netlist simulation
@@ -50,6 +51,11 @@ check-x-reset-placed:
 	$(MAKE) --no-print-directory x-reset-netlist XCHECK_DIR=$(CHECKS_DIR)/xcheck_placed \
 		XCHECK_NETLIST=$(SLICE_DIR)/place/reduce_slice.v XCHECK_PARTITION_NETLIST=$(PARTITION_DIR)/place/reduce_partition.v
 
+# final netlists of both levels
+check-x-reset-final:
+	$(MAKE) --no-print-directory x-reset-netlist XCHECK_DIR=$(CHECKS_DIR)/xcheck_final \
+		XCHECK_NETLIST=$(SLICE_DIR)/final/reduce_slice.v XCHECK_PARTITION_NETLIST=$(PARTITION_DIR)/final/reduce_partition.v
+
 # result valid driven to X, must fail
 XCHECK_BAD_DIR = $(CHECKS_DIR)/xcheck_bad
 check-x-reset-bad:
@@ -70,6 +76,11 @@ SCAN_BENCH = tests/scan/tb_scan.sv
 
 check-scan-partition: scan-shift-partition
 check-scan-top: scan-shift-top
+
+# all 24 chains through the final netlists of both levels, with the chain files of their layouts
+check-scan-final:
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(SLICE_DIR)/final/reduce_slice.v \
+		SCAN_PARTITION_NETLIST=$(PARTITION_DIR)/final/reduce_partition.v SCAN_TOP_DIR=$(CHECKS_DIR)/scan/reduce_slice_final
 
 # Inputs are copied first, since layout may rewrite them during the run.
 scan-structure-partition:

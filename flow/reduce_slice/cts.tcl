@@ -346,6 +346,31 @@ foreach chain $chains {
             }
         }
     }
+
+    # A chain that starts and ends on the same tap keeps that tap's flops up to its first
+    # change of tap at the front, and the rest at the end, so that the last flop still drives
+    # the scan output.
+    if {$first eq $last} {
+        set head {}
+        set tail {}
+        set others {}
+        set leading 1
+        foreach member $members {
+            if {[lindex $member 1] ne $first} {
+                set leading 0
+            } elseif {$leading} {
+                lappend head $member
+            } else {
+                lappend tail $member
+            }
+        }
+        foreach member [lrange $grouped 0 end] {
+            if {[lindex $member 1] ne $first} {
+                lappend others $member
+            }
+        }
+        set grouped [concat $head $others $tail]
+    }
     puts $chains_out $header
     set predecessor {}
     set before ""
