@@ -26,7 +26,7 @@ signoff:
 	$(MAKE) finish-top
 	signoff run signoff/reduce_partition.toml -j 8; echo $$? > $(BUILD)/signoff_partition.status
 	signoff run signoff/reduce_slice.toml -j 8; echo $$? > $(BUILD)/signoff_slice.status
-	$(MAKE) checks check-clock-partition check-floorplan
+	$(MAKE) checks checks-final check-clock-partition check-clock-top check-floorplan check-timing-flat check-ir-loads
 	test "$$(cat $(BUILD)/signoff_partition.status)" = 0 && test "$$(cat $(BUILD)/signoff_slice.status)" = 0
 
 clean:

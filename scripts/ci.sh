@@ -40,9 +40,9 @@ unit_tests() {
 
 function_checks() {
     check signoff_function_slice signoff_check signoff/reduce_slice.toml -j 4 \
-        --only lock,design,bench,mutants --out build/signoff/ci_function_slice
+        --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_slice
     check signoff_function_partition signoff_check signoff/reduce_partition.toml -j 4 \
-        --only lock,design,bench,mutants --out build/signoff/ci_function_partition
+        --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_partition
 }
 
 layout_checks() {
