@@ -363,28 +363,32 @@ pairs so that two pin edges share a channel of about 15 um for routing and
 hold buffers. The lanes fill the south half.
 
 The outline is derived from the synthesized cell counts
-(``runs/synth-sizing.rst``). A partition holds 19,500 cells of logic
-(2,650 um2) and eight macros (2,200 um2), which at 54% utilization with taps
-needs a core of about 8,550 um2. The top's own logic of about 28,000 cells
-(4,040 um2) needs about 50 um of height in the two strips together, so that
-the tag tracker packs next to the crossbar header pins
-(``runs/top-floorplan.rst``). The partition width then follows from the 2:1
-die: four partitions, three channels of 11.99 um and one channel's width at
-each end make the die width, and half of it less the strips makes the
-partition height.
+(``runs/synth-sizing.rst``) and from the memories of the top. A partition
+holds 19,500 cells of logic (2,900 um2 with every flop at the size of its scan
+twin) and eight macros (2,250 um2), which at 54% utilization with taps needs a
+core of about 9,650 um2. The top's memories must stand upright, with their M4
+pins along the rows, because the router cannot enter a pin row that runs
+across the M4 tracks (``runs/reduce_slice-first-pass.rst``). The south strip
+is therefore as tall as the tag metadata (33.6 um) with its keep-outs, 36.72 um
+on the partitions' 2.16 um grid, and the north strip keeps about 25 um for the
+tag tracker, which packs next to the crossbar header pins
+(``runs/top-floorplan.rst``). The partition is then made wider, at the same
+utilization, until the 2:1 die around four partitions, three channels and one
+channel's width at each end leaves 62 um for the two strips.
 
 =====================  ======================  ==========================
 Item                   Size, um                Note
 =====================  ======================  ==========================
-Die                    368.39 x 184.19         2:1
-Partition, outline     76.57 x 132.03          core 74.41 x 129.87
-Channels               11.99                   limit 12
-North strip            26.24                   tag tracker, read issue
-South strip            23.76                   memories, result path
+Die                    380.27 x 190.13         2:1, 72,300 um2
+Partition, outline     79.81 x 126.63          core 77.65 x 124.47
+Channels               11.77                   limit 12
+North strip            24.62                   tag tracker, read issue
+South strip            36.72                   memories, result path
 =====================  ======================  ==========================
 
 The die is larger than the plan's first estimate of 330 by 165 um because
-the top's own logic is 75% over the planned 16,000 cells.
+the top's own logic is 75% over the planned 16,000 cells and its memories
+stand upright.
 
 Partitions route on M1 to M5 and carry their power pins on M5. The top routes
 up to M7 and crosses the partitions on M6 and M7. M8 and M9 form the top's
@@ -421,6 +425,8 @@ RTL freeze
 ----------
 
 The RTL is frozen from commit ``3c77b4f``, whose RTL equals that of the first
-synthesis at W = 3 and that of the partition's passing sign-off. From then on
-an RTL change needs a reason from a report, a review or a failing test, named
-in its commit. The outline derived above stands at the freeze.
+synthesis at W = 3 and that of the partition's first passing sign-off. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. The outline derived above stands at the freeze. It
+was derived again after the first full pass, when the top's memories had to
+stand upright, and the RTL did not change.

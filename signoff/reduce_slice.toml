@@ -51,86 +51,87 @@ reason = "scan chains are stitched after the first global placement"
 [power]
 # Bumps of the two rails alternate on a 50 um grid centred on the die, as the drop estimate
 # placed them. Each 16 um pad feeds the M9 straps of its rail that run under it, at four
-# points 4 um apart along each strap.
+# points 4 um apart along each strap. The points are written by scripts/bump_sources.py
+# from the top's final DEF.
 sources.VDD = [
-    ["M9", 5.580, 11.097], ["M9", 5.580, 15.097], ["M9", 5.580, 19.097], ["M9", 5.580, 23.097],
-    ["M9", 11.580, 11.097], ["M9", 11.580, 15.097], ["M9", 11.580, 19.097], ["M9", 11.580, 23.097],
-    ["M9", 107.580, 11.097], ["M9", 107.580, 15.097], ["M9", 107.580, 19.097], ["M9", 107.580, 23.097],
-    ["M9", 113.580, 11.097], ["M9", 113.580, 15.097], ["M9", 113.580, 19.097], ["M9", 113.580, 23.097],
-    ["M9", 203.580, 11.097], ["M9", 203.580, 15.097], ["M9", 203.580, 19.097], ["M9", 203.580, 23.097],
-    ["M9", 209.580, 11.097], ["M9", 209.580, 15.097], ["M9", 209.580, 19.097], ["M9", 209.580, 23.097],
-    ["M9", 215.580, 11.097], ["M9", 215.580, 15.097], ["M9", 215.580, 19.097], ["M9", 215.580, 23.097],
-    ["M9", 305.580, 11.097], ["M9", 305.580, 15.097], ["M9", 305.580, 19.097], ["M9", 305.580, 23.097],
-    ["M9", 311.580, 11.097], ["M9", 311.580, 15.097], ["M9", 311.580, 19.097], ["M9", 311.580, 23.097],
-    ["M9", 53.580, 61.097], ["M9", 53.580, 65.097], ["M9", 53.580, 69.097], ["M9", 53.580, 73.097],
-    ["M9", 59.580, 61.097], ["M9", 59.580, 65.097], ["M9", 59.580, 69.097], ["M9", 59.580, 73.097],
-    ["M9", 65.580, 61.097], ["M9", 65.580, 65.097], ["M9", 65.580, 69.097], ["M9", 65.580, 73.097],
-    ["M9", 155.580, 61.097], ["M9", 155.580, 65.097], ["M9", 155.580, 69.097], ["M9", 155.580, 73.097],
-    ["M9", 161.580, 61.097], ["M9", 161.580, 65.097], ["M9", 161.580, 69.097], ["M9", 161.580, 73.097],
-    ["M9", 257.580, 61.097], ["M9", 257.580, 65.097], ["M9", 257.580, 69.097], ["M9", 257.580, 73.097],
-    ["M9", 263.580, 61.097], ["M9", 263.580, 65.097], ["M9", 263.580, 69.097], ["M9", 263.580, 73.097],
-    ["M9", 353.580, 61.097], ["M9", 353.580, 65.097], ["M9", 353.580, 69.097], ["M9", 353.580, 73.097],
-    ["M9", 359.580, 61.097], ["M9", 359.580, 65.097], ["M9", 359.580, 69.097], ["M9", 359.580, 73.097],
-    ["M9", 365.580, 61.097], ["M9", 365.580, 65.097], ["M9", 365.580, 69.097], ["M9", 365.580, 73.097],
-    ["M9", 5.580, 111.097], ["M9", 5.580, 115.097], ["M9", 5.580, 119.097], ["M9", 5.580, 123.097],
-    ["M9", 11.580, 111.097], ["M9", 11.580, 115.097], ["M9", 11.580, 119.097], ["M9", 11.580, 123.097],
-    ["M9", 107.580, 111.097], ["M9", 107.580, 115.097], ["M9", 107.580, 119.097], ["M9", 107.580, 123.097],
-    ["M9", 113.580, 111.097], ["M9", 113.580, 115.097], ["M9", 113.580, 119.097], ["M9", 113.580, 123.097],
-    ["M9", 203.580, 111.097], ["M9", 203.580, 115.097], ["M9", 203.580, 119.097], ["M9", 203.580, 123.097],
-    ["M9", 209.580, 111.097], ["M9", 209.580, 115.097], ["M9", 209.580, 119.097], ["M9", 209.580, 123.097],
-    ["M9", 215.580, 111.097], ["M9", 215.580, 115.097], ["M9", 215.580, 119.097], ["M9", 215.580, 123.097],
-    ["M9", 305.580, 111.097], ["M9", 305.580, 115.097], ["M9", 305.580, 119.097], ["M9", 305.580, 123.097],
-    ["M9", 311.580, 111.097], ["M9", 311.580, 115.097], ["M9", 311.580, 119.097], ["M9", 311.580, 123.097],
-    ["M9", 53.580, 161.097], ["M9", 53.580, 165.097], ["M9", 53.580, 169.097], ["M9", 53.580, 173.097],
-    ["M9", 59.580, 161.097], ["M9", 59.580, 165.097], ["M9", 59.580, 169.097], ["M9", 59.580, 173.097],
-    ["M9", 65.580, 161.097], ["M9", 65.580, 165.097], ["M9", 65.580, 169.097], ["M9", 65.580, 173.097],
-    ["M9", 155.580, 161.097], ["M9", 155.580, 165.097], ["M9", 155.580, 169.097], ["M9", 155.580, 173.097],
-    ["M9", 161.580, 161.097], ["M9", 161.580, 165.097], ["M9", 161.580, 169.097], ["M9", 161.580, 173.097],
-    ["M9", 257.580, 161.097], ["M9", 257.580, 165.097], ["M9", 257.580, 169.097], ["M9", 257.580, 173.097],
-    ["M9", 263.580, 161.097], ["M9", 263.580, 165.097], ["M9", 263.580, 169.097], ["M9", 263.580, 173.097],
-    ["M9", 353.580, 161.097], ["M9", 353.580, 165.097], ["M9", 353.580, 169.097], ["M9", 353.580, 173.097],
-    ["M9", 359.580, 161.097], ["M9", 359.580, 165.097], ["M9", 359.580, 169.097], ["M9", 359.580, 173.097],
-    ["M9", 365.580, 161.097], ["M9", 365.580, 165.097], ["M9", 365.580, 169.097], ["M9", 365.580, 173.097],
+    ["M9", 11.580, 14.067], ["M9", 11.580, 18.067], ["M9", 11.580, 22.067], ["M9", 11.580, 26.067],
+    ["M9", 17.580, 14.067], ["M9", 17.580, 18.067], ["M9", 17.580, 22.067], ["M9", 17.580, 26.067],
+    ["M9", 113.580, 14.067], ["M9", 113.580, 18.067], ["M9", 113.580, 22.067], ["M9", 113.580, 26.067],
+    ["M9", 119.580, 14.067], ["M9", 119.580, 18.067], ["M9", 119.580, 22.067], ["M9", 119.580, 26.067],
+    ["M9", 209.580, 14.067], ["M9", 209.580, 18.067], ["M9", 209.580, 22.067], ["M9", 209.580, 26.067],
+    ["M9", 215.580, 14.067], ["M9", 215.580, 18.067], ["M9", 215.580, 22.067], ["M9", 215.580, 26.067],
+    ["M9", 221.580, 14.067], ["M9", 221.580, 18.067], ["M9", 221.580, 22.067], ["M9", 221.580, 26.067],
+    ["M9", 311.580, 14.067], ["M9", 311.580, 18.067], ["M9", 311.580, 22.067], ["M9", 311.580, 26.067],
+    ["M9", 317.580, 14.067], ["M9", 317.580, 18.067], ["M9", 317.580, 22.067], ["M9", 317.580, 26.067],
+    ["M9", 59.580, 64.067], ["M9", 59.580, 68.067], ["M9", 59.580, 72.067], ["M9", 59.580, 76.067],
+    ["M9", 65.580, 64.067], ["M9", 65.580, 68.067], ["M9", 65.580, 72.067], ["M9", 65.580, 76.067],
+    ["M9", 71.580, 64.067], ["M9", 71.580, 68.067], ["M9", 71.580, 72.067], ["M9", 71.580, 76.067],
+    ["M9", 161.580, 64.067], ["M9", 161.580, 68.067], ["M9", 161.580, 72.067], ["M9", 161.580, 76.067],
+    ["M9", 167.580, 64.067], ["M9", 167.580, 68.067], ["M9", 167.580, 72.067], ["M9", 167.580, 76.067],
+    ["M9", 263.580, 64.067], ["M9", 263.580, 68.067], ["M9", 263.580, 72.067], ["M9", 263.580, 76.067],
+    ["M9", 269.580, 64.067], ["M9", 269.580, 68.067], ["M9", 269.580, 72.067], ["M9", 269.580, 76.067],
+    ["M9", 359.580, 64.067], ["M9", 359.580, 68.067], ["M9", 359.580, 72.067], ["M9", 359.580, 76.067],
+    ["M9", 365.580, 64.067], ["M9", 365.580, 68.067], ["M9", 365.580, 72.067], ["M9", 365.580, 76.067],
+    ["M9", 371.580, 64.067], ["M9", 371.580, 68.067], ["M9", 371.580, 72.067], ["M9", 371.580, 76.067],
+    ["M9", 11.580, 114.067], ["M9", 11.580, 118.067], ["M9", 11.580, 122.067], ["M9", 11.580, 126.067],
+    ["M9", 17.580, 114.067], ["M9", 17.580, 118.067], ["M9", 17.580, 122.067], ["M9", 17.580, 126.067],
+    ["M9", 113.580, 114.067], ["M9", 113.580, 118.067], ["M9", 113.580, 122.067], ["M9", 113.580, 126.067],
+    ["M9", 119.580, 114.067], ["M9", 119.580, 118.067], ["M9", 119.580, 122.067], ["M9", 119.580, 126.067],
+    ["M9", 209.580, 114.067], ["M9", 209.580, 118.067], ["M9", 209.580, 122.067], ["M9", 209.580, 126.067],
+    ["M9", 215.580, 114.067], ["M9", 215.580, 118.067], ["M9", 215.580, 122.067], ["M9", 215.580, 126.067],
+    ["M9", 221.580, 114.067], ["M9", 221.580, 118.067], ["M9", 221.580, 122.067], ["M9", 221.580, 126.067],
+    ["M9", 311.580, 114.067], ["M9", 311.580, 118.067], ["M9", 311.580, 122.067], ["M9", 311.580, 126.067],
+    ["M9", 317.580, 114.067], ["M9", 317.580, 118.067], ["M9", 317.580, 122.067], ["M9", 317.580, 126.067],
+    ["M9", 59.580, 164.067], ["M9", 59.580, 168.067], ["M9", 59.580, 172.067], ["M9", 59.580, 176.067],
+    ["M9", 65.580, 164.067], ["M9", 65.580, 168.067], ["M9", 65.580, 172.067], ["M9", 65.580, 176.067],
+    ["M9", 71.580, 164.067], ["M9", 71.580, 168.067], ["M9", 71.580, 172.067], ["M9", 71.580, 176.067],
+    ["M9", 161.580, 164.067], ["M9", 161.580, 168.067], ["M9", 161.580, 172.067], ["M9", 161.580, 176.067],
+    ["M9", 167.580, 164.067], ["M9", 167.580, 168.067], ["M9", 167.580, 172.067], ["M9", 167.580, 176.067],
+    ["M9", 263.580, 164.067], ["M9", 263.580, 168.067], ["M9", 263.580, 172.067], ["M9", 263.580, 176.067],
+    ["M9", 269.580, 164.067], ["M9", 269.580, 168.067], ["M9", 269.580, 172.067], ["M9", 269.580, 176.067],
+    ["M9", 359.580, 164.067], ["M9", 359.580, 168.067], ["M9", 359.580, 172.067], ["M9", 359.580, 176.067],
+    ["M9", 365.580, 164.067], ["M9", 365.580, 168.067], ["M9", 365.580, 172.067], ["M9", 365.580, 176.067],
+    ["M9", 371.580, 164.067], ["M9", 371.580, 168.067], ["M9", 371.580, 172.067], ["M9", 371.580, 176.067],
 ]
 sources.VSS = [
-    ["M9", 56.580, 11.097], ["M9", 56.580, 15.097], ["M9", 56.580, 19.097], ["M9", 56.580, 23.097],
-    ["M9", 62.580, 11.097], ["M9", 62.580, 15.097], ["M9", 62.580, 19.097], ["M9", 62.580, 23.097],
-    ["M9", 152.580, 11.097], ["M9", 152.580, 15.097], ["M9", 152.580, 19.097], ["M9", 152.580, 23.097],
-    ["M9", 158.580, 11.097], ["M9", 158.580, 15.097], ["M9", 158.580, 19.097], ["M9", 158.580, 23.097],
-    ["M9", 164.580, 11.097], ["M9", 164.580, 15.097], ["M9", 164.580, 19.097], ["M9", 164.580, 23.097],
-    ["M9", 254.580, 11.097], ["M9", 254.580, 15.097], ["M9", 254.580, 19.097], ["M9", 254.580, 23.097],
-    ["M9", 260.580, 11.097], ["M9", 260.580, 15.097], ["M9", 260.580, 19.097], ["M9", 260.580, 23.097],
-    ["M9", 356.580, 11.097], ["M9", 356.580, 15.097], ["M9", 356.580, 19.097], ["M9", 356.580, 23.097],
-    ["M9", 362.580, 11.097], ["M9", 362.580, 15.097], ["M9", 362.580, 19.097], ["M9", 362.580, 23.097],
-    ["M9", 2.580, 61.097], ["M9", 2.580, 65.097], ["M9", 2.580, 69.097], ["M9", 2.580, 73.097],
-    ["M9", 8.580, 61.097], ["M9", 8.580, 65.097], ["M9", 8.580, 69.097], ["M9", 8.580, 73.097],
-    ["M9", 14.580, 61.097], ["M9", 14.580, 65.097], ["M9", 14.580, 69.097], ["M9", 14.580, 73.097],
-    ["M9", 104.580, 61.097], ["M9", 104.580, 65.097], ["M9", 104.580, 69.097], ["M9", 104.580, 73.097],
-    ["M9", 110.580, 61.097], ["M9", 110.580, 65.097], ["M9", 110.580, 69.097], ["M9", 110.580, 73.097],
-    ["M9", 206.580, 61.097], ["M9", 206.580, 65.097], ["M9", 206.580, 69.097], ["M9", 206.580, 73.097],
-    ["M9", 212.580, 61.097], ["M9", 212.580, 65.097], ["M9", 212.580, 69.097], ["M9", 212.580, 73.097],
-    ["M9", 302.580, 61.097], ["M9", 302.580, 65.097], ["M9", 302.580, 69.097], ["M9", 302.580, 73.097],
-    ["M9", 308.580, 61.097], ["M9", 308.580, 65.097], ["M9", 308.580, 69.097], ["M9", 308.580, 73.097],
-    ["M9", 314.580, 61.097], ["M9", 314.580, 65.097], ["M9", 314.580, 69.097], ["M9", 314.580, 73.097],
-    ["M9", 56.580, 111.097], ["M9", 56.580, 115.097], ["M9", 56.580, 119.097], ["M9", 56.580, 123.097],
-    ["M9", 62.580, 111.097], ["M9", 62.580, 115.097], ["M9", 62.580, 119.097], ["M9", 62.580, 123.097],
-    ["M9", 152.580, 111.097], ["M9", 152.580, 115.097], ["M9", 152.580, 119.097], ["M9", 152.580, 123.097],
-    ["M9", 158.580, 111.097], ["M9", 158.580, 115.097], ["M9", 158.580, 119.097], ["M9", 158.580, 123.097],
-    ["M9", 164.580, 111.097], ["M9", 164.580, 115.097], ["M9", 164.580, 119.097], ["M9", 164.580, 123.097],
-    ["M9", 254.580, 111.097], ["M9", 254.580, 115.097], ["M9", 254.580, 119.097], ["M9", 254.580, 123.097],
-    ["M9", 260.580, 111.097], ["M9", 260.580, 115.097], ["M9", 260.580, 119.097], ["M9", 260.580, 123.097],
-    ["M9", 356.580, 111.097], ["M9", 356.580, 115.097], ["M9", 356.580, 119.097], ["M9", 356.580, 123.097],
-    ["M9", 362.580, 111.097], ["M9", 362.580, 115.097], ["M9", 362.580, 119.097], ["M9", 362.580, 123.097],
-    ["M9", 2.580, 161.097], ["M9", 2.580, 165.097], ["M9", 2.580, 169.097], ["M9", 2.580, 173.097],
-    ["M9", 8.580, 161.097], ["M9", 8.580, 165.097], ["M9", 8.580, 169.097], ["M9", 8.580, 173.097],
-    ["M9", 14.580, 161.097], ["M9", 14.580, 165.097], ["M9", 14.580, 169.097], ["M9", 14.580, 173.097],
-    ["M9", 104.580, 161.097], ["M9", 104.580, 165.097], ["M9", 104.580, 169.097], ["M9", 104.580, 173.097],
-    ["M9", 110.580, 161.097], ["M9", 110.580, 165.097], ["M9", 110.580, 169.097], ["M9", 110.580, 173.097],
-    ["M9", 206.580, 161.097], ["M9", 206.580, 165.097], ["M9", 206.580, 169.097], ["M9", 206.580, 173.097],
-    ["M9", 212.580, 161.097], ["M9", 212.580, 165.097], ["M9", 212.580, 169.097], ["M9", 212.580, 173.097],
-    ["M9", 302.580, 161.097], ["M9", 302.580, 165.097], ["M9", 302.580, 169.097], ["M9", 302.580, 173.097],
-    ["M9", 308.580, 161.097], ["M9", 308.580, 165.097], ["M9", 308.580, 169.097], ["M9", 308.580, 173.097],
-    ["M9", 314.580, 161.097], ["M9", 314.580, 165.097], ["M9", 314.580, 169.097], ["M9", 314.580, 173.097],
+    ["M9", 62.580, 14.067], ["M9", 62.580, 18.067], ["M9", 62.580, 22.067], ["M9", 62.580, 26.067],
+    ["M9", 68.580, 14.067], ["M9", 68.580, 18.067], ["M9", 68.580, 22.067], ["M9", 68.580, 26.067],
+    ["M9", 158.580, 14.067], ["M9", 158.580, 18.067], ["M9", 158.580, 22.067], ["M9", 158.580, 26.067],
+    ["M9", 164.580, 14.067], ["M9", 164.580, 18.067], ["M9", 164.580, 22.067], ["M9", 164.580, 26.067],
+    ["M9", 170.580, 14.067], ["M9", 170.580, 18.067], ["M9", 170.580, 22.067], ["M9", 170.580, 26.067],
+    ["M9", 260.580, 14.067], ["M9", 260.580, 18.067], ["M9", 260.580, 22.067], ["M9", 260.580, 26.067],
+    ["M9", 266.580, 14.067], ["M9", 266.580, 18.067], ["M9", 266.580, 22.067], ["M9", 266.580, 26.067],
+    ["M9", 362.580, 14.067], ["M9", 362.580, 18.067], ["M9", 362.580, 22.067], ["M9", 362.580, 26.067],
+    ["M9", 368.580, 14.067], ["M9", 368.580, 18.067], ["M9", 368.580, 22.067], ["M9", 368.580, 26.067],
+    ["M9", 8.580, 64.067], ["M9", 8.580, 68.067], ["M9", 8.580, 72.067], ["M9", 8.580, 76.067],
+    ["M9", 14.580, 64.067], ["M9", 14.580, 68.067], ["M9", 14.580, 72.067], ["M9", 14.580, 76.067],
+    ["M9", 20.580, 64.067], ["M9", 20.580, 68.067], ["M9", 20.580, 72.067], ["M9", 20.580, 76.067],
+    ["M9", 110.580, 64.067], ["M9", 110.580, 68.067], ["M9", 110.580, 72.067], ["M9", 110.580, 76.067],
+    ["M9", 116.580, 64.067], ["M9", 116.580, 68.067], ["M9", 116.580, 72.067], ["M9", 116.580, 76.067],
+    ["M9", 212.580, 64.067], ["M9", 212.580, 68.067], ["M9", 212.580, 72.067], ["M9", 212.580, 76.067],
+    ["M9", 218.580, 64.067], ["M9", 218.580, 68.067], ["M9", 218.580, 72.067], ["M9", 218.580, 76.067],
+    ["M9", 308.580, 64.067], ["M9", 308.580, 68.067], ["M9", 308.580, 72.067], ["M9", 308.580, 76.067],
+    ["M9", 314.580, 64.067], ["M9", 314.580, 68.067], ["M9", 314.580, 72.067], ["M9", 314.580, 76.067],
+    ["M9", 320.580, 64.067], ["M9", 320.580, 68.067], ["M9", 320.580, 72.067], ["M9", 320.580, 76.067],
+    ["M9", 62.580, 114.067], ["M9", 62.580, 118.067], ["M9", 62.580, 122.067], ["M9", 62.580, 126.067],
+    ["M9", 68.580, 114.067], ["M9", 68.580, 118.067], ["M9", 68.580, 122.067], ["M9", 68.580, 126.067],
+    ["M9", 158.580, 114.067], ["M9", 158.580, 118.067], ["M9", 158.580, 122.067], ["M9", 158.580, 126.067],
+    ["M9", 164.580, 114.067], ["M9", 164.580, 118.067], ["M9", 164.580, 122.067], ["M9", 164.580, 126.067],
+    ["M9", 170.580, 114.067], ["M9", 170.580, 118.067], ["M9", 170.580, 122.067], ["M9", 170.580, 126.067],
+    ["M9", 260.580, 114.067], ["M9", 260.580, 118.067], ["M9", 260.580, 122.067], ["M9", 260.580, 126.067],
+    ["M9", 266.580, 114.067], ["M9", 266.580, 118.067], ["M9", 266.580, 122.067], ["M9", 266.580, 126.067],
+    ["M9", 362.580, 114.067], ["M9", 362.580, 118.067], ["M9", 362.580, 122.067], ["M9", 362.580, 126.067],
+    ["M9", 368.580, 114.067], ["M9", 368.580, 118.067], ["M9", 368.580, 122.067], ["M9", 368.580, 126.067],
+    ["M9", 8.580, 164.067], ["M9", 8.580, 168.067], ["M9", 8.580, 172.067], ["M9", 8.580, 176.067],
+    ["M9", 14.580, 164.067], ["M9", 14.580, 168.067], ["M9", 14.580, 172.067], ["M9", 14.580, 176.067],
+    ["M9", 20.580, 164.067], ["M9", 20.580, 168.067], ["M9", 20.580, 172.067], ["M9", 20.580, 176.067],
+    ["M9", 110.580, 164.067], ["M9", 110.580, 168.067], ["M9", 110.580, 172.067], ["M9", 110.580, 176.067],
+    ["M9", 116.580, 164.067], ["M9", 116.580, 168.067], ["M9", 116.580, 172.067], ["M9", 116.580, 176.067],
+    ["M9", 212.580, 164.067], ["M9", 212.580, 168.067], ["M9", 212.580, 172.067], ["M9", 212.580, 176.067],
+    ["M9", 218.580, 164.067], ["M9", 218.580, 168.067], ["M9", 218.580, 172.067], ["M9", 218.580, 176.067],
+    ["M9", 308.580, 164.067], ["M9", 308.580, 168.067], ["M9", 308.580, 172.067], ["M9", 308.580, 176.067],
+    ["M9", 314.580, 164.067], ["M9", 314.580, 168.067], ["M9", 314.580, 172.067], ["M9", 314.580, 176.067],
+    ["M9", 320.580, 164.067], ["M9", 320.580, 168.067], ["M9", 320.580, 172.067], ["M9", 320.580, 176.067],
 ]
 
 [[allow]]
