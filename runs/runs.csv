@@ -43,3 +43,4 @@ signoff-t02,reduce_slice,signoff,39.2,0,10.67,not run,not run,47626
 signoff-t03,reduce_slice,signoff,36.5,0,10.57,not run,not run,47628
 signoff-t04,reduce_slice,signoff,47.5,0,9.11,not run,not run,47631
 signoff-t05,reduce_slice,signoff,not run,not run,not run,not run,5743,47631
+flat-t01,reduce_slice,flat,15.3,0,12.49,not run,not run,not run
