@@ -21,8 +21,8 @@ $(PARTITION_DIR)/cts/reduce_partition.def: $(PARTITION_DIR)/cts/reduce_partition
 $(PARTITION_DIR)/groute/reduce_partition.odb: $(PARTITION_DIR)/cts/reduce_partition.odb flow/reduce_partition/route_global.tcl
 	$(call run_stage,$(PARTITION_ENV),flow/reduce_partition/route_global.tcl,$(@D)/groute.log)
 
-$(PARTITION_DIR)/route/reduce_partition.odb: $(PARTITION_DIR)/groute/reduce_partition.odb flow/reduce_partition/route.tcl
-	$(call run_stage,$(PARTITION_ENV),flow/reduce_partition/route.tcl,$(@D)/route.log)
+$(PARTITION_DIR)/route/reduce_partition.odb: $(PARTITION_DIR)/groute/reduce_partition.odb flow/route.tcl
+	$(call run_stage,$(PARTITION_ENV),flow/route.tcl,$(@D)/route.log)
 
 $(PARTITION_DIR)/eco/reduce_partition.odb: $(PARTITION_DIR)/route/reduce_partition.odb flow/reduce_partition/eco.tcl
 	$(call run_stage,$(PARTITION_ENV),flow/reduce_partition/eco.tcl,$(@D)/eco.log)

@@ -44,6 +44,23 @@ proc read_timing {corner macro_libs} {
     }
 }
 
+# slow and fast corners in one session; CORNER in a macro's file name stands for the corner
+proc read_corners {macro_libs} {
+    global lib_dir vt_tags
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach {vt tag} $vt_tags {
+            foreach group {INVBUF SIMPLE AO OA} {
+                read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+            }
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        }
+        foreach macro_lib $macro_libs {
+            read_liberty -corner $corner [string map [list CORNER $corner] $macro_lib]
+        }
+    }
+}
+
 # placement site in microns, from the cell library
 proc site_size {} {
     global site_name

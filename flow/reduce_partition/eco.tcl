@@ -3,16 +3,7 @@ source $script_dir/../common.tcl
 source $script_dir/settings.tcl
 
 # slow and fast corners
-define_corners SS FF
-foreach corner {SS FF} {
-    foreach {vt tag} $vt_tags {
-        foreach group {INVBUF SIMPLE AO OA} {
-            read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-        }
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    }
-    read_liberty -corner $corner $lib_dir/$rob_macro.lib
-}
+read_corners [list $lib_dir/$rob_macro.lib]
 read_db $build_dir/route/reduce_partition.odb
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl

@@ -3,7 +3,7 @@ source $script_dir/../common.tcl
 source $script_dir/settings.tcl
 
 # slow and fast corners in one session, so that setup and hold are repaired together
-source $script_dir/corners_top.tcl
+read_corners $corner_libs
 read_db $build_dir/place/reduce_slice.odb
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl

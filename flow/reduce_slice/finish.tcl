@@ -2,7 +2,8 @@ set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../common.tcl
 source $script_dir/settings.tcl
 
-source $script_dir/corners_top.tcl
+# slow and fast corners
+read_corners $corner_libs
 read_db $build_dir/eco/reduce_slice.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

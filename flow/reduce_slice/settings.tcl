@@ -1,8 +1,10 @@
 set partition_macro reduce_partition
 set memory_macros {fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46}
 set macro_libs [list $partition_dir/views/${partition_macro}_SS.lib]
+set corner_libs [list $partition_dir/views/${partition_macro}_CORNER.lib]
 foreach macro $memory_macros {
     lappend macro_libs $lib_dir/$macro.lib
+    lappend corner_libs $lib_dir/$macro.lib
 }
 
 # floorplan
