@@ -28,3 +28,14 @@ scan-shift-top: scan-structure-top $(FLAVOUR_CELL_MODELS)
 	printf '%s\n' $(SCAN_TOP_FILES) > $(SCAN_TOP_DIR)/files.f
 	$(call simulate,$(SCAN_TOP_DIR)/files.f,$(SCAN_TOP_DIR)/shift.log,scan shift passed,\
 		$(NETLIST_SIM_OPTIONS) +incdir+$(SCAN_TOP_DIR))
+
+# gate-level activity of one testbench run over a window of its steady part
+# The registers start from a random state, as in silicon, so that those that no reset reaches
+# hold a level in the window instead of X.
+ACTIVITY_DIR ?= $(BUILD)/checks/ir_loads/activity
+ACTIVITY_SIM_OPTIONS = --top tb_reduce_slice --top activity_window --seed 1 --threads 2 --build-threads 2 \
+	-nospecify -initreg random:1
+
+$(ACTIVITY_DIR)/%.vcd: $(ACTIVITY_DIR)/netlist.f
+	$(RUN_SIMULATION) -f $< $(ACTIVITY_SIM_OPTIONS) +test=$* +activity_vcd=$@ +activity_cycles=$(ACTIVITY_CYCLES_$*) \
+		> $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
