@@ -1,0 +1,83 @@
+.PHONY: check-ir-loads check-ir-loads-bad ir-loads-drop
+
+# static drop at 1.25 times the worse of the sustained workload and self-test
+IR_LOADS_DIR ?= $(CHECKS_DIR)/ir_loads
+IR_LOADS_LAYOUTS ?= $(PARTITION_DIR)/final/reduce_partition $(SLICE_DIR)/final/reduce_slice
+IR_LOADS_VIEWS ?= $(PARTITION_DIR)/views/reduce_partition.lef $(PARTITION_DIR)/views/reduce_partition_TT.lib
+IR_LOADS_SETTINGS ?= signoff/reduce_slice.toml
+IR_LOADS_SCALE ?= 1
+IR_LOADS_TIMEOUT ?= 1800
+IR_LOADS_LOADS = workload bist
+ACTIVITY_DIR = $(IR_LOADS_DIR)/activity
+ACTIVITY_CYCLES_workload = 4000
+ACTIVITY_CYCLES_bist = 2000
+ACTIVITY_SCOPES = reduce_slice=tb_reduce_slice/dut \
+	$(foreach index,0 1 2 3,u_partition$(index)=tb_reduce_slice/dut/u_partition$(index))
+
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ACTIVITY_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(IR_LOADS_DIR)/inputs/reduce_partition.v \
+	$(IR_LOADS_DIR)/inputs/reduce_slice.v $(filter-out $(MACRO_MODELS),$(BENCH_FILES)) scripts/activity_window.sv
+
+IR_LOADS_POWER = $(foreach load,$(IR_LOADS_LOADS),$(foreach level,reduce_partition reduce_slice,\
+	$(IR_LOADS_DIR)/power/$(level).$(load).txt))
+
+# one step of the layout script, its log beside its figures
+# $(1) folder, $(2) level, $(3) step, $(4) load, $(5) log, $(6) load scale
+define ir_loads_step
+mkdir -p $(dir $(5)) && IR_LOADS_DIR=$(1) LEVEL=$(2) STEP=$(3) LOAD=$(4) IR_LOADS_SCALE=$(6) \
+	IR_LOADS_SETTINGS=$(1)/inputs/reduce_slice.toml timeout $(IR_LOADS_TIMEOUT) $(RUN_OPENROAD) scripts/ir_loads.tcl \
+	> $(5) 2>&1; status=$$?; grep '^ir-loads:' $(5); exit $$status
+endef
+
+# The inputs are copied first, since layout may rewrite them during the run, and the commit and
+# the copies' dates are noted.
+check-ir-loads:
+	rm -rf $(IR_LOADS_DIR) && mkdir -p $(IR_LOADS_DIR)/inputs
+	$(foreach layout,$(IR_LOADS_LAYOUTS),cp $(addprefix $(layout).,def v spef) $(IR_LOADS_DIR)/inputs/ &&) \
+		cp $(IR_LOADS_VIEWS) $(IR_LOADS_SETTINGS) $(IR_LOADS_DIR)/inputs/
+	git log -1 --format='commit %h %s' > $(IR_LOADS_DIR)/inputs.txt
+	ls -l --time-style=+%F.%T $(addsuffix .def,$(IR_LOADS_LAYOUTS)) $(IR_LOADS_SETTINGS) >> $(IR_LOADS_DIR)/inputs.txt
+	$(MAKE) --no-print-directory -j 2 ir-loads-drop
+
+ir-loads-drop: $(IR_LOADS_DIR)/drop/reduce_slice/drops.txt
+
+.SECONDARY: $(foreach load,$(IR_LOADS_LOADS),$(ACTIVITY_DIR)/$(load).vcd $(ACTIVITY_DIR)/$(load)/reduce_slice.activity)
+
+$(ACTIVITY_DIR)/netlist.f: $(FLAVOUR_CELL_MODELS)
+	@mkdir -p $(@D)
+	printf '%s\n' $(ACTIVITY_FILES) > $@
+
+# net activity of each netlist, once the window was seen and no check of the testbench failed
+$(ACTIVITY_DIR)/%/reduce_slice.activity: $(ACTIVITY_DIR)/%.vcd
+	grep '^activity window: test $*,' $(ACTIVITY_DIR)/$*.log
+	! grep -m 5 'BENCH FAIL\|rror' $(ACTIVITY_DIR)/$*.log
+	python3 scripts/vcd_activity.py $< $(addprefix --scope ,$(ACTIVITY_SCOPES)) --out $(@D)
+
+$(IR_LOADS_DIR)/power/reduce_partition.%.txt: $(ACTIVITY_DIR)/%/reduce_slice.activity
+	$(call ir_loads_step,$(IR_LOADS_DIR),reduce_partition,power,$*,$(@:.txt=.log),1)
+
+$(IR_LOADS_DIR)/power/reduce_slice.%.txt: $(ACTIVITY_DIR)/%/reduce_slice.activity
+	$(call ir_loads_step,$(IR_LOADS_DIR),reduce_slice,power,$*,$(@:.txt=.log),1)
+
+$(IR_LOADS_DIR)/drop/reduce_partition/drops.txt: $(IR_LOADS_POWER)
+	$(call ir_loads_step,$(IR_LOADS_DIR),reduce_partition,drop,,$(@D)/drop.log,1)
+
+$(IR_LOADS_DIR)/drop/reduce_slice/drops.txt: $(IR_LOADS_DIR)/drop/reduce_partition/drops.txt
+	$(call ir_loads_step,$(IR_LOADS_DIR),reduce_slice,drop,,$(@D)/drop.log,1)
+
+# On the last run's inputs and activity, each must fail: the layouts at four times the load, and
+# a top activity that lacks one net of the layout.
+IR_LOADS_BAD_DIR = $(CHECKS_DIR)/ir_loads_bad
+check-ir-loads-bad:
+	rm -rf $(IR_LOADS_BAD_DIR) && mkdir -p $(IR_LOADS_BAD_DIR)/activity/workload
+	cp -r $(IR_LOADS_DIR)/inputs $(IR_LOADS_DIR)/power $(IR_LOADS_BAD_DIR)/
+	awk '!dropped && /^_/ {dropped = 1; next} {print}' $(ACTIVITY_DIR)/workload/reduce_slice.activity \
+		> $(IR_LOADS_BAD_DIR)/activity/workload/reduce_slice.activity
+	test $$(wc -l < $(IR_LOADS_BAD_DIR)/activity/workload/reduce_slice.activity) -lt \
+		$$(wc -l < $(ACTIVITY_DIR)/workload/reduce_slice.activity)
+	! ( $(call ir_loads_step,$(IR_LOADS_BAD_DIR),reduce_slice,power,workload,$(IR_LOADS_BAD_DIR)/missing.log,1) )
+	grep 'ir-loads: FAIL .*reduce_slice.activity gives [0-9]* nets of the layout' $(IR_LOADS_BAD_DIR)/missing.log
+	rm -r $(IR_LOADS_BAD_DIR)/activity && ln -s $(abspath $(ACTIVITY_DIR)) $(IR_LOADS_BAD_DIR)/activity
+	$(call ir_loads_step,$(IR_LOADS_BAD_DIR),reduce_partition,drop,,$(IR_LOADS_BAD_DIR)/drop/reduce_partition/drop.log,4)
+	! ( $(call ir_loads_step,$(IR_LOADS_BAD_DIR),reduce_slice,drop,,$(IR_LOADS_BAD_DIR)/drop/reduce_slice/drop.log,4) )
+	grep 'ir-loads: FAIL VDD worst drop' $(IR_LOADS_BAD_DIR)/drop/reduce_slice/drop.log
