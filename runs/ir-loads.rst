@@ -138,7 +138,7 @@ The run used the final layouts that the flow wrote at 04:09 (partition) and
 ``a7cfe01``. No source, constraint or flow script changed between those
 commits and the check's own commit ``587d3b9``, whose scripts gave the
 figures above. ``make check-ir-loads`` took 8.6 minutes with two jobs, and
-``make check-ir-loads-bad`` about 5 minutes.
+``make check-ir-loads-bad`` 2.9 minutes.
 
 Estimated and not checked
 -------------------------
