@@ -29,8 +29,8 @@ set m5_width 0.12
 set m5_pitch 4.32
 set m8_width 0.6
 set m8_pitch 2.4
-set m9_width 2.0
-set m9_pitch 6.0
+set m9_width 0.48
+set m9_pitch 1.04
 
 # bumps
 set bump_pitch 50.0
