@@ -9,7 +9,7 @@ specified in ``interface.rst``. The structure, budgets and floorplan are in
 Hand-off views
 --------------
 
-``make finish-partition views-partition finish-top`` writes the views below
+``make finish-partition views-partition finish-top views-top`` writes the views below
 into ``build/`` from the committed sources.
 
 ==========================  ============================================================
@@ -18,7 +18,10 @@ View                        File
 GDS                         ``build/reduce_slice/final/reduce_slice.gds``
 Netlist of the top          ``build/reduce_slice/final/reduce_slice.v``
 Netlist of the partition    ``build/reduce_partition/final/reduce_partition.v``
-Parasitics of the partition ``build/reduce_partition/final/reduce_partition.{SS,TT,FF}.spef``
+Parasitics of the top       ``build/reduce_slice/final/reduce_slice.spef``
+Parasitics of the partition ``build/reduce_partition/final/reduce_partition.spef``
+Slice abstract, timing      ``build/reduce_slice/views/reduce_slice.lef`` and
+                            ``reduce_slice_{SS,TT,FF}.lib``
 Partition abstract, timing  ``build/reduce_partition/views/reduce_partition.lef`` and
                             ``reduce_partition_{SS,TT,FF}.lib``
 Constraints by mode         ``constraints/reduce_slice/{func,shift,capture,bist}.sdc``
@@ -27,8 +30,11 @@ Scan chain definition       ``build/reduce_slice/final/reduce_slice.chains`` and
 TAP instruction table       ``interface.rst``, section "Test access port"
 ==========================  ============================================================
 
-The top's own LEF abstract, Liberty views and parasitics are not written yet,
-because extraction waits for a clean route of the top.
+One extraction serves every corner. The slice's Liberty views are written
+from its final layout and parasitics in one session a corner, from the
+functional constraints without their input drivers, by ``make views-top``.
+They leave out the path exceptions that name internal pins, so they can be
+tighter than the layout.
 
 The partition is a hardened block inside the top's GDS. It is not delivered on
 its own.

@@ -407,12 +407,16 @@ drops of the levels add (R13).
 
 The macro load is 2 mW per active 1R1W macro and 1 mW per single-port macro.
 With every macro active, the 37 1R1W macros and 2 single-port macros take
-76 mW. The sustained workload keeps every macro active, so it is taken as the
-worse load, and the project's own power script confirms it against the
-self-test load. The M8 and M9 straps are wide and dense, and each bump is
-modeled across its pad on the straps rather than as a point. The drop is
-estimated on the first floorplan before placement work goes on
-(``runs/``).
+76 mW. Both loads keep every macro active, and the sustained workload is the
+worse one at both levels because of the lanes' logic (``runs/ir-loads.rst``).
+The top's mesh is M8 straps 0.6 um wide every 2.4 um and M9 straps 0.48 um
+wide every 1.04 um. M8 stays under 0.64 um because each M5 to M8 via stack
+leaves an M6 pad as tall as the M8 strap, and M9 stays under 0.5 um because
+wider straps need 0.5 to 1.0 um of spacing. Each bump is modeled across its
+16 um pad on the straps of its rail rather than as a point
+(``scripts/bump_sources.py``). The drop was estimated on the first floorplan
+(``runs/ir-estimate.rst``) and is judged on the final layouts
+(``runs/reduce_slice-drop.rst``).
 
 Cell use limits
 ---------------

@@ -1,4 +1,4 @@
-.PHONY: cts-top route-top finish-top signoff-top check-clock-top check-clock-top-broken
+.PHONY: cts-top route-top finish-top views-top signoff-top check-clock-top check-clock-top-broken
 
 SLICE_LIBS_GDS = $(PARTITION_LIBS_GDS) $(PARTITION_DIR)/final/reduce_partition.gds
 SLICE_LEFS = $(PARTITION_LEFS) $(PARTITION_DIR)/views/reduce_partition.lef \
@@ -41,6 +41,12 @@ $(SLICE_DIR)/final/reduce_slice.gds: $(SLICE_DIR)/final/reduce_slice.odb $(PARTI
 		-rd tech_file=$(abspath $(@D))/klayout.lyt -rd out_file=$(abspath $(@D))/merging.gds \
 		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	mv $(@D)/merging.gds $@
+
+# timing views and abstract of the slice for the level above, one session a corner
+views-top: $(foreach corner,$(CORNERS),$(SLICE_DIR)/views/reduce_slice_$(corner).lib)
+
+$(SLICE_DIR)/views/reduce_slice_%.lib: $(SLICE_DIR)/final/reduce_slice.odb flow/reduce_slice/views.tcl
+	$(call run_stage,CORNER=$* $(SLICE_ENV),flow/reduce_slice/views.tcl,$(@D)/views_$*.log)
 
 doc/images/reduce_slice_final.png: $(SLICE_DIR)/final/reduce_slice.odb flow/reduce_slice/finish_image_top.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(SLICE_DIR)/final/reduce_slice.def IMAGE=$(SLICE_DIR)/final/final.png IMAGE_WIDTH=1200 \
