@@ -23,7 +23,7 @@ bench:
 # every level to GDS, partition first, then the sign-off runs and the project's own checks
 signoff:
 	$(MAKE) finish-partition views-partition
-	$(MAKE) finish-top
+	$(MAKE) finish-top views-top
 	signoff run signoff/reduce_partition.toml -j 8; echo $$? > $(BUILD)/signoff_partition.status
 	signoff run signoff/reduce_slice.toml -j 8; echo $$? > $(BUILD)/signoff_slice.status
 	$(MAKE) checks checks-final check-clock-partition check-clock-top check-floorplan check-timing-flat check-ir-loads
