@@ -45,7 +45,7 @@ $(SLICE_DIR)/final/reduce_slice.gds: $(SLICE_DIR)/final/reduce_slice.odb $(PARTI
 # timing views and abstract of the slice for the level above, one session a corner
 views-top: $(foreach corner,$(CORNERS),$(SLICE_DIR)/views/reduce_slice_$(corner).lib)
 
-$(SLICE_DIR)/views/reduce_slice_%.lib: $(SLICE_DIR)/final/reduce_slice.odb flow/reduce_slice/views.tcl
+$(SLICE_DIR)/views/reduce_slice_%.lib: $(SLICE_DIR)/final/reduce_slice.odb flow/reduce_slice/views.tcl flow/view_sdc.tcl
 	$(call run_stage,CORNER=$* $(SLICE_ENV),flow/reduce_slice/views.tcl,$(@D)/views_$*.log)
 
 doc/images/reduce_slice_final.png: $(SLICE_DIR)/final/reduce_slice.odb flow/reduce_slice/finish_image_top.tcl

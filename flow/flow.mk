@@ -42,7 +42,7 @@ $(PARTITION_DIR)/place/reduce_partition.odb: $(PARTITION_DIR)/scan/reduce_partit
 # the top takes the partition's views from this stage's database
 PARTITION_VIEW_STAGE ?= place
 $(PARTITION_DIR)/views/reduce_partition_%.lib: $(PARTITION_DIR)/$(PARTITION_VIEW_STAGE)/reduce_partition.odb \
-		flow/reduce_partition/views.tcl
+		flow/reduce_partition/views.tcl flow/view_sdc.tcl
 	$(call run_stage,CORNER=$* VIEW_STAGE=$(PARTITION_VIEW_STAGE) $(PARTITION_ENV),flow/reduce_partition/views.tcl,$(@D)/views_$*.log)
 
 $(PARTITION_DIR)/views/reduce_partition.lef: $(PARTITION_DIR)/views/reduce_partition_SS.lib

@@ -1,24 +1,15 @@
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../common.tcl
 source $script_dir/settings.tcl
+source $script_dir/../view_sdc.tcl
 
 # one corner a session, so that no view takes the slow corner's clock to output
 set corner $::env(CORNER)
 read_timing $corner [string map [list CORNER $corner] $corner_libs]
 read_db $build_dir/final/reduce_slice.odb
 
-# the functional constraints without their input drivers, which the model would count into every arc
-set functional [open $::env(SDC)]
-set view_sdc_file $build_dir/views/view_$corner.sdc
-file mkdir $build_dir/views
-set view_sdc [open $view_sdc_file w]
-foreach line [split [read $functional] \n] {
-    if {![regexp {set_driving_cell|drivers\.sdc} $line]} {
-        puts $view_sdc $line
-    }
-}
-close $functional
-close $view_sdc
+# the functional constraints without their input drivers
+set view_sdc_file [write_view_sdc $::env(SDC) $build_dir $corner]
 
 set ::clock_tree_built 1
 read_sdc $view_sdc_file
