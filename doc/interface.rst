@@ -25,7 +25,7 @@ Request credits                           4
 Result FIFO entries                       64
 Response lifetime                         1024 cycles
 Quiet period after ``rst_n``              1024 cycles
-Members read per lane per cycle (W)       2
+Members read per lane per cycle (W)       3
 ========================================  =========
 
 Ports
@@ -410,5 +410,6 @@ against a limit of 20,000.
 
 A start while a run is going on is ignored. ``rst_n`` alone never starts a run,
 whatever the instruction register holds. ``trst_n`` aborts a run: the macros
-are given back, done stays 0 and every fail flag reads 1. After an aborted run
-the table entries are invalid until written.
+are given back, done stays 0 and every fail flag reads 1. A run aborted after
+it has taken the macros leaves the table entries invalid until written. A run
+aborted during the drain has not taken them, and the tables keep their entries.
