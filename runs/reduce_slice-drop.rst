@@ -36,7 +36,7 @@ Top grid (M8, M9: width at pitch, um)       VDD, %   VSS, %   Detailed route
 0.6 at 2.4, 2.0 at 4.5                      3.47     4.18     167 M9 spacing
 0.6 at 2.4, 2.0 at 4.2                      not run  not run  179 M9 spacing
 0.6 at 1.8, 2.0 at 4.2                      not run  not run  387 M8 and M9 spacing
-0.6 at 2.4, 0.48 at 1.04                    3.52     see below  clean
+0.6 at 2.4, 0.48 at 1.04                    3.52     4.16     clean
 0.6 at 2.2, 0.48 at 1.04                    3.83     not read clean
 ==========================================  =======  =======  ====================
 
@@ -71,7 +71,13 @@ VDD    2.33        15.49            17.82       2.55      3.0
 VSS    2.36        18.44            20.79       2.97      3.0
 =====  ==========  ===============  ==========  ========  =====
 
-The margin on VSS is 0.2 mV. Both checks find the worst drop at a
+The margin on VSS is 0.2 mV. The top's own share is tighter: its VSS drop at
+the partition, 18.44 mV at 1.25 times the workload, is 14.75 mV (2.1%) at
+the workload itself, over the top's share of 2.0%, while the partition's
+2.36 mV (0.34%) stays under its 0.4%. The sum meets the requirement, but the
+top's share would stay open even if sign-off could judge the specified load.
+The top's full sign-off on this grid (``signoff-t07``, rebuilt at commit
+``dd27375``) read 3.52% on VDD and 4.16% on VSS at its own load. Both checks find the worst drop at a
 partition's supply terminal, where the partition's whole current enters the
 top's grid, and the worst VSS at the partitions farthest from the VSS bumps
 of the rows above and below them.

@@ -44,3 +44,13 @@ signoff-t03,reduce_slice,signoff,36.5,0,10.57,not run,not run,47628
 signoff-t04,reduce_slice,signoff,47.5,0,9.11,not run,not run,47631
 signoff-t05,reduce_slice,signoff,not run,not run,not run,not run,5743,47631
 flat-t01,reduce_slice,flat,15.3,0,12.49,not run,not run,not run
+final-p06,reduce_partition,final,16.8,0,13.8,not run,0,5377
+signoff-p06,reduce_partition,signoff,27.0,0,14.2,not run,0,5377
+route-t04,reduce_slice,route,not run,not run,not run,not run,422,47672
+route-t05,reduce_slice,route,not run,not run,not run,not run,322,47672
+final-t06,reduce_slice,final,68.5,0,12.5,not run,0,47673
+signoff-t06,reduce_slice,signoff,79.2,0,12.4,not run,0,47673
+flat-t02,reduce_slice,flat,15.3,0,12.49,not run,not run,not run
+final-t07,reduce_slice,final,68.0,0,12.5,not run,0,47673
+signoff-p07,reduce_partition,signoff,27.0,0,14.2,not run,0,5377
+signoff-t07,reduce_slice,signoff,79.1,0,12.4,not run,0,47673

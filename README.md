@@ -11,15 +11,18 @@ macros and four element lanes.
 ![Routed slice: four partitions in a row, north and south strips](doc/images/reduce_slice_final.png)
 
 The partition is **signed off**: `signoff run signoff/reduce_partition.toml`
-gave SIGNOFF PASS on the layout of commit `c083c58`, with every check in
-every mode and corner passed or not applicable. The slice as a whole is
-**not signed off**: the top reaches GDS, but its routing is not clean at the
-pins of its seven memories (see Status).
+gave SIGNOFF PASS on the layout rebuilt from an empty build folder at commit
+`dd27375`, with the figures of its first passing run (`41afd66`), recorded in
+`runs/signoff.csv`. The slice as a whole is **not signed off**: its top
+passes every check of `signoff run signoff/reduce_slice.toml` but the static
+drop, which the command judges at the memories' Liberty power, more than
+twice the specified memory load (see Status).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on commits `c083c58`
-to `c5817a0`.
+Figures come from the layouts of both levels rebuilt from an empty build
+folder at commit `dd27375` (the same layouts as commits `c463c09` and
+`41afd66` built), and from the runs named in the last column.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -27,20 +30,22 @@ to `c5817a0`.
 | Last member's flit to result, no contention | 30 cycles | 24 cycles | testbench `+test=uncontended` |
 | Memory self-test of all 39 macros | 20,000 cycles | 2,682 cycles | testbench `+test=bist` |
 | Partition size (plan 26,000 cells) | 78,000 cells synthesized | 19,504 cells | `runs/synth-sizing.rst` |
-| Top's own size (plan 16,000 cells) | 48,000 cells synthesized | 28,132 cells | `runs/synth-sizing.rst` |
-| Partition setup and hold slack, all modes, SS and FF | 0 | +51.3 ps, +13.8 ps | partition sign-off, `runs/signoff.csv` |
-| Top setup and hold slack on the routed top | 0 | +47.5 ps, +9.1 ps | `signoff-t04`, `runs/reduce_slice-first-pass.rst` |
-| Insertion delay, slice | 595 ps | 489 ps at SS (estimated wires) | `cts-t03`, `make check-clock-top` |
-| Skew, slice | 100 ps | 75.6 ps estimated, 88.3 ps routed (top registers) | `cts-t03`, `signoff-t04` |
-| Skew, partition | 80 ps | 23.0 ps at SS | `make check-clock-partition` |
-| Port registers from the mean arrival | 35 ps planned, 50 ps sign-off | partition 11.7 ps, top 36.6 ps | `check-clock-partition`, `signoff-t04` |
-| Partition utilization | 54% | 53.9% at floorplan | `runs/partition-floorplan.rst` |
-| Top outline | 2:1, channels at most 12 um | 368.4 x 184.2 um, channels 11.99 um | `runs/top-floorplan.rst` |
-| Static drop, top | 2.0% | 1.88% | `signoff-t01` with the bumps as sources |
-| Static drop, partition | 0.4% | 0.29% VDD, 0.33% VSS | partition sign-off |
-| Scan chains | at most 24, longest within 10% of average | 24, longest 0.7% over | `make check-scan-top` |
-| SLVT cells | at most 35% | 3.0% over the slice | `make check-cells` |
-| Hold buffers | under 10% of cell area | 2.3% in the partition | `make check-cells` |
+| Top's own size (plan 16,000 cells) | 48,000 cells synthesized | 28,166 cells | top sign-off |
+| Partition setup and hold slack, all modes, SS and FF | 0 | +27.0 ps, +14.2 ps | partition sign-off, `runs/signoff.csv` |
+| Top setup and hold slack, all modes, SS and FF | 0 | +79.1 ps, +12.4 ps | top sign-off, `runs/signoff.csv` |
+| Flat setup and hold slack across the hierarchy | 0 | +15.3 ps, +12.5 ps | `make check-timing-flat`, `runs/flat-timing.rst` |
+| Insertion delay, slice | 595 ps | 439.4 ps at SS | `make check-clock-top` on the final layout |
+| Skew, slice | 100 ps | 72.3 ps at SS | `make check-clock-top` on the final layout |
+| Skew, partition | 80 ps | 26.1 ps at SS | `make check-clock-partition` on the final layout |
+| Port registers from the mean arrival | 35 ps planned, 50 ps sign-off | partition 17.0 ps, top 28.5 ps | `check-clock-partition`, `check-clock-top` |
+| Partition utilization | 54% | 53.9% at floorplan | `make check-floorplan` |
+| Top outline | 2:1, channels at most 12 um | 380.27 x 190.13 um, channels 11.77 um | `doc/plan.rst`, `runs/reduce_slice-second-pass.rst` |
+| Static drop, top, at sign-off's load | 2.0% | 3.52% VDD, 4.16% VSS at 269 mW | top sign-off, `runs/reduce_slice-drop.rst` |
+| Static drop, both levels, 1.25 times the worse specified load | 3% | 2.55% VDD, 2.97% VSS | `make check-ir-loads`, `runs/ir-loads.rst` |
+| Static drop, partition | 0.4% | 0.26% | partition sign-off |
+| Scan chains | at most 24, longest within 10% of average | 24, longest 0.7% over | `make check-floorplan`, `make check-scan-final` |
+| SLVT cells | at most 35% | 2.8% over the slice | `make check-cells` |
+| Hold buffers | under 10% of cell area | 1.9% over the slice | `make check-cells` |
 
 Power, drop and the timing of paths through the SRAMs rest on the SRAMs'
 typical-only model and are estimates.
@@ -49,46 +54,70 @@ typical-only model and are estimates.
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`, `doc/protocol.rst`),
-  the review table (`doc/design_review.rst`) and the integration notes.
+  the review table (`doc/design_review.rst`) and the integration notes
+  (`doc/integration.rst`).
 - The whole RTL at full size with W = 3, the reference model and its
   arithmetic vectors, the self-checking testbench (twelve runs, coverage and
   mutant bars met at both levels) and the two protocol models.
-- Synthesis and equivalence of both levels, floorplans, power grids, scan,
-  placement, clock trees, routing and GDS of both levels.
-- The partition's full sign-off (SIGNOFF PASS).
-- RTL freeze, from commit `3c77b4f` (`doc/plan.rst`).
-- The project's own checks: scan shift through every chain, the four-state
-  reset check, cell use, clock figures, floorplan and scan targets.
+- RTL freeze, from commit `3c77b4f`, with the outline derived again when the
+  top's memories were stood upright (`doc/plan.rst`).
+- Synthesis, equivalence, floorplans, power grids, scan, placement, clock
+  trees, routing, extraction and GDS of both levels, and hand-off views of
+  both (`make views-partition views-top`).
+- The partition's full sign-off (SIGNOFF PASS) and the top's full sign-off
+  with every check passed but the static drop (`runs/reduce_slice-second-pass.rst`).
+- The project's own checks, each seen to fail on a bad input: scan shift
+  through all 24 chains and the four-state reset check on the final
+  netlists, flat timing of the slice in every mode at SS and FF, clock
+  figures of both levels, static drop at both loads, cell use, floorplan and
+  scan targets.
 
 Open (rows in `signoff/pending`):
-- The top's routing, LVS and DRC: the memories of the south strip are turned
-  on their side to fit its 23.76 um, and the router cannot enter their pin
-  rows (about 5,700 markers, 14 shorts). The strip must be made tall enough
-  for upright memories. The top's grid also breaks M6.W.2 at its M5 to M8 via
-  stacks.
-- Extraction, flat timing and the clock check on the final top, which wait
-  for a clean route.
-- A duplicated flit that arrives after the second release of its tag is
-  summed (`runs/tag-reuse-hold.rst`). The interface requires members never to
-  answer a read twice.
+- `reduce_slice:ir`: sign-off counts each memory at the Liberty energy of
+  its clock pins (5.4 mW a 1R1W memory, 210 mW for the 39), where the
+  specification takes 2 mW (76 mW), and its `power.macro_mw` only adds to
+  that. At its load of 269 mW the top drops 3.52% on VDD and 4.16% on VSS,
+  over the top's share of 2.0%. The own check `make check-ir-loads` stands in
+  at the specified loads and passes the requirement of 3% with both levels
+  added, with 0.2 mV to spare on VSS. The top's own VSS drop in that check,
+  18.44 mV at 1.25 times the workload, is about 2.1% at the workload itself,
+  so the top would still miss its 2.0% share by about 0.1% on VSS, while the
+  partition takes 0.34% of its 0.4%.
+- `duplicate`: a duplicated flit that arrives after the second release of
+  its tag is summed (`runs/tag-reuse-hold.rst`). The interface requires
+  members never to answer a read twice.
+- Eight mutants survive (slice 28 of 30 and 17 of 20, partition 29 of 30
+  and 18 of 20, over the bars). None of them shows at a port, and
+  `tb/README.rst` gives the reason for each, so none has a test.
+- The layout scripts of the two levels still repeat each other in the clock
+  tree, global route and ECO stages, and the reorder buffer writes out its
+  eight memory collars.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the unit tests,
-the sign-off command's lock, design, bench and mutant checks at both levels,
-the partition's flow through global placement with its equivalence check, the
-floorplan check and the early sign-off of both levels, and ends with a line
-`ci: N passed, N failed`.
+the sign-off command's lock, design, bench, mutant and coverage checks at both
+levels, the partition's flow through global placement with its equivalence
+check, the floorplan check and the early sign-off of both levels, and ends
+with a line `ci: N passed, N failed`.
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis of both levels |
 | `make place-partition`, `make place-top` | floorplan, power grid, scan and placement |
-| `make cts-partition`, `make route-partition`, `make finish-partition` | clock tree, routing and GDS of the partition |
-| `make checks` | the project's own checks (scan shift, reset X check, cell use) |
+| `make finish-partition`, `make finish-top` | clock tree, routing, ECO, fill and GDS of each level |
+| `make views-partition`, `make views-top` | LEF abstract and Liberty views of each level, one session a corner |
+| `make checks`, `make checks-final` | scan shift, reset X check and cell use on the placed and the final netlists |
+| `make check-clock-partition`, `make check-clock-top` | insertion delay, skew and port registers at every corner |
+| `make check-timing-flat` | flat timing of the slice in every mode at SS and FF |
+| `make check-ir-loads` | static drop of both levels at 1.25 times the worse of the two loads |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
 | `make model` | the protocol models (needs the `rumur` package; outside CI) |
-| `make signoff` | every level from a clean checkout to GDS, then sign-off |
+| `make signoff` | every level from a clean checkout to GDS, then sign-off and the checks above |
+
+Each own check has a `-bad` target (or `check-floorplan-turned`,
+`check-floorplan-turned-top`, `check-clock-broken`, `check-clock-top-broken`)
+that runs it on a deliberately broken input and passes only when it fails.
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout,
 Verilator and Python 3, and the four tools of the flow named in
