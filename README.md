@@ -66,6 +66,9 @@ Closed:
   both (`make views-partition views-top`).
 - The partition's full sign-off (SIGNOFF PASS) and the top's full sign-off
   with every check passed but the static drop (`runs/reduce_slice-second-pass.rst`).
+  After the bench gained its test of `trst_n` during a self-test drain (commit
+  `1d4794f`), the bench, coverage, mutant and gate-simulation checks of both
+  levels were run again on the same layouts and passed.
 - The project's own checks, each seen to fail on a bad input: scan shift
   through all 24 chains and the four-state reset check on the final
   netlists, flat timing of the slice in every mode at SS and FF, clock
