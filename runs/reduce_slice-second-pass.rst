@@ -128,3 +128,7 @@ The drop stays open under ``reduce_slice:ir`` in ``signoff/pending``
 (``runs/reduce_slice-drop.rst``). On the same layouts ``make checks
 checks-final check-clock-partition check-clock-top check-floorplan
 check-timing-flat check-ir-loads`` passed.
+
+``make signoff`` then ran in one go on a fresh clone of commit ``3ff4577``
+with an empty build folder and took 94 minutes. It gave the same verdicts and
+figures (``signoff-p08``, ``signoff-t08``), and every own check passed.

@@ -54,3 +54,5 @@ flat-t02,reduce_slice,flat,15.3,0,12.49,not run,not run,not run
 final-t07,reduce_slice,final,68.0,0,12.5,not run,0,47673
 signoff-p07,reduce_partition,signoff,27.0,0,14.2,not run,0,5377
 signoff-t07,reduce_slice,signoff,79.1,0,12.4,not run,0,47673
+signoff-p08,reduce_partition,signoff,27.0,0,14.2,not run,0,5377
+signoff-t08,reduce_slice,signoff,79.1,0,12.4,not run,0,47673

@@ -66,6 +66,10 @@ Closed:
   both (`make views-partition views-top`).
 - The partition's full sign-off (SIGNOFF PASS) and the top's full sign-off
   with every check passed but the static drop (`runs/reduce_slice-second-pass.rst`).
+  `make signoff` ran in one go on a fresh clone of commit `3ff4577` with an
+  empty build folder in 94 minutes: SIGNOFF PASS for the partition, SIGNOFF
+  OPEN for the top with only the drop open, every own check passed, with the
+  figures of the table above (`signoff-p08`, `signoff-t08` in `runs/runs.csv`).
   After the bench gained its test of `trst_n` during a self-test drain (commit
   `1d4794f`), the bench, coverage, mutant and gate-simulation checks of both
   levels were run again on the same layouts and passed.
@@ -102,7 +106,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the unit tests,
 the sign-off command's lock, design, bench, mutant and coverage checks at both
 levels, the partition's flow through global placement with its equivalence
 check, the floorplan check and the early sign-off of both levels, and ends
-with a line `ci: N passed, N failed`.
+with a line `ci: N passed, N failed`. On a fresh clone of commit `3ff4577`
+it passed all 15 checks in 47 minutes, beside a sign-off run that shared the
+machine.
 
 | Target | What it does |
 |---|---|
