@@ -79,7 +79,7 @@ Closed:
   figures of both levels, static drop at both loads, cell use, floorplan and
   scan targets.
 
-Open (rows in `signoff/pending`):
+Open (the first two are rows in `signoff/pending`):
 - `reduce_slice:ir`: sign-off counts each memory at the Liberty energy of
   its clock pins (5.4 mW a 1R1W memory, 210 mW for the 39), where the
   specification takes 2 mW (76 mW), and its `power.macro_mw` only adds to
