@@ -22,7 +22,7 @@ TOP_FILES = $(call design_files,$(TOP_DESIGN))
 PARTITION_SYNTH = $(BUILD)/reduce_partition/synth
 TOP_SYNTH = $(BUILD)/reduce_slice/synth
 
-.PHONY: synth synth-partition synth-top eqcheck-partition eqcheck-partition-place eqcheck-top
+.PHONY: synth synth-partition synth-top equivalence-partition equivalence-partition-place equivalence-top
 
 synth: synth-partition synth-top
 synth-partition: $(PARTITION_SYNTH)/reduce_partition.v
@@ -64,11 +64,11 @@ comma = ,
 EQCHECK_ROOT = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))
 PLACED_PARTITION ?= $(BUILD)/reduce_partition/place/reduce_partition.v
 
-eqcheck-partition: $(PARTITION_SYNTH)/reduce_partition.v
+equivalence-partition: $(PARTITION_SYNTH)/reduce_partition.v
 	$(call equivalence,reduce_partition,$<,$(EQCHECK_ROOT)/reduce_partition/eqcheck/synth,tools/eqcheck_partition.yaml,$(PARTITION_FILES),,)
 
-eqcheck-partition-place: $(PLACED_PARTITION) $(PARTITION_SYNTH)/reduce_partition.v
+equivalence-partition-place: $(PLACED_PARTITION) $(PARTITION_SYNTH)/reduce_partition.v
 	$(call equivalence,reduce_partition,$<,$(EQCHECK_ROOT)/reduce_partition/eqcheck/place,tools/eqcheck_partition_place.yaml,$(PARTITION_FILES),scan_out,)
 
-eqcheck-top: $(TOP_SYNTH)/reduce_slice.v
+equivalence-top: $(TOP_SYNTH)/reduce_slice.v
 	$(call equivalence,reduce_slice,$<,$(EQCHECK_ROOT)/reduce_slice/eqcheck/synth,tools/eqcheck_top.yaml,$(TOP_FILES),,reduce_partition)
