@@ -75,7 +75,7 @@ Checks
 ------
 
 The placed netlist of ``place-p06``, with its scan flops and chains, was
-proved equal to the RTL with ``scan_en`` at 0 (``make eqcheck-partition-place``,
+proved equal to the RTL with ``scan_en`` at 0 (``make equivalence-partition-place``,
 verdict EQUIVALENT), and the early sign-off run on its DEF passed its five
 groups (lock, placement with taps, exceptions, constrained, sdc) with the
 verdict SIGNOFF PARTIAL.

@@ -47,7 +47,7 @@ function_checks() {
 
 layout_checks() {
     check partition_placement make THREADS="$threads" place-partition
-    check partition_equivalence make THREADS="$threads" eqcheck-partition-place
+    check partition_equivalence make THREADS="$threads" equivalence-partition-place
     check partition_floorplan make THREADS="$threads" check-floorplan
     check partition_early signoff_check signoff/reduce_partition.toml -j "$threads" \
         --early build/reduce_partition/place/reduce_partition.def --out build/signoff/ci_early_partition
