@@ -106,9 +106,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the unit tests,
 the sign-off command's lock, design, bench, mutant and coverage checks at both
 levels, the partition's flow through global placement with its equivalence
 check, the floorplan check and the early sign-off of both levels, and ends
-with a line `ci: N passed, N failed`. On a fresh clone of commit `3ff4577`
-it passed all 15 checks in 47 minutes, beside a sign-off run that shared the
-machine.
+with a line `ci: N passed, N failed`. On a fresh clone of commit `057cd92`
+with an empty HOME it passed all 15 checks in 50 minutes.
 
 | Target | What it does |
 |---|---|
