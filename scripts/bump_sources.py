@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 from pathlib import Path
 
@@ -24,35 +25,44 @@ def straps(def_text, net, layer):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
+    parser.add_argument("--origin", nargs=2, type=float, metavar=("X", "Y"),
+                        help="a VDD bump's centre from the slice's origin, um (default: the grid centred on the die)")
     args = parser.parse_args()
     text = Path(args.def_file).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
     width, height = die[2] - die[0], die[3] - die[1]
-    columns = int(width / BUMP_PITCH) + 1
-    rows = int(height / BUMP_PITCH) + 1
-    first_x = (width - (columns - 1) * BUMP_PITCH) / 2
-    first_y = (height - (rows - 1) * BUMP_PITCH) / 2
+    if args.origin:
+        origin_x, origin_y = args.origin
+    else:
+        origin_x = (width - int(width / BUMP_PITCH) * BUMP_PITCH) / 2
+        origin_y = (height - int(height / BUMP_PITCH) * BUMP_PITCH) / 2
+
+    # every bump whose centre lies on the die, with the rail of the chip's grid
+    first_column = math.ceil(-origin_x / BUMP_PITCH)
+    first_row = math.ceil(-origin_y / BUMP_PITCH)
+    columns = range(first_column, math.floor((width - origin_x) / BUMP_PITCH) + 1)
+    rows = range(first_row, math.floor((height - origin_y) / BUMP_PITCH) + 1)
 
     for index, net in enumerate(("VDD", "VSS")):
         wires = [(x / units, w / units, min(a, b) / units, max(a, b) / units) for x, w, a, b in straps(text, net, "M9")]
         if not wires:
             raise SystemExit(f"bump_sources: {net} has no M9 straps")
         points = []
-        for row in range(rows):
-            for column in range(columns):
+        for row in rows:
+            for column in columns:
                 if (row + column) % 2 != index:
                     continue
-                x = first_x + column * BUMP_PITCH
-                y = first_y + row * BUMP_PITCH
+                x = origin_x + column * BUMP_PITCH
+                y = origin_y + row * BUMP_PITCH
                 under = [strap for strap in wires if abs(strap[0] - x) <= (PAD_SIZE - strap[1]) / 2]
                 if not under:
                     raise SystemExit(f"bump_sources: no {net} strap under the bump at {x:.3f} {y:.3f}")
+                # a pad over the die's edge feeds only the straps and points on the die
                 for strap_x, _, low, high in sorted(under):
                     for offset in POINT_OFFSETS:
-                        if not low <= y + offset <= high:
-                            raise SystemExit(f"bump_sources: point {strap_x:.3f} {y + offset:.3f} off its strap")
-                        points.append(f'["M9", {strap_x:.3f}, {y + offset:.3f}]')
+                        if low <= y + offset <= high:
+                            points.append(f'["M9", {strap_x:.3f}, {y + offset:.3f}]')
         print(f"sources.{net} = [")
         for start in range(0, len(points), 4):
             print("    " + ", ".join(points[start:start + 4]) + ",")

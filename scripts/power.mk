@@ -81,3 +81,30 @@ check-ir-loads-bad:
 	$(call ir_loads_step,$(IR_LOADS_BAD_DIR),reduce_partition,drop,,$(IR_LOADS_BAD_DIR)/drop/reduce_partition/drop.log,4)
 	! ( $(call ir_loads_step,$(IR_LOADS_BAD_DIR),reduce_slice,drop,,$(IR_LOADS_BAD_DIR)/drop/reduce_slice/drop.log,4) )
 	grep 'ir-loads: FAIL VDD worst drop' $(IR_LOADS_BAD_DIR)/drop/reduce_slice/drop.log
+
+# The top's drop with the chip's bump grid at other positions against the slice, on the inputs,
+# power and partition drop of the last check-ir-loads run. An origin X_Y places a VDD bump X um
+# east and Y um north of the slice's origin. A position may fail the limit, so the step's verdict
+# is read from its log; a step that ends without its figures stops the run.
+BUMP_ORIGIN_DIR = $(CHECKS_DIR)/bump_origins
+BUMP_ORIGINS ?= $(foreach x,0 12.5 25 37.5,$(foreach y,0 12.5 25 37.5 50 62.5 75 87.5,$(x)_$(y)))
+
+.PHONY: ir-bump-origins
+ir-bump-origins: $(foreach origin,$(BUMP_ORIGINS),$(BUMP_ORIGIN_DIR)/$(origin)/drop/reduce_slice/drops.txt)
+	@for origin in $(BUMP_ORIGINS); do \
+		printf '%s ' $$origin; \
+		grep -h '^ir-loads: \(PASS\|FAIL\)\|own cells' $(BUMP_ORIGIN_DIR)/$$origin/drop/reduce_slice/drop.log \
+			| sed -E 's/ir-loads: //; s/ \(3.0% of 0.70 V\)//' | tr '\n' ' '; echo; \
+	done
+
+$(BUMP_ORIGIN_DIR)/%/drop/reduce_slice/drops.txt: $(IR_LOADS_DIR)/drop/reduce_partition/drops.txt
+	rm -rf $(BUMP_ORIGIN_DIR)/$* && mkdir -p $(BUMP_ORIGIN_DIR)/$*/inputs $(BUMP_ORIGIN_DIR)/$*/drop
+	ln -s $(abspath $(IR_LOADS_DIR))/power $(BUMP_ORIGIN_DIR)/$*/power
+	ln -s $(abspath $(IR_LOADS_DIR))/drop/reduce_partition $(BUMP_ORIGIN_DIR)/$*/drop/reduce_partition
+	for file in $(filter-out %.toml,$(wildcard $(IR_LOADS_DIR)/inputs/*)); do \
+		ln -s $(abspath $(IR_LOADS_DIR))/inputs/$$(basename $$file) $(BUMP_ORIGIN_DIR)/$*/inputs/; done
+	{ echo '# bumps with a VDD bump at $(subst _, ,$*) um'; \
+		python3 scripts/bump_sources.py $(IR_LOADS_DIR)/inputs/reduce_slice.def --origin $(subst _, ,$*); } \
+		> $(BUMP_ORIGIN_DIR)/$*/inputs/reduce_slice.toml
+	-( $(call ir_loads_step,$(BUMP_ORIGIN_DIR)/$*,reduce_slice,drop,,$(@D)/drop.log,1) ) > /dev/null
+	test -s $@ && grep -q '^ir-loads: \(PASS\|FAIL\) VSS' $(@D)/drop.log
