@@ -13,19 +13,21 @@ finish-partition: $(PARTITION_DIR)/final/reduce_partition.gds doc/images/reduce_
 
 # partition, after placement
 $(PARTITION_DIR)/cts/reduce_partition.odb: $(PARTITION_DIR)/place/reduce_partition.odb $(PARTITION_SDC) \
-		flow/reduce_partition/cts.tcl
-	$(call run_stage,$(PARTITION_ENV),flow/reduce_partition/cts.tcl,$(@D)/cts.log)
+		flow/cts.tcl flow/reduce_partition/cts.tcl flow/reduce_partition/settings.tcl
+	$(call run_stage,$(PARTITION_ENV),flow/cts.tcl,$(@D)/cts.log)
 
 $(PARTITION_DIR)/cts/reduce_partition.def: $(PARTITION_DIR)/cts/reduce_partition.odb
 
-$(PARTITION_DIR)/groute/reduce_partition.odb: $(PARTITION_DIR)/cts/reduce_partition.odb flow/reduce_partition/route_global.tcl
-	$(call run_stage,$(PARTITION_ENV),flow/reduce_partition/route_global.tcl,$(@D)/groute.log)
+$(PARTITION_DIR)/groute/reduce_partition.odb: $(PARTITION_DIR)/cts/reduce_partition.odb flow/route_global.tcl \
+		flow/reduce_partition/route_global.tcl flow/reduce_partition/settings.tcl
+	$(call run_stage,$(PARTITION_ENV),flow/route_global.tcl,$(@D)/groute.log)
 
 $(PARTITION_DIR)/route/reduce_partition.odb: $(PARTITION_DIR)/groute/reduce_partition.odb flow/route.tcl
 	$(call run_stage,$(PARTITION_ENV),flow/route.tcl,$(@D)/route.log)
 
-$(PARTITION_DIR)/eco/reduce_partition.odb: $(PARTITION_DIR)/route/reduce_partition.odb flow/reduce_partition/eco.tcl
-	$(call run_stage,$(PARTITION_ENV),flow/reduce_partition/eco.tcl,$(@D)/eco.log)
+$(PARTITION_DIR)/eco/reduce_partition.odb: $(PARTITION_DIR)/route/reduce_partition.odb flow/eco.tcl \
+		flow/reduce_partition/eco.tcl flow/reduce_partition/settings.tcl
+	$(call run_stage,$(PARTITION_ENV),flow/eco.tcl,$(@D)/eco.log)
 
 $(PARTITION_DIR)/final/reduce_partition.odb: $(PARTITION_DIR)/eco/reduce_partition.odb flow/reduce_partition/finish.tcl
 	$(call run_stage,$(PARTITION_ENV),flow/reduce_partition/finish.tcl,$(@D)/finish.log)

@@ -11,19 +11,21 @@ finish-top: $(SLICE_DIR)/final/reduce_slice.gds doc/images/reduce_slice_final.pn
 
 # top, after placement
 $(SLICE_DIR)/cts/reduce_slice.odb: $(SLICE_DIR)/place/reduce_slice.odb $(SLICE_VIEWS) $(wildcard constraints/reduce_slice/*.sdc) \
-		flow/reduce_slice/cts.tcl flow/reduce_slice/pdn.tcl
-	$(call run_stage,$(SLICE_ENV),flow/reduce_slice/cts.tcl,$(@D)/cts.log)
+		flow/cts.tcl flow/reduce_slice/cts.tcl flow/reduce_slice/settings.tcl flow/reduce_slice/pdn.tcl
+	$(call run_stage,$(SLICE_ENV),flow/cts.tcl,$(@D)/cts.log)
 
 $(SLICE_DIR)/cts/reduce_slice.def: $(SLICE_DIR)/cts/reduce_slice.odb
 
-$(SLICE_DIR)/groute/reduce_slice.odb: $(SLICE_DIR)/cts/reduce_slice.odb flow/reduce_slice/route_global.tcl
-	$(call run_stage,$(SLICE_ENV),flow/reduce_slice/route_global.tcl,$(@D)/groute.log)
+$(SLICE_DIR)/groute/reduce_slice.odb: $(SLICE_DIR)/cts/reduce_slice.odb flow/route_global.tcl \
+		flow/reduce_slice/settings.tcl
+	$(call run_stage,$(SLICE_ENV),flow/route_global.tcl,$(@D)/groute.log)
 
 $(SLICE_DIR)/route/reduce_slice.odb: $(SLICE_DIR)/groute/reduce_slice.odb flow/route.tcl
 	$(call run_stage,$(SLICE_ENV),flow/route.tcl,$(@D)/route.log)
 
-$(SLICE_DIR)/eco/reduce_slice.odb: $(SLICE_DIR)/route/reduce_slice.odb flow/reduce_slice/eco.tcl
-	$(call run_stage,$(SLICE_ENV),flow/reduce_slice/eco.tcl,$(@D)/eco.log)
+$(SLICE_DIR)/eco/reduce_slice.odb: $(SLICE_DIR)/route/reduce_slice.odb flow/eco.tcl \
+		flow/reduce_slice/settings.tcl
+	$(call run_stage,$(SLICE_ENV),flow/eco.tcl,$(@D)/eco.log)
 
 $(SLICE_DIR)/final/reduce_slice.odb: $(SLICE_DIR)/eco/reduce_slice.odb flow/reduce_slice/finish.tcl
 	$(call run_stage,$(SLICE_ENV),flow/reduce_slice/finish.tcl,$(@D)/finish.log)

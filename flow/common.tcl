@@ -74,6 +74,14 @@ proc site_size {} {
     error "no site $site_name"
 }
 
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDefUnits])}
+}
+
+proc dbu {value} {
+    expr {round($value * [[ord::get_db_block] getDefUnits])}
+}
+
 proc snap_up {value grid} {
     expr {ceil($value / $grid - 1e-9) * $grid}
 }

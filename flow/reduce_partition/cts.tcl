@@ -1,23 +1,3 @@
-set script_dir [file dirname [file normalize [info script]]]
-source $script_dir/../common.tcl
-source $script_dir/settings.tcl
-
-# slow and fast corners in one session, so that setup and hold are repaired together
-read_corners [list $lib_dir/$rob_macro.lib]
-read_db $build_dir/place/reduce_partition.odb
-read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-
-# The platform's clock wire is 51 ohm per um, where the tree is routed on M4 and M5 at about 20.
-set_wire_rc -clock -layer M5
-
-set db [ord::get_db]
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set clock_net [$block findNet clk]
-
 # The macro clock pins (25 fF each) come off the net before the tree is built, so that
 # the builder does not put them on a tree of their own ahead of the registers.
 set macro_clock_pins {}
@@ -34,25 +14,6 @@ puts "cts: [dict size $macro_clock_pins] macros taken off the clock net"
 # A clock pin slew of 60 ps at the slow corner keeps the typical one well under its 60 ps limit.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -max_slew 60
-
-# clock tree cells and the nets that they drive
-proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
 
 # nets from the clock port down to a register's clock pin
 proc clock_path {net} {
@@ -71,18 +32,7 @@ proc clock_path {net} {
     return $path
 }
 
-# leaf buffers: tree cells that drive register clock pins
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-        continue
-    }
-    set driver [clock_driver [$clock_pin getNet]]
-    if {$driver ne "NULL"} {
-        dict set leaf_buffers [$driver getName] $driver
-    }
-}
+set leaf_buffers [leaf_buffers]
 puts "cts: [dict size $leaf_buffers] leaf buffers"
 
 # Each macro clock pin gets its own buffer, fed from the net that feeds the nearest leaf
@@ -96,16 +46,7 @@ dict for {name pins} $macro_clock_pins {
     set box [[$inst findITerm [lindex $pins 0]] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach leaf [dict values $leaf_buffers] {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
+    lassign [nearest_leaf $leaf_buffers $pin_x $pin_y] best best_distance
     set feed [input_net $best]
     set macro_box [$inst getBBox]
     set offset 0
@@ -222,27 +163,7 @@ foreach port $scan_ports {
 foreach entry $scan_flops {
     [[lindex $entry 3] findITerm SI] disconnect
 }
-set removed 0
-set again 1
-while {$again} {
-    set again 0
-    foreach inst [$block getInsts] {
-        set output [$inst findITerm Y]
-        if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [$output getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-            odb::dbInst_destroy $inst
-            if {$net ne "NULL"} {
-                odb::dbNet_destroy $net
-            }
-            incr removed
-            set again 1
-        }
-    }
-}
-puts "cts: $removed scan buffers without a load removed"
+puts "cts: [remove_idle_buffers] scan buffers without a load removed"
 
 # new chains, a lockup latch where a chain passes to another branch
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
@@ -332,7 +253,6 @@ proc reaches_row {x y} {
 }
 lassign [site_size] site_width row_height
 set site_step [expr {round($site_width * $dbu)}]
-set core [$block getCoreArea]
 set moved 0
 foreach inst [$block getInsts] {
     if {![regexp {^(clkbuf_|macro_clock_buffer_)} [$inst getName]]} {
@@ -364,101 +284,3 @@ foreach inst [$block getInsts] {
     incr moved
 }
 puts "cts: $moved clock buffers centred between supply straps"
-
-# A buffer stands between a port and any gate behind it, so that the top sees one known
-# load and drive at each pin; ports at registers and buffers keep them.
-set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
-set core [$block getCoreArea]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] eq "clk" || [$bterm getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set logic 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]] && [$inst findITerm CLK] eq "NULL"} {
-            set logic 1
-        }
-    }
-    if {!$logic} {
-        continue
-    }
-    set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$port_buffers"]
-    set inner [odb::dbNet_create $block "port_net_$port_buffers"]
-    # the port keeps its net, whose name the netlist gives to the port
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
-    } else {
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm Y] connect $net
-    }
-    set box [$bterm getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $dbu)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "cts: [$bterm getName] buffered"
-    incr port_buffers
-}
-global_connect
-
-# scan wires that the new order made long, with a margin for routing
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-
-# Port budgets count from the mean clock arrival, which the constraints take from the built tree.
-set ::clock_tree_built 1
-
-# Hold in scan shift is repaired first, with scan_en and the self-test select free as the
-# shift constraints leave them. A read constraint file adds to the session's, so the case
-# values of the functional file are taken off first. The functional file read after it
-# replaces every shift value.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins {u_reorder_buffer.bist_select_q*/QN}]
-read_sdc [file dirname $::env(SDC)]/shift.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-puts "cts: scan shift"
-report_worst_slack -min
-repair_timing -hold -hold_margin 15
-
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-puts "cts: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_clock_skew
-
-# setup at the slow corner and hold at both, then legal rows
-# The hold margin covers the change from estimated to extracted wires and the few ps that
-# flat timing of the slice reads worse than the partition alone.
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
-set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-check_placement
-
-estimate_parasitics -placement
-puts "cts: after repair"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_clock_skew
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/cts/setup_paths.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/cts/hold_paths.rpt
-report_design_area
-
-write_db $build_dir/cts/reduce_partition.odb
-write_def $build_dir/cts/reduce_partition.def

@@ -1,19 +1,5 @@
-set script_dir [file dirname [file normalize [info script]]]
-source $script_dir/../common.tcl
-source $script_dir/settings.tcl
-
-# slow and fast corners
-read_corners [list $lib_dir/$rob_macro.lib]
-read_db $build_dir/cts/reduce_partition.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-
 # The clock pin comes 48 nm wide from the floorplan, which the M5 width table does not allow
 # (24 or 120 nm), so it is narrowed to the width of its track.
-set block [ord::get_db_block]
 set m5 [[[ord::get_db] getTech] findLayer M5]
 set track_width [$m5 getWidth]
 set clock_pin [$block findBTerm clk]
@@ -58,40 +44,3 @@ foreach inst [$block getInsts] {
         odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $edge_strip}] [$box yMax]
     }
 }
-
-# clock nets on M4 and M5, where their resistance is lowest
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
-file mkdir $build_dir/groute
-global_route -congestion_report_file $build_dir/groute/congestion.rpt
-
-estimate_parasitics -global_routing
-puts "groute: before repair"
-report_worst_slack -max
-report_worst_slack -min
-
-# repair on the routed estimate, then the changed nets are routed again
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 12
-global_route -start_incremental
-set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-global_route -end_incremental -congestion_report_file $build_dir/groute/congestion_incremental.rpt
-check_placement
-
-estimate_parasitics -global_routing
-puts "groute: after repair"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_clock_skew
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/groute/setup_paths.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/groute/hold_paths.rpt
-report_design_area
-
-write_db $build_dir/groute/reduce_partition.odb
-write_guides $build_dir/groute/reduce_partition.guide

@@ -1,5 +1,6 @@
 set rob_macro fakeregfile_128x64
 set macro_libs [list $lib_dir/$rob_macro.lib]
+set corner_libs $macro_libs
 
 # floorplan
 set utilization 0.54
@@ -32,3 +33,18 @@ set place_options {}
 set cell_padding 1
 set layer_adjustment 0.25
 set tie_separation 0.5
+
+# test modes: the ports that shift frees, and the self-test select, at 1 in operation
+set test_ports {scan_en}
+set select_pins {u_reorder_buffer.bist_select_q*/QN}
+
+# clock tree and global route
+# The select stays at 1 in these repairs; the ECO frees it, as the capture mode does.
+set free_select 0
+set hold_port_buffers 0
+set legalize_tree 0
+# scan_en reaches the scan enables without a port buffer
+set port_register_pins {D SI SE}
+
+# repair on extracted wires
+set eco_setup_margin 5

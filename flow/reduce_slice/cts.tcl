@@ -1,29 +1,3 @@
-set script_dir [file dirname [file normalize [info script]]]
-source $script_dir/../common.tcl
-source $script_dir/settings.tcl
-
-# slow and fast corners in one session, so that setup and hold are repaired together
-read_corners $corner_libs
-read_db $build_dir/place/reduce_slice.odb
-read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-
-# The platform's clock wire is 51 ohm per um; the branches are routed on M4 and M5 at about 20.
-set_wire_rc -clock -layer M5
-
-set db [ord::get_db]
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set clock_net [$block findNet clk]
-proc microns {value} {
-    expr {$value / double([[ord::get_db_block] getDefUnits])}
-}
-proc dbu {value} {
-    expr {round($value * [[ord::get_db_block] getDefUnits])}
-}
-
 # The floorplan left the blocks' pins between the routing tracks (the partitions' M5 pins 12 nm
 # off theirs, the memories' M4 pins 8 to 18 nm), where the router finds no access to them. Each
 # block moves by less than a track so that its pins lie on the M5 tracks in x and the M4 tracks
@@ -50,7 +24,6 @@ proc shift_onto {center pattern low high low_limit high_limit {phase 0}} {
 }
 set x_tracks [track_pattern M5 x]
 set y_tracks [track_pattern M4 y]
-set core [$block getCoreArea]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -109,7 +82,7 @@ foreach net [$block getNets] {
         }
     }
 }
-source $script_dir/pdn.tcl
+source $script_dir/$design/pdn.tcl
 
 # The memory clock pins come off the net before the tree is built, so that the builder does
 # not put them on one macro tree with the partitions, ahead of the registers.
@@ -212,25 +185,6 @@ clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx12f_ASAP7_75t_L -max_skew 20 -max_slew 60
 
-# clock tree cells and the nets that they drive
-proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
 # the trunk tap above a clock net
 proc tap_of {net} {
     while {![string match clock_trunk_* [$net getName]]} {
@@ -242,18 +196,10 @@ proc tap_of {net} {
     $net getName
 }
 
-# leaf buffers: tree cells that drive register clock pins
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-        continue
-    }
-    set driver [clock_driver [$clock_pin getNet]]
-    if {$driver ne "NULL" && [string match clock_trunk_* [tap_of [$clock_pin getNet]]]} {
-        dict set leaf_buffers [$driver getName] $driver
-    }
-}
+# leaf buffers below the trunk, the test clock's left out
+set leaf_buffers [dict filter [leaf_buffers] script {name driver} {
+    string match clock_trunk_* [tap_of [input_net $driver]]
+}]
 puts "cts: [dict size $leaf_buffers] leaf buffers"
 
 # Each memory gets its own buffer, fed from the net that feeds the nearest leaf buffer, so
@@ -265,16 +211,7 @@ dict for {name pins} $memory_clock_pins {
     set box [[$inst findITerm [lindex $pins 0]] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach leaf [dict values $leaf_buffers] {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
+    lassign [nearest_leaf $leaf_buffers $pin_x $pin_y] best best_distance
     set feed [input_net $best]
     set buffer [odb::dbInst_create $block $memory_buffer_master "memory_clock_buffer_$memory_count"]
     set memory_net [odb::dbNet_create $block "memory_clock_$memory_count"]
@@ -411,131 +348,5 @@ foreach chain $chains {
 close $chains_out
 
 # buffers that the placement's repair put on scan wires and that now drive nothing
-set removed 0
-set again 1
-while {$again} {
-    set again 0
-    foreach inst [$block getInsts] {
-        set output [$inst findITerm Y]
-        if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [$output getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-            odb::dbInst_destroy $inst
-            if {$net ne "NULL"} {
-                odb::dbNet_destroy $net
-            }
-            incr removed
-            set again 1
-        }
-    }
-}
+set removed [remove_idle_buffers]
 puts "cts: [llength $chains] chains grouped by tap, $moved flops take a new predecessor, $lockups lockup latches, $removed buffers without a load removed"
-# A buffer stands between a port and any gate, block or register reset behind it, so that the pin
-# sees one known load and drive; ports at buffers and at registers' data pins keep them.
-set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
-set core [$block getCoreArea]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in {clk tck} || [$bterm getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set logic 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set data_pin [expr {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] in {D SI}}]
-        if {![string match BUF* [[$inst getMaster] getName]] && !$data_pin} {
-            set logic 1
-        }
-    }
-    if {!$logic} {
-        continue
-    }
-    set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$port_buffers"]
-    set inner [odb::dbNet_create $block "port_net_$port_buffers"]
-    # the port keeps its net, whose name the netlist gives to the port
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
-    } else {
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm Y] connect $net
-    }
-    set box [$bterm getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $dbu)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr port_buffers
-}
-puts "cts: $port_buffers ports buffered"
-# the repairs take out a buffer that they find idle, as at trst_n, unless it is held
-set_dont_touch [get_cells port_buffer_*]
-
-global_connect
-set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-
-# scan wires that the new order made long, with a margin for routing
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-
-# Port budgets count from the mean clock arrival, which the constraints take from the built tree.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-puts "cts: before repair"
-report_worst_slack -max
-report_worst_slack -min
-
-# Hold in scan shift is repaired first, with scan_en and test_mode free and the self-test
-# select as the shift constraints leave it. A read constraint file adds to the session's, so
-# the case values of the functional file come off first; the functional file read after it
-# sets them again.
-unset_case_analysis [get_ports {scan_en test_mode}]
-unset_case_analysis [get_pins {bus_select*/QN}]
-read_sdc [file dirname $::env(SDC)]/shift.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-puts "cts: scan shift"
-report_worst_slack -min
-repair_timing -hold -hold_margin 15
-
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Setup at the slow corner and hold at both, then legal rows. The self-test select is left free,
-# so that the paths from the self-test registers through the memory collars, which capture and
-# self-test time and operation does not, are repaired too.
-unset_case_analysis [get_pins {bus_select*/QN}]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
-set_case_analysis 1 [get_pins {bus_select*/QN}]
-set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-check_placement
-
-estimate_parasitics -placement
-puts "cts: after repair"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/cts/setup_paths.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/cts/hold_paths.rpt
-report_design_area
-
-write_db $build_dir/cts/reduce_slice.odb
-write_def $build_dir/cts/reduce_slice.def

@@ -15,12 +15,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 lassign [site_size] site_width row_height
-proc microns {value} {
-    expr {$value / double([[ord::get_db_block] getDefUnits])}
-}
-proc dbu {value} {
-    expr {round($value * [[ord::get_db_block] getDefUnits])}
-}
 
 # partitions and memories, found by their instance names
 set partitions {}

@@ -45,3 +45,20 @@ set place_options -routability_driven
 set cell_padding 1
 set tie_separation 0.5
 set layer_adjustment 0.25
+
+# test modes: the ports that shift frees, and the self-test select, at 1 in operation
+set test_ports {scan_en test_mode}
+set select_pins {bus_select*/QN}
+
+# clock tree and global route
+# The select is left free in every repair, so that the paths from the self-test registers
+# through the memory collars, which capture and self-test time and operation does not, are
+# repaired too.
+set free_select 1
+# the repairs take out a port buffer that they find idle, as at trst_n, unless it is held
+set hold_port_buffers 1
+set legalize_tree 1
+set port_register_pins {D SI}
+
+# repair on extracted wires
+set eco_setup_margin 0

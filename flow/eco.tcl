@@ -1,10 +1,11 @@
 set script_dir [file dirname [file normalize [info script]]]
-source $script_dir/../common.tcl
-source $script_dir/settings.tcl
+source $script_dir/common.tcl
+set design $::env(DESIGN)
+source $script_dir/$design/settings.tcl
 
 # slow and fast corners
 read_corners $corner_libs
-read_db $build_dir/route/reduce_slice.odb
+read_db $build_dir/route/$design.odb
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
@@ -13,6 +14,10 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set block [ord::get_db_block]
 set rcx_rules $platform_dir/rcx_patterns.rules
 file mkdir $build_dir/eco
+set own_steps $script_dir/$design/eco.tcl
+if {[file exists $own_steps]} {
+    source $own_steps
+}
 
 # timing takes the extracted wires from a parasitics file
 proc extract {file} {
@@ -25,7 +30,7 @@ proc extract {file} {
 # The routed database then passes on unrepaired, so that the later stages and sign-off still run.
 if {[catch {extract $build_dir/eco/routed.spef} message]} {
     puts "eco: no repair, extraction refused the routed layout: $message"
-    write_db $build_dir/eco/reduce_slice.odb
+    write_db $build_dir/eco/$design.odb
     exit
 }
 
@@ -35,15 +40,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# only what fails on extracted wires is repaired
+# Only what fails on extracted wires is repaired. The hold target is above 0 because flat
+# timing of the slice reads a few ps worse than each level alone.
 set hold_target 5
 
-# Scan shift comes first, with scan_en free. Slew is repaired here too, because the functional
-# case values leave some nets constant, and the repair passes them by, where the sign-off limit
-# still holds. A tenth of each limit is kept in hand for the sign-off extraction. The case values
-# of the functional file come off first, since a read constraint file adds to the session's.
-unset_case_analysis [get_ports {scan_en test_mode}]
-unset_case_analysis [get_pins {bus_select*/QN}]
+# Scan shift comes first. Slew is repaired here too, because the functional case values leave
+# some nets constant, such as the self-test compare enables, and the repair passes them by,
+# where the sign-off limit still holds. A tenth of each limit is kept in hand for the sign-off
+# extraction.
+unset_case_analysis [get_ports $test_ports]
+unset_case_analysis [get_pins $select_pins]
 read_sdc [file dirname $::env(SDC)]/shift.sdc
 set_propagated_clock [all_clocks]
 puts "eco: routed, scan shift"
@@ -53,21 +59,23 @@ if {[worst_slack -min] < $hold_target} {
     repair_timing -hold -hold_margin $hold_target
 }
 
+# The functional constraints with the self-test select free time the functional and self-test
+# paths together, as the partition's capture mode does; sign-off read that mode up to 18 ps
+# worse than the functional mode alone.
 read_sdc $::env(SDC)
+unset_case_analysis [get_pins $select_pins]
 set_propagated_clock [all_clocks]
 puts "eco: routed"
 report_tns
 report_worst_slack -max
 report_worst_slack -min
-unset_case_analysis [get_pins {bus_select*/QN}]
 repair_design -slew_margin 10 -cap_margin 10
-if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0
+if {[worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {[worst_slack -min] < $hold_target} {
     repair_timing -hold -hold_margin $hold_target
 }
-set_case_analysis 1 [get_pins {bus_select*/QN}]
 
 # cells that were there stay where they are, new and resized ones are legalized around them
 set kept {}
@@ -130,12 +138,10 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
     > $build_dir/eco/hold_paths.rpt
 report_design_area
 
-# the functional case values come off before the shift constraints are read again
-unset_case_analysis [get_ports {scan_en test_mode}]
-unset_case_analysis [get_pins {bus_select*/QN}]
+unset_case_analysis [get_ports $test_ports]
 read_sdc [file dirname $::env(SDC)]/shift.sdc
 set_propagated_clock [all_clocks]
 puts "eco: after repair, scan shift"
 report_worst_slack -min
 
-write_db $build_dir/eco/reduce_slice.odb
+write_db $build_dir/eco/$design.odb

@@ -1,17 +1,24 @@
 set script_dir [file dirname [file normalize [info script]]]
-source $script_dir/../common.tcl
-source $script_dir/settings.tcl
+source $script_dir/common.tcl
+set design $::env(DESIGN)
+source $script_dir/$design/settings.tcl
 
 # slow and fast corners
 read_corners $corner_libs
-read_db $build_dir/cts/reduce_slice.odb
+read_db $build_dir/cts/$design.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
-# signals up to M7 over the partitions, clock nets on M4 to M7
+set block [ord::get_db_block]
+set own_steps $script_dir/$design/route_global.tcl
+if {[file exists $own_steps]} {
+    source $own_steps
+}
+
+# signals up to the level's top layer, clock nets from M4, where their resistance is lowest
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 file mkdir $build_dir/groute
@@ -22,13 +29,17 @@ puts "groute: before repair"
 report_worst_slack -max
 report_worst_slack -min
 
-# repair on the routed estimate, with the self-test select free as after the tree, then the
-# changed nets are routed again
-unset_case_analysis [get_pins {bus_select*/QN}]
+# repair on the routed estimate, with the self-test select as after the tree, then the changed
+# nets are routed again
+if {$free_select} {
+    unset_case_analysis [get_pins $select_pins]
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 12
-set_case_analysis 1 [get_pins {bus_select*/QN}]
+if {$free_select} {
+    set_case_analysis 1 [get_pins $select_pins]
+}
 global_route -start_incremental
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
@@ -41,10 +52,12 @@ puts "groute: after repair"
 report_tns
 report_worst_slack -max
 report_worst_slack -min
+report_clock_skew
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     > $build_dir/groute/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
     > $build_dir/groute/hold_paths.rpt
 report_design_area
 
-write_db $build_dir/groute/reduce_slice.odb
+write_db $build_dir/groute/$design.odb
+write_guides $build_dir/groute/$design.guide

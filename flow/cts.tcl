@@ -1,0 +1,215 @@
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/common.tcl
+set design $::env(DESIGN)
+source $script_dir/$design/settings.tcl
+
+# slow and fast corners in one session, so that setup and hold are repaired together
+read_corners $corner_libs
+read_db $build_dir/place/$design.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# The platform's clock wire is 51 ohm per um, where the tree is routed on M4 and M5 at about 20.
+set_wire_rc -clock -layer M5
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set clock_net [$block findNet clk]
+set core [$block getCoreArea]
+
+# clock tree cells and the nets that they drive
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# leaf buffers: tree cells that drive register clock pins
+proc leaf_buffers {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set driver [clock_driver [$clock_pin getNet]]
+        if {$driver ne "NULL"} {
+            dict set leaves [$driver getName] $driver
+        }
+    }
+    return $leaves
+}
+
+# the leaf buffer nearest a point and its distance
+proc nearest_leaf {leaves x y} {
+    set best ""
+    set best_distance 0
+    foreach leaf [dict values $leaves] {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    list $best $best_distance
+}
+
+# buffers left driving nothing go, repeatedly
+proc remove_idle_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [$output getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                odb::dbInst_destroy $inst
+                if {$net ne "NULL"} {
+                    odb::dbNet_destroy $net
+                }
+                incr removed
+                set again 1
+            }
+        }
+    }
+    return $removed
+}
+
+# tree, macro clock pins and scan chains of the level
+source $script_dir/$design/cts.tcl
+
+# A buffer stands between a port and any gate, block or register pin behind it, so that the pin
+# sees one known load and drive; ports at buffers and at the level's register pins keep them.
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk tck} || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set register_pin [expr {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] in $port_register_pins}]
+        if {![string match BUF* [[$inst getMaster] getName]] && !$register_pin} {
+            set logic 1
+        }
+    }
+    if {!$logic} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$port_buffers"]
+    set inner [odb::dbNet_create $block "port_net_$port_buffers"]
+    # the port keeps its net, whose name the netlist gives to the port
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "cts: $port_buffers ports buffered"
+if {$hold_port_buffers} {
+    set_dont_touch [get_cells port_buffer_*]
+}
+global_connect
+
+# legal rows before the first repair
+if {$legalize_tree} {
+    set_placement_padding -global -left $cell_padding -right $cell_padding
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+}
+
+# scan wires that the new order made long, with a margin for routing
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+# Port budgets count from the mean clock arrival, which the constraints take from the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+
+# Hold in scan shift is repaired first. A read constraint file adds to the session's, so the
+# case values of the functional file come off first; the functional file read after it sets
+# them again.
+unset_case_analysis [get_ports $test_ports]
+unset_case_analysis [get_pins $select_pins]
+read_sdc [file dirname $::env(SDC)]/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: scan shift"
+report_worst_slack -min
+repair_timing -hold -hold_margin 15
+
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup at the slow corner and hold at both, then legal rows. The hold margin covers the change
+# from estimated to extracted wires and the few ps that flat timing reads worse than each level.
+if {$free_select} {
+    unset_case_analysis [get_pins $select_pins]
+}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+if {$free_select} {
+    set_case_analysis 1 [get_pins $select_pins]
+}
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement
+
+estimate_parasitics -placement
+puts "cts: after repair"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/cts/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/cts/hold_paths.rpt
+report_design_area
+
+write_db $build_dir/cts/$design.odb
+write_def $build_dir/cts/$design.def

@@ -96,9 +96,12 @@ Open (the first two are rows in `signoff/pending`):
 - Eight mutants survive (slice 28 of 30 and 17 of 20, partition 29 of 30
   and 18 of 20, over the bars). None of them shows at a port, and
   `tb/README.rst` gives the reason for each, so none has a test.
-- The layout scripts of the two levels still repeat each other in the clock
-  tree, global route and ECO stages, and the reorder buffer writes out its
-  eight memory collars.
+- The clock tree, global route and ECO stages share one script each, and the
+  levels still differ in four settings of those repairs: the self-test select
+  free in every repair at the top only, its port buffers held, its rows
+  legalized before the first repair, and its smaller ECO setup margin. They
+  were kept so that both layouts came out as before. The reorder buffer
+  writes out its eight memory collars.
 
 ## Building and testing
 
