@@ -11,7 +11,7 @@ finish-top: $(SLICE_DIR)/final/reduce_slice.gds doc/images/reduce_slice_final.pn
 
 # top, after placement
 $(SLICE_DIR)/cts/reduce_slice.odb: $(SLICE_DIR)/place/reduce_slice.odb $(SLICE_VIEWS) $(wildcard constraints/reduce_slice/*.sdc) \
-		flow/cts.tcl flow/reduce_slice/cts.tcl flow/reduce_slice/settings.tcl flow/reduce_slice/pdn.tcl
+		flow/cts.tcl flow/reduce_slice/cts.tcl flow/reduce_slice/settings.tcl
 	$(call run_stage,$(SLICE_ENV),flow/cts.tcl,$(@D)/cts.log)
 
 $(SLICE_DIR)/cts/reduce_slice.def: $(SLICE_DIR)/cts/reduce_slice.odb

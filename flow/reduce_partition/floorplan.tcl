@@ -144,9 +144,10 @@ set_io_pin_constraint -region bottom:$result_lx-$result_ux \
 set_io_pin_constraint -region bottom:0-$result_lx -pin_names [port_names bist_*]
 set_io_pin_constraint -region left:$core_margin-[expr {$lower_y - $halo_y}] -pin_names [port_names scan_*]
 
-# the clock enters in the middle of the south edge, between two signal tracks
+# The clock enters in the middle of the south edge, on an M5 track between two signal tracks.
+# Its pin is as wide as the track, since the M5 width table allows 24 or 120 nm only.
 set clock_x [expr {$middle_x - fmod($middle_x, 0.048) + 0.012}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.048 0.48} -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.48} -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance $core_margin
 
 # floorplan figures

@@ -68,12 +68,75 @@ initialize_floorplan -site $site_name \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Each block moves by less than a track from its planned origin, so that its signal pins lie on
+# the routing tracks, where the router finds access to them: M5 pins on the M5 tracks in x, M4
+# pins on the M4 tracks in y. A block on the core's edge moves inwards instead, as the result
+# FIFOs go up 24 nm. The rows and the grid are made after this, around the block where it stands,
+# so its keep-out stays whole.
+proc track_pattern {layer axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    if {$axis eq "x"} {
+        lassign [$grid getGridPatternX 0] origin count step
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+    }
+    list $origin $step
+}
+
+proc shift_onto {center pattern low high low_limit high_limit {phase 0}} {
+    lassign $pattern origin step
+    set shift [expr {-(($center - $origin - $phase) % $step)}]
+    if {$shift < -$step / 2 || $low + $shift < $low_limit} {
+        incr shift $step
+    }
+    if {$high + $shift > $high_limit} {
+        incr shift -$step
+    }
+    return $shift
+}
+
 proc place_macro_at {inst x y orient} {
     global halo_x halo_y
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
+
+    set x_tracks [track_pattern M5 x]
+    set pin_x ""
+    set pin_y ""
+    set phase_x 0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+        set box [$iterm getBBox]
+        if {$layer eq "M5" && $pin_x eq ""} {
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        } elseif {$layer eq "M4" && $pin_y eq ""} {
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            # A memory's M4 pin ends 24 nm short of its supply rails, so the M5 tracks are kept
+            # half a pitch off the pin, and the router enters it from outside the memory.
+            if {[$box getDX] == [$box getDY]} {
+                set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set phase_x [expr {[lindex $x_tracks 1] / 2}]
+            }
+        }
+    }
+    set box [$inst getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set dx 0
+    set dy 0
+    if {$pin_x ne ""} {
+        set dx [shift_onto $pin_x $x_tracks [$box xMin] [$box xMax] [$core xMin] [$core xMax] $phase_x]
+    }
+    if {$pin_y ne ""} {
+        set dy [shift_onto $pin_y [track_pattern M4 y] [$box yMin] [$box yMax] [$core yMin] [$core yMax]]
+    }
+    $inst setLocation [expr {[dbu $x] + $dx}] [expr {[dbu $y] + $dy}]
     $inst setPlacementStatus FIRM
     odb::dbBox_create $inst [dbu $halo_x] [dbu $halo_y] [dbu $halo_x] [dbu $halo_y]
+    puts "floorplan: [$inst getName] moved by $dx, $dy nm onto the tracks"
 }
 
 # partitions west to east
