@@ -107,6 +107,10 @@ Port              Direction  Width  Meaning
 
 In operation ``test_mode`` and ``scan_en`` are held at 0. The scan chains are
 described by the chain definition file that is delivered with the netlist.
+Through scan shift and capture the test program holds ``test_mode`` at 1,
+``rst_n`` high and ``trst_n`` low, so the core is reset only in operation and
+self-test, through the synchronizer, and the test access port stays in
+Test-Logic-Reset.
 
 Links
 -----

@@ -196,7 +196,9 @@ synchronizer in the top. The synchronized reset is carried to each partition
 through a register stage and registered again inside it. Every other flop of
 the ``clk`` domain uses a synchronous reset or none, because the ASAP7 scan
 flops have no asynchronous reset. With ``test_mode`` at 1 the synchronizer is
-bypassed and ``rst_n`` acts directly.
+bypassed, so that its unscanned flops do not reach the scanned ones. The test
+program holds ``rst_n`` high through scan shift and capture, and the core is
+reset only in operation and self-test.
 
 ``trst_n`` resets the ``tck`` domain asynchronously. It reaches the ``clk``
 domain through its own two-stage synchronizer, where it aborts a running
@@ -281,8 +283,9 @@ Modes
 Mode           ``clk``  ``tck``  Case analysis
 =============  =======  =======  =====================================================
 ``func``       1.0 ns   20 ns    ``test_mode`` 0, ``scan_en`` 0, BIST select 0
-``shift``      10 ns    20 ns    ``test_mode`` 1, ``scan_en`` free and timed
-``capture``    1.0 ns   20 ns    ``test_mode`` 1, ``scan_en`` 0
+``shift``      10 ns    20 ns    ``test_mode`` 1, ``rst_n`` 1, ``trst_n`` 0, ``scan_en``
+                                 free and timed
+``capture``    1.0 ns   20 ns    ``test_mode`` 1, ``rst_n`` 1, ``trst_n`` 0, ``scan_en`` 0
 ``bist``       1.0 ns   20 ns    ``test_mode`` 0, ``scan_en`` 0, BIST select 1 on
                                  the select register's output
 =============  =======  =======  =====================================================
