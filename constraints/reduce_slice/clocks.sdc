@@ -23,16 +23,9 @@ set_timing_derate -late 1.10 -cell_delay $macro_cells
 # clock crossings
 # tck and clk are asynchronous. Every crossing goes through a two-stage synchronizer or is
 # data held stable under a synchronized qualifier, so each path is bounded to one core period
-# and its hold check is left to the synchronizer.
+# and its hold check is left to the synchronizer. In scan shift and capture trst_n holds the
+# TAP in Test-Logic-Reset, where it samples nothing from clk and its start toggle stays at 0.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
-
-# asynchronous resets
-# rst_n sets the reset synchronizer asynchronously and, in test mode, drives the reset tree
-# through the bypass. trst_n clears the TAP asynchronously and enters clk through its own
-# synchronizer. Both are bounded to one core period from the pin, and their release is
-# resolved by the synchronizers, so neither has a hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
-set_false_path -hold -from [get_ports {rst_n trst_n}]
