@@ -60,7 +60,8 @@ Test
 ----
 
 The test access port and the scan pins are on the west edge. ``test_mode`` and
-``scan_en`` must be held at 0 in operation. The slice has 24 scan chains with
+``scan_en`` must be held at 0 in operation. Through scan shift and capture
+``test_mode`` must be held at 1, ``rst_n`` high and ``trst_n`` low. The slice has 24 scan chains with
 inputs ``scan_in[23:0]`` and outputs ``scan_out[23:0]``. Chains 0 to 15 are in
 the partitions, four each, and chains 16 to 23 in the top. The chain
 definition file gives the length and order of each chain.
