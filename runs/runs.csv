@@ -56,3 +56,6 @@ signoff-p07,reduce_partition,signoff,27.0,0,14.2,not run,0,5377
 signoff-t07,reduce_slice,signoff,79.1,0,12.4,not run,0,47673
 signoff-p08,reduce_partition,signoff,27.0,0,14.2,not run,0,5377
 signoff-t08,reduce_slice,signoff,79.1,0,12.4,not run,0,47673
+slack-p01,reduce_partition,signoff,27.0,0,14.2,not run,not run,not run
+slack-t01,reduce_slice,signoff,79.1,0,12.4,not run,not run,not run
+flat-t03,reduce_slice,flat,-14.0,-384.2,12.49,not run,not run,not run

@@ -33,7 +33,7 @@ folder at commit `dd27375` (the same layouts as commits `c463c09` and
 | Top's own size (plan 16,000 cells) | 48,000 cells synthesized | 28,166 cells | top sign-off |
 | Partition setup and hold slack, all modes, SS and FF | 0 | +27.0 ps, +14.2 ps | partition sign-off, `runs/signoff.csv` |
 | Top setup and hold slack, all modes, SS and FF | 0 | +79.1 ps, +12.4 ps | top sign-off, `runs/signoff.csv` |
-| Flat setup and hold slack across the hierarchy | 0 | +15.3 ps, +12.5 ps | `make check-timing-flat`, `runs/flat-timing.rst` |
+| Flat setup and hold slack across the hierarchy | 0 | -14.0 ps (capture at SS), +12.5 ps | `scripts/flat_timing.tcl`, `flat-t03`, `runs/test-mode-reset.rst` |
 | Insertion delay, slice | 595 ps | 439.4 ps at SS | `make check-clock-top` on the final layout |
 | Skew, slice | 100 ps | 72.3 ps at SS | `make check-clock-top` on the final layout |
 | Skew, partition | 80 ps | 26.1 ps at SS | `make check-clock-partition` on the final layout |
@@ -90,6 +90,11 @@ Open (the first two are rows in `signoff/pending`):
   18.44 mV at 1.25 times the workload, is about 2.1% at the workload itself,
   so the top would still miss its 2.0% share by about 0.1% on VSS, while the
   partition takes 0.34% of its 0.4%.
+- Flat timing of capture at SS misses by 14.0 ps (`flat-t03`). With
+  `trst_n` held at 0 the flat timer adds 27.7 ps for two inputs switching at
+  once at one gate on each partition's path from `bist_address_q[0]` to a
+  reorder buffer memory, and it leaves this out in func. Which estimate holds
+  is open (`runs/test-mode-reset.rst`).
 - `duplicate`: a duplicated flit that arrives after the second release of
   its tag is summed (`runs/tag-reuse-hold.rst`). The interface requires
   members never to answer a read twice.
