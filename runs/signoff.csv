@@ -26,13 +26,13 @@ reduce_slice,bench_workload_window_start_ns,2745
 reduce_slice,cell_area_um2,5664.74
 reduce_slice,core_area_um2,71054.1
 reduce_slice,die_area_um2,72301.9
-reduce_slice,excepted_endpoints,6156
-reduce_slice,exceptions,15
+reduce_slice,excepted_endpoints,3244
+reduce_slice,exceptions,19
 reduce_slice,hold_slack_ns,0.012389
 reduce_slice,max_delays_ns,1
 reduce_slice,period_ns,1
 reduce_slice,power_mw,268.783
 reduce_slice,setup_slack_ns,0.079082
 reduce_slice,synth_cells,28166
-reduce_slice,timed_endpoints,67932
+reduce_slice,timed_endpoints,67902
 reduce_slice,wire_length_um,353039
