@@ -9,6 +9,9 @@ set lib_dir $platform_dir/lib/NLDM
 set supply 0.70
 set load_factor 1.25
 set limit_pct 3.0
+
+# the plan's share of the limit at the workload, 2.4%, for each level
+set share_pct {reduce_slice 2.0 reduce_partition 0.4}
 set loads {workload bist}
 set macro_mw {fakeregfile_128x64 2.0 fakeregfile_64x64 2.0 fakeram_32x46 1.0}
 set macro_enables {fakeregfile_128x64 {wen_in ren_in} fakeregfile_64x64 {wen_in ren_in} fakeram_32x46 {ce_in}}
@@ -345,6 +348,24 @@ foreach net {VDD VSS} {
     if {![file exists $drop_dir/$net.voltage.csv]} {
         fail "the solver wrote no voltages of $net"
     }
+
+    # drop maps of the listed layers, with the cells and the other layers hidden
+    if {[info exists ::env(IR_LOADS_MAP_LAYERS)]} {
+        foreach layer $::env(IR_LOADS_MAP_LAYERS) {
+            gui::set_heatmap IRDrop Net $net
+            gui::set_heatmap IRDrop Layer $layer
+            gui::set_heatmap IRDrop rebuild
+            set options [list -display_option [list {Heat Maps/IR Drop} true]]
+            foreach control [concat {Nets/Power Nets/Ground Misc/Instances/Names Rows/asap7sc7p5t Tracks/Pref} \
+                    [lmap shown {M1 M2 M3 M4 M5 M6 M7 M8 M9} {list Layers/$shown}]] {
+                lappend options -display_option [list $control false]
+            }
+            save_image -width 1200 {*}$options $drop_dir/${net}_$layer.png
+            if {![file exists $drop_dir/${net}_$layer.png]} {
+                fail "no drop map of $net on $layer"
+            }
+        }
+    }
     set voltages [open $drop_dir/$net.voltage.csv]
     gets $voltages
     set worst 0.0
@@ -435,6 +456,20 @@ foreach net {VDD VSS} {
         [expr {1e3 * $worst_sum}] [expr {100 * $worst_sum / $supply}] $worst_at [expr {1e3 * $limit}] $limit_pct $supply]
     if {$verdict eq "FAIL"} {
         set failed 1
+    }
+}
+
+# each level's own drop against its share, scaled to the load factor
+foreach {share_level drop_figures} [list reduce_slice $drops reduce_partition [dict get $partition_drops drops]] {
+    set share [expr {[dict get $share_pct $share_level] / 100.0 * $supply * $load_factor}]
+    foreach net {VDD VSS} {
+        set own [dict get $drop_figures $net worst]
+        set verdict [expr {$own > $share ? "FAIL" : "PASS"}]
+        puts [format "ir-loads: %s share %s %s drop %.2f mV, share %.2f mV (%.1f%% at %.2f times the load)" $verdict \
+            $share_level $net [expr {1e3 * $own}] [expr {1e3 * $share}] [dict get $share_pct $share_level] $load_factor]
+        if {$verdict eq "FAIL"} {
+            set failed 1
+        }
     }
 }
 exit $failed

@@ -108,3 +108,15 @@ $(BUMP_ORIGIN_DIR)/%/drop/reduce_slice/drops.txt: $(IR_LOADS_DIR)/drop/reduce_pa
 		> $(BUMP_ORIGIN_DIR)/$*/inputs/reduce_slice.toml
 	-( $(call ir_loads_step,$(BUMP_ORIGIN_DIR)/$*,reduce_slice,drop,,$(@D)/drop.log,1) ) > /dev/null
 	test -s $@ && grep -q '^ir-loads: \(PASS\|FAIL\) VSS' $(@D)/drop.log
+
+# maps of the top's drop on M5 and M9 for both rails, on the last check-ir-loads run's inputs
+IR_MAP_DIR = $(CHECKS_DIR)/ir_maps
+.PHONY: ir-maps
+ir-maps: $(IR_LOADS_DIR)/drop/reduce_partition/drops.txt
+	rm -rf $(IR_MAP_DIR) && mkdir -p $(IR_MAP_DIR)/drop
+	ln -s $(abspath $(IR_LOADS_DIR))/inputs $(abspath $(IR_LOADS_DIR))/power $(IR_MAP_DIR)/
+	ln -s $(abspath $(IR_LOADS_DIR))/drop/reduce_partition $(IR_MAP_DIR)/drop/reduce_partition
+	-( export QT_QPA_PLATFORM=offscreen IR_LOADS_MAP_LAYERS="M5 M9"; \
+		$(call ir_loads_step,$(IR_MAP_DIR),reduce_slice,drop,,$(IR_MAP_DIR)/drop/reduce_slice/drop.log,1) )
+	for map in VDD_M5 VDD_M9 VSS_M5 VSS_M9; do \
+		convert $(IR_MAP_DIR)/drop/reduce_slice/$$map.png -colors 16 doc/images/reduce_slice_drop_$$map.png || exit 1; done
