@@ -25,7 +25,7 @@ define_pdn_grid -name partitions -macro -cells $partition_macro -voltage_domains
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch [list $cut_pitch $cut_pitch]
 
 # The memories stand upright, so their M4 rails meet the M5 straps that cross them. The grid
-# stops half a keep-out short of the rows, which the move onto the tracks may bring closer.
+# stops half a keep-out short of the memories.
 define_pdn_grid -name memories -macro -cells $memory_macros -voltage_domains CORE \
     -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
