@@ -77,3 +77,14 @@ Power
 The slice expects bumps of VDD and VSS alternating on a 50 um grid over its
 outline, landing on its M9 straps. M8 and M9 are the slice's own power mesh
 and carry no signal. Signals route up to M7.
+
+The slice must be placed with the centre of a VDD bump on its origin, the
+lower left corner of its outline as drawn, so that a row of bumps of both
+rails runs along the middle of the partitions 100 um above the origin. The
+static drop was judged there, 2.55% on VDD and 2.50% on VSS with both levels
+added at 1.25 times the worse load. Positions within 12.5 um of it in x or y
+were also checked and stay within the top's share of the drop. At the worst
+position of the grid against the slice (a VDD bump 37.5 um east and 25 um
+north of the origin) the sum reaches 3.08% on VSS and misses the 3% limit
+(``runs/reduce_slice-drop.rst``). A mirrored or rotated slice keeps the rule
+in its own coordinates.

@@ -419,7 +419,10 @@ wider straps need 0.5 to 1.0 um of spacing. Each bump is modeled across its
 16 um pad on the straps of its rail rather than as a point
 (``scripts/bump_sources.py``). The drop was estimated on the first floorplan
 (``runs/ir-estimate.rst``) and is judged on the final layouts
-(``runs/reduce_slice-drop.rst``).
+(``runs/reduce_slice-drop.rst``). The drop peaks where the partitions draw
+their current, along the middle of their supply straps, so the slice is
+placed with a VDD bump on its origin, which puts a row of bumps of both rails
+along that line (``doc/integration.rst``).
 
 Cell use limits
 ---------------

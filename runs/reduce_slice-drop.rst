@@ -82,9 +82,103 @@ partition's supply terminal, where the partition's whole current enters the
 top's grid, and the worst VSS at the partitions farthest from the VSS bumps
 of the rows above and below them.
 
+Where the drop sits
+-------------------
+
+The maps of the own check's solution (``make ir-maps``, which writes
+``doc/images/reduce_slice_drop_*.png``) show the top's drop in two parts.
+On M9 it reaches about 9.3 mV at 1.25 times the workload, between the bumps
+of a rail. On the partitions' M5 supply straps it rises to 18.4 mV on VSS
+along one line across every partition at the middle of its straps
+(y = 101.08 um). The solver takes a partition's current into each of its
+supply straps at the strap's middle, 19 points a rail for each partition,
+about 2.6 mA each, so that current reaches the M8 straps through the 0.12 um
+M5 strap and the nearest via stacks (six or seven cuts on each of V5, V6 and
+V7, about 4 ohm). An M8 VDD strap crossed that line at y = 101.28 um, while
+the nearest VSS straps were 1.0 and 1.4 um away, which is why VSS was about
+3 mV worse than VDD. Both sign-off and the own check report their worst
+figure at one of those points.
+
+Grid attempts
+-------------
+
+Each attempt rebuilt the top from its floorplan with the present partition
+and was judged by ``make check-ir-loads`` with the bumps as they were
+(centred on the die). The first two rows were estimated on the final layout
+of ``signoff-t07`` with the grid built again and the signal wiring taken
+off, which reproduced the check's figures at the partitions exactly. Top
+drop is the worst over the four partitions' terminals at 1.25 times the
+workload; the share is 17.5 mV.
+
+=================================================  ========  ========  ====================================================
+Top grid (M8: width at pitch per rail, um)          VDD, mV   VSS, mV   Layout (``runs.csv``)
+=================================================  ========  ========  ====================================================
+0.6 at 2.4, as signed off (``signoff-t07``)         15.49     18.44     routed clean, setup +68.0 ps, hold +12.5 ps
+0.6 at 2.4, centred on the feed line (estimate)     17.85     17.16     not built
+0.48 at 1.2 everywhere, centred (A1)                14.39     14.42     ``final-t08``: setup +29.6 ps, hold +4.7 ps; with
+                                                                        the scan reset constraints ``final-t09``: +7.3 ps,
+                                                                        +3.0 ps
+0.48 at 2.4, partitions' grid at 2.4 (A2)           19.24     20.76     ``final-t10``: the partitions' grid replaces the
+                                                                        core's straps over them, so only half remained
+0.48 at 2.4, partitions' grid 0.48 at 1.2 (A3)      15.93     15.82     ``final-t11``: port registers 38.5 ps from the mean
+0.6 at 2.4, partitions' grid 0.48 at 1.2 (A4)       15.39     15.18     ``final-t12``: port registers 37.8 ps from the mean
+=================================================  ========  ========  ====================================================
+
+Denser M8 with a strap of each rail 0.3 um either side of the feed line
+lowered the drop at the partitions by 1 to 4 mV, as the map predicts. None
+was taken. With dense stacks on the top's own M5 straps (A1) each stack's M6
+pad closes the M6 tracks that cross the straps in the strips, and setup fell
+from +68 to +7 ps. With the dense straps only over the partitions (A3, A4)
+timing held, but registers on port paths ended 37.8 to 38.5 ps from the
+mean at SS, over the plan's 35 ps. In A4 the north tap's registers arrived
+about 35 ps before the mean already at the tree stage, a spread of 70 ps
+against 28 ps on the present grid. The cause of that
+spread was not found, and a grid whose tree misses a planned figure was not
+taken for a drop that the bump position also meets.
+
+Position of the bump grid
+-------------------------
+
+The outline, 380.27 x 190.13 um, is not a multiple of the 50 um bump pitch,
+so where the chip's grid falls on the slice is a choice.
+``make ir-bump-origins`` runs the top's drop step of the last
+``check-ir-loads`` at 32 positions of a VDD bump, 0 to 37.5 um east and 0 to
+87.5 um north of the slice's origin in steps of 12.5 um, which covers every
+position once the rails' alternation is counted. On the present grid
+(commit ``fe8e5b9``, the layout that ``make signoff`` rebuilt):
+
+=========================  ========  ========  ===================  ==========
+VDD bump at (x, y), um      VDD, mV   VSS, mV   Sum with partition   Verdict
+=========================  ========  ========  ===================  ==========
+(0, 0), chosen              15.53     15.17     17.86 mV (2.55%)     pass
+(25, 50)                    15.31     15.53     17.89 mV (2.56%)     pass
+(15.1, 20.1), centred       15.50     18.44     20.80 mV (2.97%)     share missed
+(37.5, 25), worst           16.11     19.20     21.56 mV (3.08%)     fails 3%
+=========================  ========  ========  ===================  ==========
+
+The drop is lowest where a row of bumps runs along the partitions' feed
+line (y = 100 um for an origin at y = 0) with bumps of both rails over every
+partition. The neighbouring positions 12.5 um away in x or y, (12.5, 0),
+(0, 12.5), (0, 87.5) and (37.5, 50), stay within the share (at most
+17.12 mV). At the worst position the sum exceeds 3%, so the position is a
+rule for the chip (``doc/integration.rst``). ``signoff/reduce_slice.toml``
+now feeds the grid from a VDD bump on the origin.
+
+Result
+------
+
+At the chosen position ``make check-ir-loads`` gives the top 15.53 mV on
+VDD and 15.17 mV on VSS at 1.25 times the workload (2.2% and 2.2% there, 1.8%
+at the workload itself), within the top's share of 17.5 mV by 2.0 mV, and
+17.86 mV and 17.53 mV with the partition's drop added, 3.1 mV under 3%. The
+check now fails when either level exceeds its share as well as when the sum
+exceeds 3%.
+
 Not done
 --------
 
-M6 and M7 straps between the M5 straps and the M8 mesh were not tried,
-because the top routes its crossbar signals over the partitions on those
-layers. A bump grid shifted against the partitions was not tried either.
+M6 and M7 straps over the partitions were not tried. Over the partitions
+the stacks already close half the M6 tracks, and the top's north-south
+signals use M7 over ``u_partition0`` and the middle channel. Sign-off's
+power and ir checks were run on the chosen layout only, in ``make signoff``;
+the attempts above were judged by the own check alone.

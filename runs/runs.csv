@@ -59,3 +59,9 @@ signoff-t08,reduce_slice,signoff,79.1,0,12.4,not run,0,47673
 slack-p01,reduce_partition,signoff,27.0,0,14.2,not run,not run,not run
 slack-t01,reduce_slice,signoff,79.1,0,12.4,not run,not run,not run
 flat-t03,reduce_slice,flat,-14.0,-384.2,12.49,not run,not run,not run
+final-t08,reduce_slice,final,29.6,0,4.7,not run,0,47668
+final-t09,reduce_slice,final,7.3,0,3.0,not run,0,not read
+final-t10,reduce_slice,final,51.3,0,14.3,not run,0,not read
+final-t11,reduce_slice,final,46.2,0,13.6,not run,0,47686
+final-t12,reduce_slice,final,71.3,0,12.6,not run,0,47689
+final-t13,reduce_slice,final,68.8,0,14.6,not run,0,47696
