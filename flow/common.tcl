@@ -89,3 +89,14 @@ proc snap_up {value grid} {
 proc snap_down {value grid} {
     expr {floor($value / $grid + 1e-9) * $grid}
 }
+
+# slack, skew, area and the worst paths of a stage, the paths into the stage's folder
+proc report_figures {folder} {
+    report_tns
+    report_worst_slack -max
+    report_worst_slack -min
+    report_clock_skew
+    report_design_area
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $folder/setup_paths.rpt
+    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $folder/hold_paths.rpt
+}

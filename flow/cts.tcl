@@ -201,15 +201,7 @@ check_placement
 
 estimate_parasitics -placement
 puts "cts: after repair"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_clock_skew
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/cts/setup_paths.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/cts/hold_paths.rpt
-report_design_area
+report_figures $build_dir/cts
 
 write_db $build_dir/cts/$design.odb
 write_def $build_dir/cts/$design.def

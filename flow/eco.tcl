@@ -129,14 +129,7 @@ if {[dict size $touched]} {
 }
 
 puts "eco: after repair"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/eco/setup_paths.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/eco/hold_paths.rpt
-report_design_area
+report_figures $build_dir/eco
 
 unset_case_analysis [get_ports $test_ports]
 read_sdc [file dirname $::env(SDC)]/shift.sdc

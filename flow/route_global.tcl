@@ -49,15 +49,7 @@ check_placement
 
 estimate_parasitics -global_routing
 puts "groute: after repair"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_clock_skew
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/groute/setup_paths.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/groute/hold_paths.rpt
-report_design_area
+report_figures $build_dir/groute
 
 write_db $build_dir/groute/$design.odb
 write_guides $build_dir/groute/$design.guide

@@ -39,12 +39,4 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 puts "final: extracted"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_clock_skew
-report_design_area
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/final/setup_paths.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/final/hold_paths.rpt
+report_figures $build_dir/final

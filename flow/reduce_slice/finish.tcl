@@ -34,11 +34,4 @@ if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
 write_spef $build_dir/final/reduce_slice.spef
 read_spef $build_dir/final/reduce_slice.spef
 puts "final: extracted"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_design_area
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/final/setup_paths.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/final/hold_paths.rpt
+report_figures $build_dir/final
