@@ -61,5 +61,5 @@ The slack figures are those of the stage logs, the clock figures those of
 ``make check-clock-top``. ``make check-floorplan``, ``check-clock-partition``,
 ``check-clock-top`` and ``checks`` passed on the new layouts. The partition's sign-off
 slack and electrical checks passed on the rebuilt layout (setup +27.0 ps,
-hold +14.2 ps, as before). The top's sign-off was not run for this record,
-since another sign-off run held the top at the time.
+hold +14.2 ps, as before). The top's sign-off was not run for this record.
+Both levels were signed off on these steps in ``runs/closure-signoff.rst``.

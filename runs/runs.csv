@@ -65,3 +65,6 @@ final-t10,reduce_slice,final,51.3,0,14.3,not run,0,not read
 final-t11,reduce_slice,final,46.2,0,13.6,not run,0,47686
 final-t12,reduce_slice,final,71.3,0,12.6,not run,0,47689
 final-t13,reduce_slice,final,68.8,0,14.6,not run,0,47696
+flat-t04,reduce_slice,flat,-14.0,-384.2,8.26,not run,not run,not run
+signoff-p09,reduce_partition,signoff,27.0,0,14.2,not run,0,5377
+signoff-t09,reduce_slice,signoff,90.0,0,13.6,not run,0,47696

@@ -23,16 +23,16 @@ reduce_slice,bench_result_interval_cycles,3.998
 reduce_slice,bench_uncontended_latency_cycles,24
 reduce_slice,bench_workload_window_end_ns,8342
 reduce_slice,bench_workload_window_start_ns,2745
-reduce_slice,cell_area_um2,5664.74
+reduce_slice,cell_area_um2,5687.92
 reduce_slice,core_area_um2,71054.1
 reduce_slice,die_area_um2,72301.9
 reduce_slice,excepted_endpoints,3244
 reduce_slice,exceptions,19
-reduce_slice,hold_slack_ns,0.012389
+reduce_slice,hold_slack_ns,0.013636
 reduce_slice,max_delays_ns,1
 reduce_slice,period_ns,1
-reduce_slice,power_mw,268.783
-reduce_slice,setup_slack_ns,0.079082
+reduce_slice,power_mw,268.867
+reduce_slice,setup_slack_ns,0.089959
 reduce_slice,synth_cells,28166
-reduce_slice,timed_endpoints,67902
-reduce_slice,wire_length_um,353039
+reduce_slice,timed_endpoints,67906
+reduce_slice,wire_length_um,353721

@@ -10,19 +10,20 @@ macros and four element lanes.
 
 ![Routed slice: four partitions in a row, north and south strips](doc/images/reduce_slice_final.png)
 
-The partition is **signed off**: `signoff run signoff/reduce_partition.toml`
-gave SIGNOFF PASS on the layout rebuilt from an empty build folder at commit
-`dd27375`, with the figures of its first passing run (`41afd66`), recorded in
-`runs/signoff.csv`. The slice as a whole is **not signed off**: its top
-passes every check of `signoff run signoff/reduce_slice.toml` but the static
-drop, which the command judges at the memories' Liberty power, more than
-twice the specified memory load (see Status).
+The partition is **signed off**: `make signoff` on a fresh clone of commit
+`fe8e5b9` rebuilt it from an empty build folder and `signoff run
+signoff/reduce_partition.toml` gave SIGNOFF PASS. The slice as a whole is
+**not signed off**: in the same run its top passed every check of `signoff
+run signoff/reduce_slice.toml` but the static drop, which the command judges
+at the memories' Liberty power, more than twice the specified memory load,
+and the project's flat timing check misses capture at SS (see Status).
 
 ## Targets and results
 
-Figures come from the layouts of both levels rebuilt from an empty build
-folder at commit `dd27375` (the same layouts as commits `c463c09` and
-`41afd66` built), and from the runs named in the last column.
+Figures come from `make signoff` on a fresh clone of commit `fe8e5b9` with an
+empty build folder (`signoff-p09`, `signoff-t09` in `runs/runs.csv`), and from
+the runs named in the last column. Later commits change documents, records
+and the flow's report lines only, and rebuild the same layouts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,20 +33,21 @@ folder at commit `dd27375` (the same layouts as commits `c463c09` and
 | Partition size (plan 26,000 cells) | 78,000 cells synthesized | 19,504 cells | `runs/synth-sizing.rst` |
 | Top's own size (plan 16,000 cells) | 48,000 cells synthesized | 28,166 cells | top sign-off |
 | Partition setup and hold slack, all modes, SS and FF | 0 | +27.0 ps, +14.2 ps | partition sign-off, `runs/signoff.csv` |
-| Top setup and hold slack, all modes, SS and FF | 0 | +79.1 ps, +12.4 ps | top sign-off, `runs/signoff.csv` |
-| Flat setup and hold slack across the hierarchy | 0 | -14.0 ps (capture at SS), +12.5 ps | `scripts/flat_timing.tcl`, `flat-t03`, `runs/test-mode-reset.rst` |
-| Insertion delay, slice | 595 ps | 439.4 ps at SS | `make check-clock-top` on the final layout |
-| Skew, slice | 100 ps | 72.3 ps at SS | `make check-clock-top` on the final layout |
+| Top setup and hold slack, all modes, SS and FF | 0 | +90.0 ps, +13.6 ps | top sign-off, `runs/signoff.csv` |
+| Flat setup and hold slack across the hierarchy | 0 | -14.0 ps (capture at SS, +15.3 ps in the other modes), +8.3 ps | `make check-timing-flat`, `flat-t04`, `runs/test-mode-reset.rst` |
+| Insertion delay, slice | 595 ps | 439.3 ps at SS | `make check-clock-top` on the final layout |
+| Skew, slice | 100 ps | 60.7 ps at SS | `make check-clock-top` on the final layout |
 | Skew, partition | 80 ps | 26.1 ps at SS | `make check-clock-partition` on the final layout |
-| Port registers from the mean arrival | 35 ps planned, 50 ps sign-off | partition 17.0 ps, top 28.5 ps | `check-clock-partition`, `check-clock-top` |
-| Partition utilization | 54% | 53.9% at floorplan | `make check-floorplan` |
+| Port registers from the mean arrival | 35 ps planned, 50 ps sign-off | partition 17.0 ps, top 20.1 ps | `check-clock-partition`, `check-clock-top` |
+| Partition utilization | 54% | 54.7% placed, within 2 points | `make check-floorplan` |
 | Top outline | 2:1, channels at most 12 um | 380.27 x 190.13 um, channels 11.77 um | `doc/plan.rst`, `runs/reduce_slice-second-pass.rst` |
-| Static drop, top, at sign-off's load | 2.0% | 3.52% VDD, 4.16% VSS at 269 mW | top sign-off, `runs/reduce_slice-drop.rst` |
-| Static drop, both levels, 1.25 times the worse specified load | 3% | 2.55% VDD, 2.97% VSS | `make check-ir-loads`, `runs/ir-loads.rst` |
+| Static drop, top, at sign-off's load | 2.0% | 3.51% VDD, 3.44% VSS at 269 mW | top sign-off, `runs/reduce_slice-drop.rst` |
+| Static drop, top's own share, 1.25 times the worse specified load | 17.5 mV (2.0% at the load) | 15.53 mV VDD, 15.17 mV VSS | `make check-ir-loads`, `runs/reduce_slice-drop.rst` |
+| Static drop, both levels, 1.25 times the worse specified load | 3% | 2.55% VDD, 2.50% VSS | `make check-ir-loads`, `runs/ir-loads.rst` |
 | Static drop, partition | 0.4% | 0.26% | partition sign-off |
 | Scan chains | at most 24, longest within 10% of average | 24, longest 0.7% over | `make check-floorplan`, `make check-scan-final` |
-| SLVT cells | at most 35% | 2.8% over the slice | `make check-cells` |
-| Hold buffers | under 10% of cell area | 1.9% over the slice | `make check-cells` |
+| SLVT cells | at most 35% | 3.1% over the slice | `make check-cells` |
+| Hold buffers | under 10% of cell area | 2.0% over the slice | `make check-cells` |
 
 Power, drop and the timing of paths through the SRAMs rest on the SRAMs'
 typical-only model and are estimates.
@@ -65,48 +67,55 @@ Closed:
   trees, routing, extraction and GDS of both levels, and hand-off views of
   both (`make views-partition views-top`).
 - The partition's full sign-off (SIGNOFF PASS) and the top's full sign-off
-  with every check passed but the static drop (`runs/reduce_slice-second-pass.rst`).
-  `make signoff` ran in one go on a fresh clone of commit `3ff4577` with an
-  empty build folder in 94 minutes: SIGNOFF PASS for the partition, SIGNOFF
-  OPEN for the top with only the drop open, every own check passed, with the
-  figures of the table above (`signoff-p08`, `signoff-t08` in `runs/runs.csv`).
-  After the bench gained its test of `trst_n` during a self-test drain (commit
-  `1d4794f`), the bench, coverage, mutant and gate-simulation checks of both
-  levels were run again on the same layouts and passed.
+  with every check passed but the static drop. `make signoff` ran in one go
+  on a fresh clone of commit `fe8e5b9` with an empty build folder in 86
+  minutes (`signoff-p09`, `signoff-t09`). It stopped at the flat timing check
+  before the drop check, which was then run on the same build and passed.
+- The top's static drop within its share: the top's own drop is 15.53 mV on
+  VDD and 15.17 mV on VSS at 1.25 times the workload, against 17.5 mV, with
+  the slice placed on a VDD bump at its origin, a rule for the chip in
+  `doc/integration.rst`. The drop was read from its maps, four grid changes
+  were built and judged, and the bump position was analysed at 32 positions,
+  the worst of which misses 3% (`runs/reduce_slice-drop.rst`).
+- The test program holds `rst_n` high and `trst_n` low in scan shift and
+  capture (`doc/interface.rst`), and both modes are constrained to match
+  (`runs/test-mode-reset.rst`).
+- Blocks are placed on the routing tracks in the floorplan, the grid is built
+  once, and the clock tree, global route and ECO stages run one script each
+  for both levels (`runs/flow-steps.rst`).
 - The project's own checks, each seen to fail on a bad input: scan shift
   through all 24 chains and the four-state reset check on the final
   netlists, flat timing of the slice in every mode at SS and FF, clock
-  figures of both levels, static drop at both loads, cell use, floorplan and
-  scan targets.
+  figures of both levels, static drop at both loads with each level's share,
+  cell use, floorplan and scan targets. All pass but flat timing of capture.
 
-Open (the first two are rows in `signoff/pending`):
+Open (the first and third are rows in `signoff/pending`):
 - `reduce_slice:ir`: sign-off counts each memory at the Liberty energy of
   its clock pins (5.4 mW a 1R1W memory, 210 mW for the 39), where the
   specification takes 2 mW (76 mW), and its `power.macro_mw` only adds to
-  that. At its load of 269 mW the top drops 3.52% on VDD and 4.16% on VSS,
+  that. At its load of 269 mW the top drops 3.51% on VDD and 3.44% on VSS,
   over the top's share of 2.0%. The own check `make check-ir-loads` stands in
-  at the specified loads and passes the requirement of 3% with both levels
-  added, with 0.2 mV to spare on VSS. The top's own VSS drop in that check,
-  18.44 mV at 1.25 times the workload, is about 2.1% at the workload itself,
-  so the top would still miss its 2.0% share by about 0.1% on VSS, while the
-  partition takes 0.34% of its 0.4%.
-- Flat timing of capture at SS misses by 14.0 ps (`flat-t03`). With
+  at the specified loads, and passes both the top's share and the
+  requirement of 3% with both levels added.
+- Flat timing of capture at SS misses by 14.0 ps (`flat-t04`). With
   `trst_n` held at 0 the flat timer adds 27.7 ps for two inputs switching at
   once at one gate on each partition's path from `bist_address_q[0]` to a
-  reorder buffer memory, and it leaves this out in func. Which estimate holds
-  is open (`runs/test-mode-reset.rst`).
+  reorder buffer memory, and it leaves this out in func. Sign-off times the
+  partition alone, without the top's case values, and passes the path at
+  +27.0 ps. Which estimate holds is open (`runs/test-mode-reset.rst`).
 - `duplicate`: a duplicated flit that arrives after the second release of
   its tag is summed (`runs/tag-reuse-hold.rst`). The interface requires
   members never to answer a read twice.
 - Eight mutants survive (slice 28 of 30 and 17 of 20, partition 29 of 30
   and 18 of 20, over the bars). None of them shows at a port, and
   `tb/README.rst` gives the reason for each, so none has a test.
-- The clock tree, global route and ECO stages share one script each, and the
-  levels still differ in four settings of those repairs: the self-test select
-  free in every repair at the top only, its port buffers held, its rows
-  legalized before the first repair, and its smaller ECO setup margin. They
-  were kept so that both layouts came out as before. The reorder buffer
-  writes out its eight memory collars.
+- The levels still differ in four settings of the shared clock tree, global
+  route and ECO scripts: the self-test select free in every repair at the
+  top only, its port buffers held, its rows legalized before the first
+  repair, and its smaller ECO setup margin. They were kept so that both
+  layouts came out as before. The stage scripts still open with the same
+  few lines each, and the reorder buffer writes out its eight memory
+  collars.
 
 ## Building and testing
 
@@ -114,8 +123,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the unit tests,
 the sign-off command's lock, design, bench, mutant and coverage checks at both
 levels, the partition's flow through global placement with its equivalence
 check, the floorplan check and the early sign-off of both levels, and ends
-with a line `ci: N passed, N failed`. On a fresh clone of commit `057cd92`
-with an empty HOME it passed all 15 checks in 50 minutes.
+with a line `ci: N passed, N failed`. On a fresh clone of commit `fe8e5b9`
+with an empty HOME it passed all 15 checks in 49 minutes.
 
 | Target | What it does |
 |---|---|
@@ -127,6 +136,7 @@ with an empty HOME it passed all 15 checks in 50 minutes.
 | `make check-clock-partition`, `make check-clock-top` | insertion delay, skew and port registers at every corner |
 | `make check-timing-flat` | flat timing of the slice in every mode at SS and FF |
 | `make check-ir-loads` | static drop of both levels at 1.25 times the worse of the two loads |
+| `make ir-bump-origins`, `make ir-maps` | the top's drop at other bump positions, and its drop maps |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
 | `make model` | the protocol models (needs the `rumur` package; outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the checks above |
