@@ -32,6 +32,7 @@ and the flow's report lines only, and rebuild the same layouts.
 | Memory self-test of all 39 macros | 20,000 cycles | 2,682 cycles | testbench `+test=bist` |
 | Partition size (plan 26,000 cells) | 78,000 cells synthesized | 19,504 cells | `runs/synth-sizing.rst` |
 | Top's own size (plan 16,000 cells) | 48,000 cells synthesized | 28,166 cells | top sign-off |
+| Placed cells, fill, tap and decap cells apart (statement about 120,000) | estimate | partition 21,603, top 41,303, slice 127,715 | `make check-cells` |
 | Partition setup and hold slack, all modes, SS and FF | 0 | +27.0 ps, +14.2 ps | partition sign-off, `runs/signoff.csv` |
 | Top setup and hold slack, all modes, SS and FF | 0 | +90.0 ps, +13.6 ps | top sign-off, `runs/signoff.csv` |
 | Flat setup and hold slack across the hierarchy | 0 | -14.0 ps (capture at SS, +15.3 ps in the other modes), +8.3 ps | `make check-timing-flat`, `flat-t04`, `runs/test-mode-reset.rst` |
