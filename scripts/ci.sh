@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Runs the landing checks in three parallel groups and prints one line per check,
-# then the count of passed and failed checks.
+# Runs the landing checks in three parallel groups, with the function checks of both levels side
+# by side, and prints one line per check, then the count of passed and failed checks.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -9,6 +9,7 @@ log_dir=build/ci
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 threads=${THREADS:-4}
+function_jobs=${FUNCTION_JOBS:-6}
 
 # one check: name, then the command
 check() {
@@ -38,11 +39,14 @@ unit_tests() {
     check unit_partition make -C tests/unit/partition
 }
 
+# The two levels' function checks are independent and most of their time is the simulator's
+# compilation, so they run side by side with six jobs each.
 function_checks() {
-    check signoff_function_slice signoff_check signoff/reduce_slice.toml -j 4 \
-        --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_slice
-    check signoff_function_partition signoff_check signoff/reduce_partition.toml -j 4 \
-        --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_partition
+    check signoff_function_slice signoff_check signoff/reduce_slice.toml -j "$function_jobs" \
+        --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_slice &
+    check signoff_function_partition signoff_check signoff/reduce_partition.toml -j "$function_jobs" \
+        --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_partition &
+    wait
 }
 
 layout_checks() {
