@@ -9,82 +9,235 @@ specified in ``interface.rst``. The structure, budgets and floorplan are in
 Hand-off views
 --------------
 
-``make finish-partition views-partition finish-top views-top`` writes the views below
-into ``build/`` from the committed sources.
+``make handoff`` builds both levels from the committed sources and collects
+the views below in ``build/handoff/views``, with their SHA-256 sums in
+``build/handoff/MANIFEST.sha256``. Each view can also be built on its own by
+the target in the last column, which leaves it at the path given there.
 
-==========================  ============================================================
-View                        File
-==========================  ============================================================
-GDS                         ``build/reduce_slice/final/reduce_slice.gds``
-Netlist of the top          ``build/reduce_slice/final/reduce_slice.v``
-Netlist of the partition    ``build/reduce_partition/final/reduce_partition.v``
-Parasitics of the top       ``build/reduce_slice/final/reduce_slice.spef``
-Parasitics of the partition ``build/reduce_partition/final/reduce_partition.spef``
-Slice abstract, timing      ``build/reduce_slice/views/reduce_slice.lef`` and
-                            ``reduce_slice_{SS,TT,FF}.lib``
-Partition abstract, timing  ``build/reduce_partition/views/reduce_partition.lef`` and
-                            ``reduce_partition_{SS,TT,FF}.lib``
-Constraints by mode         ``constraints/reduce_slice/{func,shift,capture,bist}.sdc``
-Scan chain definition       ``build/reduce_slice/final/reduce_slice.chains`` and
-                            ``build/reduce_partition/final/reduce_partition.chains``
-TAP instruction table       ``interface.rst``, section "Test access port"
-==========================  ============================================================
+==============================  ================================  =======================================================
+View                            File in ``build/handoff/views``   Target, and where it writes
+==============================  ================================  =======================================================
+Layout, partitions merged in    ``reduce_slice.gds``              ``finish-top``, ``build/reduce_slice/final/``
+Abstract                        ``reduce_slice.lef``              ``views-top``, ``build/reduce_slice/views/``
+Timing at SS, TT and FF         ``reduce_slice_{SS,TT,FF}.lib``   ``views-top``, ``build/reduce_slice/views/``
+Netlist of the top              ``reduce_slice.v``                ``finish-top``, ``build/reduce_slice/final/``
+Netlist of the partition        ``reduce_partition.v``            ``finish-partition``, ``build/reduce_partition/final/``
+Parasitics of the top           ``reduce_slice.spef``             ``finish-top``, ``build/reduce_slice/final/``
+Parasitics of the partition     ``reduce_partition.spef``         ``finish-partition``, ``build/reduce_partition/final/``
+Constraints by mode and corner  ``reduce_slice_MODE_CORNER.sdc``  ``handoff-sdc``, ``build/handoff/sdc/``
+Scan chains of the top          ``reduce_slice.chains``           ``finish-top``, ``build/reduce_slice/final/``
+Scan chains of the partition    ``reduce_partition.chains``       ``finish-partition``, ``build/reduce_partition/final/``
+TAP instructions                none                              ``interface.rst``, section "Test access port"
+==============================  ================================  =======================================================
 
-One extraction serves every corner. The slice's Liberty views are written
-from its final layout and parasitics in one session a corner, from the
-functional constraints without their input drivers, by ``make views-top``.
-They leave out the path exceptions that name internal pins, so they can be
-tighter than the layout.
+The top's netlist instantiates the partition four times as
+``u_partition0`` to ``u_partition3``. For flat timing the partition's netlist
+is read beside it and its SPEF is annotated on each instance. One extraction
+at the typical RC serves every corner.
 
-The partition is a hardened block inside the top's GDS. It is not delivered on
-its own.
+The Liberty views are written from the final layout and its parasitics in one
+session a corner, from the functional constraints without their input
+drivers, so that a driver's delay is not counted into every arc. They carry
+the functional mode only, and leave out the path exceptions that name
+internal pins, so they can be tighter than the layout.
 
-Clock and reset
----------------
+Constraints
+~~~~~~~~~~~
 
-``clk`` must arrive at the pin in the southwest corner, where the switch's
-clock spine lands. The slice's insertion delay from that pin is at most 595 ps
-and its skew at most 100 ps, so neighbouring slices can share one spine tap
-without balancing between them.
+There is one constraint file for each mode (``func``, ``shift``, ``capture``
+and ``bist``) and corner (``SS``, ``TT`` and ``FF``). Each is written by the
+timer from the session that times the final layout for sign-off, so every
+number, port and pin is resolved and the file sources nothing. Times are in ps
+and capacitances in fF, as in the ASAP7 Liberty views. Port budgets are given
+against the register clock pin nearest the mean clock arrival of the slice at
+that corner (``-reference_pin``), which is why each corner has a file of its
+own.
+
+``make handoff`` reads each file back alone into a fresh session of the
+final netlist and SPEF and requires the same worst setup and hold slack as
+the project's constraints give. ``make check-handoff-signoff`` compares them
+with sign-off's figures, within 20 ps (2% of the period). The comparison is
+recorded in ``runs/handoff.rst``.
+
+Left out of the views
+~~~~~~~~~~~~~~~~~~~~~
+
+* The memory macros have an abstract and a timing view only. Their cells in
+  the GDS are empty and must be replaced by the memory compiler's layouts
+  before tape-out.
+* The partition is delivered inside the slice's GDS, netlist and SPEF. Its
+  abstract, Liberty and constraints are build intermediates of the top and
+  are not part of the hand-off.
+* There is no power intent file, since the slice has one supply. There is no
+  SDF, since every view is meant for static timing with the SPEF.
+* Test patterns are not delivered. The chain files and the netlist are the
+  input of the chip's pattern generation.
+
+Clock
+-----
+
+``clk`` enters at the pin in the southwest corner, where the switch's clock
+spine lands. The slice's tree balances the top's registers, its seven
+memories and the registers of the four partitions (measured through their
+timing views). Figures are from ``make check-clock-top`` on the final layout.
+
+=========================================  =============  =============  ======
+Figure                                     SS             FF             Limit
+=========================================  =============  =============  ======
+Insertion delay from ``clk`` to the        439.3 ps       270.8 ps       595 ps
+latest register, partitions included
+Mean arrival at the top's registers        378.1 ps       233.6 ps
+Skew over every register and memory        60.7 ps        32.9 ps        100 ps
+Port register furthest from the mean       20.1 ps        12.1 ps        35 ps
+=========================================  =============  =============  ======
+
+Neighbouring slices can share one spine tap without balancing between them.
+The port budgets of ``interface.rst`` count from the mean arrival, so the
+crossbar and the port logic see the slice as a register clocked at that
+delay after the pin.
+
+``tck`` runs at up to 50 MHz, clocks only the test access port and is
+asynchronous to ``clk``.
+
+Resets
+------
 
 ``rst_n`` may be asserted asynchronously. It must stay low for at least 16
-cycles of ``clk``, and every link partner must be reset by the same signal and
-leave reset within four cycles of the slice. ``trst_n`` must stay low for at
-least two cycles of ``tck``. Either reset may be asserted alone.
+cycles of ``clk``, and every link partner must be reset by the same signal
+and leave reset within four cycles of the slice. The slice releases it
+through a three-stage synchronizer, so the core leaves reset on the third
+rising edge of ``clk`` after ``rst_n`` rises.
 
 After ``rst_n`` the slice drops every response flit for 1,024 cycles, so that
 answers to reads issued before the reset are never summed into a new request.
 The crossbar and the members must answer every read within that lifetime.
 
-Test
-----
+``trst_n`` must stay low for at least two cycles of ``tck``. It resets the
+test access port to Test-Logic-Reset with IDCODE selected, and aborts a
+memory self-test in progress. It may be held low whenever the test access
+port is not used.
 
-The test access port and the scan pins are on the west edge. ``test_mode`` and
-``scan_en`` must be held at 0 in operation. Through scan shift and capture
-``test_mode`` must be held at 1, ``rst_n`` high and ``trst_n`` low. The slice has 24 scan chains with
-inputs ``scan_in[23:0]`` and outputs ``scan_out[23:0]``. Chains 0 to 15 are in
-the partitions, four each, and chains 16 to 23 in the top. The chain
-definition file gives the length and order of each chain.
-
-Memory self-test is started with the BIST_CONTROL instruction and read with
-BIST_STATUS. A run takes about 2,700 cycles of ``clk`` after the slice has
-drained. While it runs the slice takes no request, so it should be started
-with the port logic quiet.
+Either reset may be asserted alone. ``rst_n`` leaves the test access port
+unchanged, and ``trst_n`` leaves the core's traffic unchanged. The full table is in ``interface.rst``, section "Resets".
 
 Power
 -----
 
-The slice expects bumps of VDD and VSS alternating on a 50 um grid over its
-outline, landing on its M9 straps. M8 and M9 are the slice's own power mesh
-and carry no signal. Signals route up to M7.
+The slice has one supply, VDD and VSS at 0.70 V nominal. The slice expects
+bumps of VDD and VSS alternating on a 50 um grid over its outline, landing on
+its M9 straps. M8 and M9 are the slice's own power mesh and carry no signal.
+Signals route up to M7.
 
 The slice must be placed with the centre of a VDD bump on its origin, the
 lower left corner of its outline as drawn, so that a row of bumps of both
-rails runs along the middle of the partitions 100 um above the origin. The
-static drop was judged there, 2.55% on VDD and 2.50% on VSS with both levels
-added at 1.25 times the worse load. Positions within 12.5 um of it in x or y
-were also checked and stay within the top's share of the drop. At the worst
-position of the grid against the slice (a VDD bump 37.5 um east and 25 um
-north of the origin) the sum reaches 3.08% on VSS and misses the 3% limit
-(``runs/reduce_slice-drop.rst``). A mirrored or rotated slice keeps the rule
-in its own coordinates.
+rails runs along the middle of the partitions 100 um above the origin. A
+mirrored or rotated slice keeps the rule in its own coordinates.
+
+The power of the two specified loads, before the factor of 1.25, is from
+``make check-ir-loads`` at the typical corner, with every memory at its
+specified power (2 mW a 1R1W, 1 mW a single-port memory):
+
+========================================  ============  ============  ==========
+Load                                      Partition     Top           Slice
+========================================  ============  ============  ==========
+Sustained eight-member reduction          27.71 mW      28.61 mW      139.43 mW
+Memory self-test on all 39 macros         23.70 mW      26.56 mW      121.37 mW
+========================================  ============  ============  ==========
+
+The static drop was solved at 1.25 times the worse load (the reduction) with
+the bump grid of the rule above. The top's own drop is 15.53 mV on VDD and
+15.17 mV on VSS, and with the partition's own drop added the sum is 2.55% of
+the supply on VDD and 2.50% on VSS, against a limit of 3%
+(``runs/ir-loads.rst``).
+
+Sign-off's power model counts each memory at the Liberty energy of its clock
+pins instead, 268.9 mW for the slice's workload. At that load the top drops
+3.51% on VDD and 3.44% on VSS (``runs/reduce_slice-drop.rst``). This figure
+is an upper bound for the integrator's own analysis, not the specified load.
+
+Positions within 12.5 um of the rule in x or y were also checked and stay
+within the top's share of the drop. At the worst position of the grid against
+the slice (a VDD bump 37.5 um east and 25 um north of the origin) the sum
+reaches 3.08% on VSS and misses the 3% limit.
+
+Scan test
+---------
+
+The slice has 24 scan chains, with inputs ``scan_in[23:0]`` and outputs
+``scan_out[23:0]`` on the west edge. Chains 0 to 15 are in the partitions,
+four in each (partition p holds chains 4p to 4p + 3), and chains 16 to 23 in
+the top. Every scan flop is ``SDFHx1``, which has only an inverted output, so
+the data is inverted at every flop of a chain. The chain files list the flops
+of each chain from ``scan_in`` to ``scan_out``.
+
+=====================  ===============  =====
+Chains                 Level            Flops
+=====================  ===============  =====
+4p and 4p + 1          partition p      861
+4p + 2 and 4p + 3      partition p      860
+16 to 18               top              844
+19 to 23               top              843
+=====================  ===============  =====
+
+Each partition holds 3 lockup latches and the top 19. A lockup latch (``DLLx1``, open while its clock is low) stands wherever a
+chain passes from one branch of the clock tree to another, so that shift is
+safe against the skew between branches. A latch adds no shift cycle: a full
+load takes 861 shift cycles.
+
+The test program runs as follows:
+
+===========  =============  ===========  =========  ==========  ======================
+Phase        ``test_mode``  ``scan_en``  ``rst_n``  ``trst_n``  ``clk``
+===========  =============  ===========  =========  ==========  ======================
+Shift        1              1            1          0           up to 100 MHz
+Capture      1              0            1          0           pulses at up to
+                                                                1.0 GHz
+Operation    0              0            driven     driven      1.0 GHz
+===========  =============  ===========  =========  ==========  ======================
+
+``test_mode`` bypasses the reset synchronizer, so that ``rst_n`` held high
+keeps the core out of reset in both phases and no unscanned synchronizer flop
+reaches a scanned one. ``scan_en`` opens every clock gate (``ICGx1``, on its
+test enable) and selects the scan input of every flop. In capture the clock
+gates follow their functional enables. ``trst_n`` held low keeps the test
+access port in Test-Logic-Reset, where it samples nothing from ``clk``. The
+``tck`` domain and the synchronizer flops are not scanned. The acceptance
+run of the shift is ``make check-scan-final``, which shifts through all 24
+chains of the final netlists.
+
+Memory self-test
+----------------
+
+Memory self-test runs March C- on all 39 macros and is controlled through the
+test access port. Instruction codes and data registers are given in
+``interface.rst``, section "Test access port". Data is shifted least
+significant bit first. The steps are:
+
+#. Hold ``trst_n`` low for two ``tck`` cycles (or hold ``tms`` high for five)
+   and release it. The TAP is in Test-Logic-Reset with IDCODE selected.
+   Optionally, shift the 32-bit data register and compare it with
+   ``0x0A5E0001`` to prove the TAP path.
+#. Shift the instruction ``1000`` (BIST_CONTROL) into the 4-bit instruction
+   register. The captured value shifted out is ``0101``.
+#. Shift the 1-bit data register with 1. The run starts at Update-DR.
+#. Wait. The slice first stops taking requests and waits until every tag is
+   free, which takes at most the response lifetime of 1,024 cycles of ``clk``
+   while the port logic takes the results. The run itself takes 2,682 cycles of ``clk``
+   in the testbench, and fewer than 3,000 by design. After 4,100 cycles of
+   ``clk`` (205 cycles of ``tck`` at 50 MHz) the run is over.
+#. Shift the instruction ``1001`` (BIST_STATUS) and then its 40-bit data
+   register. Bit 0 is done and bit 1 + k is the fail flag of macro k (the
+   table in ``interface.rst`` maps k to the macros). Done can also be polled
+   by capturing the register repeatedly.
+
+A passing slice reads ``0x00_0000_0001``: done set and every fail flag 0.
+Done at 0 means that the run has not completed, or was aborted by
+``trst_n``, and then every fail flag reads 1. With done at 1, a fail flag of 1
+means that macro k returned a wrong value in the last completed run. A fail
+flag of 0 always means that the macro passed the last completed run.
+
+Start the run with the port logic quiet. While it runs, the slice takes no
+request and returns no request credit. ``rst_n`` during a run aborts it. The
+acceptance run of the self-test is sign-off's gate-level simulation of the
+testbench's ``+test=bist`` run on the final netlist, which starts from three
+random register states and from all ones.

@@ -370,14 +370,14 @@ The test access port follows IEEE 1149.1. The instruction register is 4 bits
 wide and captures ``0101``. Test-Logic-Reset selects IDCODE. Data is shifted
 least significant bit first.
 
-===========  ========  =============  ====================================================
-Instruction  Code      Data register  Use
-===========  ========  =============  ====================================================
-IDCODE       ``0001``  32 bits        captures ``0x0A5E0001``
-BIST_CONTROL ``1000``  1 bit          Update-DR with 1 starts memory self-test
-BIST_STATUS  ``1001``  40 bits        captures done and the fail flags
-BYPASS       ``1111``  1 bit          captures 0; every other code also selects BYPASS
-===========  ========  =============  ====================================================
+============  ========  =============  ====================================================
+Instruction   Code      Data register  Use
+============  ========  =============  ====================================================
+IDCODE        ``0001``  32 bits        captures ``0x0A5E0001``
+BIST_CONTROL  ``1000``  1 bit          Update-DR with 1 starts memory self-test
+BIST_STATUS   ``1001``  40 bits        captures done and the fail flags
+BYPASS        ``1111``  1 bit          captures 0; every other code also selects BYPASS
+============  ========  =============  ====================================================
 
 The IDCODE manufacturer field (bits 11:1) is zero and is set at chip
 integration.

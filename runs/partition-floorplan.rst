@@ -1,5 +1,5 @@
 Partition floorplan and placement
-================================
+=================================
 
 The partition's outline is derived by ``flow/reduce_partition/floorplan.tcl``
 from the synthesized netlist: standard cells with every flop counted at the

@@ -28,17 +28,17 @@ and judged by ``signoff run --only power,ir`` with the partitions' sign-off
 run beside it. The M9 straps under each bump pad were written again by
 ``scripts/bump_sources.py`` for every variant.
 
-==========================================  =======  =======  ====================
-Top grid (M8, M9: width at pitch, um)       VDD, %   VSS, %   Detailed route
-==========================================  =======  =======  ====================
-0.6 at 2.4, 2.0 at 6.0 (``signoff-t06``)    3.98     4.71     clean
-1.5 at 6.0, 2.0 at 6.0 (first pass)         3.63     5.80     M6.W.2 at the stacks
-0.6 at 2.4, 2.0 at 4.5                      3.47     4.18     167 M9 spacing
-0.6 at 2.4, 2.0 at 4.2                      not run  not run  179 M9 spacing
-0.6 at 1.8, 2.0 at 4.2                      not run  not run  387 M8 and M9 spacing
-0.6 at 2.4, 0.48 at 1.04                    3.52     4.16     clean
-0.6 at 2.2, 0.48 at 1.04                    3.83     not read clean
-==========================================  =======  =======  ====================
+==========================================  =======  ========  =====================
+Top grid (M8, M9: width at pitch, um)       VDD, %   VSS, %    Detailed route
+==========================================  =======  ========  =====================
+0.6 at 2.4, 2.0 at 6.0 (``signoff-t06``)    3.98     4.71      clean
+1.5 at 6.0, 2.0 at 6.0 (first pass)         3.63     5.80      M6.W.2 at the stacks
+0.6 at 2.4, 2.0 at 4.5                      3.47     4.18      167 M9 spacing
+0.6 at 2.4, 2.0 at 4.2                      not run  not run   179 M9 spacing
+0.6 at 1.8, 2.0 at 4.2                      not run  not run   387 M8 and M9 spacing
+0.6 at 2.4, 0.48 at 1.04                    3.52     4.16      clean
+0.6 at 2.2, 0.48 at 1.04                    3.83     not read  clean
+==========================================  =======  ========  =====================
 
 The technology LEF asks 0.5 um between straps 0.5 um wide or wider, and
 1.0 um between straps of 1.0 um and more, over a parallel run of 1.8 um.
@@ -64,12 +64,12 @@ the activity of both loads and the factor of 1.25, adds the partition's own
 drop and holds each rail to 3%. On the grid with the 0.48 um M9 straps it
 passed:
 
-=====  ==========  ===============  ==========  ========  =====
-Rail   Partition   Top at partition  Sum, mV    Sum, %    Limit
-=====  ==========  ===============  ==========  ========  =====
-VDD    2.33        15.49            17.82       2.55      3.0
-VSS    2.36        18.44            20.79       2.97      3.0
-=====  ==========  ===============  ==========  ========  =====
+=====  ==========  ================  ==========  ========  =====
+Rail   Partition   Top at partition   Sum, mV    Sum, %    Limit
+=====  ==========  ================  ==========  ========  =====
+VDD    2.33        15.49             17.82       2.55      3.0
+VSS    2.36        18.44             20.79       2.97      3.0
+=====  ==========  ================  ==========  ========  =====
 
 The margin on VSS is 0.2 mV. The top's own share is tighter: its VSS drop at
 the partition, 18.44 mV at 1.25 times the workload, is 14.75 mV (2.1%) at

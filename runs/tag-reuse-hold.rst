@@ -16,14 +16,14 @@ passed with a directed case of the failing sequence, and the tracker grew from
 
 The testbench's workload run then missed its goal:
 
-=====================================  ==============  ===========
-Allocator                              Result interval  Goal
-=====================================  ==============  ===========
-no hold (commit ``c4cb263``)           3.998 cycles    at most 4.0
-hold in 32-cycle steps, head only      4.526 cycles    at most 4.0
-hold counted in cycles, head only      4.355 cycles    at most 4.0
-hold that skips a held head            3.998 cycles    at most 4.0
-=====================================  ==============  ===========
+=====================================  ===============  ===========
+Allocator                              Result interval   Goal
+=====================================  ===============  ===========
+no hold (commit ``c4cb263``)           3.998 cycles     at most 4.0
+hold in 32-cycle steps, head only      4.526 cycles     at most 4.0
+hold counted in cycles, head only      4.355 cycles     at most 4.0
+hold that skips a held head            3.998 cycles     at most 4.0
+=====================================  ===============  ===========
 
 Without the hold, 233 of the workload's 2,000 allocations brought a tag back
 to the generation of its life before last within 960 cycles of that life's
