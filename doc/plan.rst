@@ -138,6 +138,13 @@ W = 2 and 19,500 at W = 3 against the planned 26,000, so W is 3
 (``runs/synth-sizing.rst``). The top's own logic is about 28,000 cells at
 either W, against the planned 16,000, mostly in the tag tracker.
 
+Placed and routed, a partition holds 21,603 cells and the top 41,303, fill,
+tap and decap cells apart (``make check-cells`` on the final layouts of
+commit ``fe8e5b9``). The top gains 12,786 buffers over its synthesized
+netlist, for the clock tree, hold repair (1,412) and the long nets across
+the die, and a partition gains 1,218 buffers and 371 inverters. The slice
+holds 127,715 cells against the estimate of about 120,000.
+
 Arithmetic
 ----------
 

@@ -49,8 +49,8 @@ The hand-off constraints give exactly the project's worst slack in all twelve
 cases. Against sign-off, setup is 1.6 to 7.9 ps lower and hold 0.4 to 1.0 ps
 higher. Both sessions here read the flow's own extraction, while sign-off
 extracts the layout again, which is the likely cause. It was not traced path
-by path. The limit of the comparison is 20 ps, the 2% of the period that sign-
-off's record check allows.
+by path. The limit of the comparison is 20 ps, the 2% of the period that
+sign-off's record check allows.
 
 ``make check-handoff-bad`` shows each part failing on a bad input: a file
 with the core clock at 500 ps (setup -417.9 ps against 82.1 ps), a file that

@@ -49,6 +49,9 @@ and the flow's report lines only, and rebuild the same layouts.
 | Scan chains | at most 24, longest within 10% of average | 24, longest 0.7% over | `make check-floorplan`, `make check-scan-final` |
 | SLVT cells | at most 35% | 3.1% over the slice | `make check-cells` |
 | Hold buffers | under 10% of cell area | 2.0% over the slice | `make check-cells` |
+| Acceptance: scan shift through all 24 chains of the final netlists | pass | pass | `make check-scan-final` in `make signoff` at `fe8e5b9` |
+| Acceptance: memory self-test on the final netlist, from three random register states and from all ones | pass | pass at both levels | sign-off's gate-level item `final/test=bist`, `signoff-p09` and `signoff-t09` |
+| Hand-off constraints read back alone, worst setup and hold of every mode at SS, TT and FF | project's figures; sign-off's within 20 ps | equal to the project's; sign-off's within 7.9 ps | `make handoff`, `make check-handoff-signoff`, `handoff-01`, `runs/handoff.rst` |
 
 Power, drop and the timing of paths through the SRAMs rest on the SRAMs'
 typical-only model and are estimates.
@@ -65,8 +68,14 @@ Closed:
 - RTL freeze, from commit `3c77b4f`, with the outline derived again when the
   top's memories were stood upright (`doc/plan.rst`).
 - Synthesis, equivalence, floorplans, power grids, scan, placement, clock
-  trees, routing, extraction and GDS of both levels, and hand-off views of
-  both (`make views-partition views-top`).
+  trees, routing, extraction and GDS of both levels.
+- The hand-off views of the slice from one target, `make handoff`: merged
+  GDS, abstract, Liberty at SS, TT and FF, both netlists, both SPEFs, both
+  chain files, and constraints of each mode and corner that source nothing.
+  Read back alone, the constraints give the project's worst setup and hold in
+  all twelve cases, and sign-off's within 7.9 ps (`runs/handoff.rst`).
+  `doc/integration.rst` lists every view with its target and path, and gives
+  the clock, reset, power, scan and self-test rules for the chip.
 - The partition's full sign-off (SIGNOFF PASS) and the top's full sign-off
   with every check passed but the static drop. `make signoff` ran in one go
   on a fresh clone of commit `fe8e5b9` with an empty build folder in 86
@@ -124,8 +133,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs the unit tests,
 the sign-off command's lock, design, bench, mutant and coverage checks at both
 levels, the partition's flow through global placement with its equivalence
 check, the floorplan check and the early sign-off of both levels, and ends
-with a line `ci: N passed, N failed`. On a fresh clone of commit `fe8e5b9`
-with an empty HOME it passed all 15 checks in 49 minutes.
+with a line `ci: N passed, N failed`. The function checks of the two levels
+run side by side with six jobs each, beside the unit tests and the layout
+checks. On a fresh clone of commit `1d03284`, whose CI script is the present
+one, with an empty HOME it passed all 15 checks in 19 minutes 24 seconds,
+against 49 minutes with the function checks one after the other.
 
 | Target | What it does |
 |---|---|
@@ -139,10 +151,12 @@ with an empty HOME it passed all 15 checks in 49 minutes.
 | `make check-ir-loads` | static drop of both levels at 1.25 times the worse of the two loads |
 | `make ir-bump-origins`, `make ir-maps` | the top's drop at other bump positions, and its drop maps |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
+| `make handoff` | every hand-off view in `build/handoff/views`, with the constraints of each mode and corner written out and read back (`doc/integration.rst`) |
+| `make check-handoff-signoff` | the hand-off constraints' worst slack against the slice's sign-off report |
 | `make model` | the protocol models (needs the `rumur` package; outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the checks above |
 
-Each own check has a `-bad` target (or `check-floorplan-turned`,
+Each own check has a `-bad` target (`check-handoff-bad` for the hand-off constraints, or `check-floorplan-turned`,
 `check-floorplan-turned-top`, `check-clock-broken`, `check-clock-top-broken`)
 that runs it on a deliberately broken input and passes only when it fails.
 
