@@ -69,3 +69,7 @@ flat-t04,reduce_slice,flat,-14.0,-384.2,8.26,not run,not run,not run
 signoff-p09,reduce_partition,signoff,27.0,0,14.2,not run,0,5377
 signoff-t09,reduce_slice,signoff,90.0,0,13.6,not run,0,47696
 handoff-01,reduce_slice,handoff,82.1,not run,14.6,not run,not run,not run
+signoff-p10,reduce_partition,signoff,27.0,0,14.2,not run,0,5377
+signoff-t10,reduce_slice,signoff,90.0,0,13.6,not run,0,47696
+flat-t05,reduce_slice,flat,-14.0,-384.2,8.26,not run,not run,not run
+handoff-02,reduce_slice,handoff,82.1,not run,14.6,not run,not run,not run

@@ -1,29 +1,52 @@
 # Reduction slice
 
-`reduce_slice` is the multicast-pull reduction slice of an AI scale-up switch.
+`reduce_slice` is the multicast-pull reduction slice of an AI scale-up switch,
+built in ASAP7 for 1.0 GHz at the slow corner. **The slice is not signed
+off.** Release 1.0 (see below) signs off the hardened partition
+`reduce_partition` (SIGNOFF PASS), while the top `reduce_slice` ends SIGNOFF
+OPEN on the static drop, which the sign-off command judges at the memories'
+Liberty power, more than twice the specified memory load, and the project's
+flat timing check misses capture at SS by 14.0 ps inside each partition.
+
 A load-reduce request reads up to eight members of a group through the
 crossbar, and the slice sums their 256-bit response flits element by element
-in FP32 and returns one BF16 result flit. It is built in ASAP7 for 1.0 GHz at
-the slow corner, as one top level with seven SRAM macros and four copies of
-the hardened partition `reduce_partition`, each with eight reorder buffer
-macros and four element lanes.
+in FP32 and returns one BF16 result flit. The slice is one top level with
+seven SRAM macros and four copies of the partition, each with eight reorder
+buffer macros and four element lanes.
 
 ![Routed slice: four partitions in a row, north and south strips](doc/images/reduce_slice_final.png)
 
-The partition is **signed off**: `make signoff` on a fresh clone of commit
-`fe8e5b9` rebuilt it from an empty build folder and `signoff run
-signoff/reduce_partition.toml` gave SIGNOFF PASS. The slice as a whole is
-**not signed off**: in the same run its top passed every check of `signoff
-run signoff/reduce_slice.toml` but the static drop, which the command judges
-at the memories' Liberty power, more than twice the specified memory load,
-and the project's flat timing check misses capture at SS (see Status).
+## Release 1.0
+
+Release 1.0 is commit `24cc66e`. `make signoff` ran once on a fresh clone of
+it with an empty build folder and an empty HOME, in 96 minutes, and every
+figure came out as in the table below (`runs/release-1.0.rst`).
+
+| Item | Result |
+|---|---|
+| `reduce_partition` | SIGNOFF PASS (`signoff-p10`) |
+| `reduce_slice` (top) | SIGNOFF OPEN, with only ir open (`signoff-t10`): the slice is not signed off |
+| Scan shift through all 24 chains of the final netlists | pass, 41,861 bits compared at `scan_out`, 0 errors (`make check-scan-final`) |
+| Self-test on the final netlist | `final/test=bist` passes from three random register states and from all ones, at both levels (sign-off's gate-level check) |
+| Own checks | all pass but flat timing of capture at SS, -13.96 ps (`flat-t05`) |
+| Hand-off views | 23 files from `make handoff`, listed in `doc/integration.rst`; constraints read back equal to the project's and within 7.9 ps of sign-off (`handoff-02`) |
+
+Rows of `signoff/pending` at the release:
+
+| Row | Figure | Cause |
+|---|---|---|
+| `reduce_slice:ir` (tool) | 3.51% VDD, 3.44% VSS at 269 mW, against the top's 2.0% | sign-off counts the 39 memories at their Liberty clock energy, 210 mW, against the specified 76 mW, and `power.macro_mw` can only add to it; at the specified load the own check `make check-ir-loads` passes: 15.53 and 15.17 mV against the top's 17.5 mV, and 2.55% and 2.50% with the partition against 3% |
+| `duplicate` | `+test=duplicate` fails (outside the twelve signed-off runs) | a copy of a flit that arrives after the second release of its tag is summed; the hold that closes it lowers the rate below one result in four cycles, and the interface requires members never to answer a read twice |
 
 ## Targets and results
 
-Figures come from `make signoff` on a fresh clone of commit `fe8e5b9` with an
-empty build folder (`signoff-p09`, `signoff-t09` in `runs/runs.csv`), and from
-the runs named in the last column. Later commits change documents, records
-and the flow's report lines only, and rebuild the same layouts.
+Figures come from the release run, `make signoff` on a fresh clone of commit
+`24cc66e` with an empty build folder (`signoff-p10`, `signoff-t10`,
+`flat-t05` and `handoff-02` in `runs/runs.csv`), and from the runs named in
+the last column. Its final DEFs and the top's SPEF equal those of commit
+`fe8e5b9` byte for byte, and it gave the same figures as the run there
+(`signoff-p09`, `signoff-t09`). Later commits change documents and records
+only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -35,7 +58,7 @@ and the flow's report lines only, and rebuild the same layouts.
 | Placed cells, fill, tap and decap cells apart (statement about 120,000) | estimate | partition 21,603, top 41,303, slice 127,715 | `make check-cells` |
 | Partition setup and hold slack, all modes, SS and FF | 0 | +27.0 ps, +14.2 ps | partition sign-off, `runs/signoff.csv` |
 | Top setup and hold slack, all modes, SS and FF | 0 | +90.0 ps, +13.6 ps | top sign-off, `runs/signoff.csv` |
-| Flat setup and hold slack across the hierarchy | 0 | -14.0 ps (capture at SS, +15.3 ps in the other modes), +8.3 ps | `make check-timing-flat`, `flat-t04`, `runs/test-mode-reset.rst` |
+| Flat setup and hold slack across the hierarchy | 0 | -14.0 ps (capture at SS, +15.3 ps in the other modes), +8.3 ps | `make check-timing-flat`, `flat-t05`, `runs/test-mode-reset.rst` |
 | Insertion delay, slice | 595 ps | 439.3 ps at SS | `make check-clock-top` on the final layout |
 | Skew, slice | 100 ps | 60.7 ps at SS | `make check-clock-top` on the final layout |
 | Skew, partition | 80 ps | 26.1 ps at SS | `make check-clock-partition` on the final layout |
@@ -49,9 +72,9 @@ and the flow's report lines only, and rebuild the same layouts.
 | Scan chains | at most 24, longest within 10% of average | 24, longest 0.7% over | `make check-floorplan`, `make check-scan-final` |
 | SLVT cells | at most 35% | 3.1% over the slice | `make check-cells` |
 | Hold buffers | under 10% of cell area | 2.0% over the slice | `make check-cells` |
-| Acceptance: scan shift through all 24 chains of the final netlists | pass | pass | `make check-scan-final` in `make signoff` at `fe8e5b9` |
-| Acceptance: memory self-test on the final netlist, from three random register states and from all ones | pass | pass at both levels | sign-off's gate-level item `final/test=bist`, `signoff-p09` and `signoff-t09` |
-| Hand-off constraints read back alone, worst setup and hold of every mode at SS, TT and FF | project's figures; sign-off's within 20 ps | equal to the project's; sign-off's within 7.9 ps | `make handoff`, `make check-handoff-signoff`, `handoff-01`, `runs/handoff.rst` |
+| Acceptance: scan shift through all 24 chains of the final netlists | pass | pass | `make check-scan-final` in the release run |
+| Acceptance: memory self-test on the final netlist, from three random register states and from all ones | pass | pass at both levels | sign-off's gate-level item `final/test=bist`, `signoff-p10` and `signoff-t10` |
+| Hand-off constraints read back alone, worst setup and hold of every mode at SS, TT and FF | project's figures; sign-off's within 20 ps | equal to the project's; sign-off's within 7.9 ps | `make handoff`, `make check-handoff-signoff`, `handoff-02`, `runs/handoff.rst` |
 
 Power, drop and the timing of paths through the SRAMs rest on the SRAMs'
 typical-only model and are estimates.
@@ -77,10 +100,10 @@ Closed:
   `doc/integration.rst` lists every view with its target and path, and gives
   the clock, reset, power, scan and self-test rules for the chip.
 - The partition's full sign-off (SIGNOFF PASS) and the top's full sign-off
-  with every check passed but the static drop. `make signoff` ran in one go
-  on a fresh clone of commit `fe8e5b9` with an empty build folder in 86
-  minutes (`signoff-p09`, `signoff-t09`). It stopped at the flat timing check
-  before the drop check, which was then run on the same build and passed.
+  with every check passed but the static drop. The release run of `make
+  signoff` on a fresh clone of commit `24cc66e` with an empty build folder
+  took 96 minutes, ran every own check and the hand-off, and matched the
+  README (`runs/release-1.0.rst`).
 - The top's static drop within its share: the top's own drop is 15.53 mV on
   VDD and 15.17 mV on VSS at 1.25 times the workload, against 17.5 mV, with
   the slice placed on a VDD bump at its origin, a rule for the chip in
@@ -107,7 +130,7 @@ Open (the first and third are rows in `signoff/pending`):
   over the top's share of 2.0%. The own check `make check-ir-loads` stands in
   at the specified loads, and passes both the top's share and the
   requirement of 3% with both levels added.
-- Flat timing of capture at SS misses by 14.0 ps (`flat-t04`). With
+- Flat timing of capture at SS misses by 14.0 ps (`flat-t05`). With
   `trst_n` held at 0 the flat timer adds 27.7 ps for two inputs switching at
   once at one gate on each partition's path from `bist_address_q[0]` to a
   reorder buffer memory, and it leaves this out in func. Sign-off times the
