@@ -33,7 +33,7 @@ TAP instructions                none                              ``interface.rs
 The top's netlist instantiates the partition four times as
 ``u_partition0`` to ``u_partition3``. For flat timing the partition's netlist
 is read beside it and its SPEF is annotated on each instance. One extraction
-at the typical RC serves every corner.
+serves every corner, since the kit has one set of RC rules.
 
 The Liberty views are written from the final layout and its parasitics in one
 session a corner, from the functional constraints without their input
