@@ -18,7 +18,7 @@ HANDOFF_THREADS = 2
 # a path of this machine in a written constraint file
 MACHINE_PATH = (^|[[:space:]{])/(opt|var|work|tmp|home|usr|root)/
 
-handoff: views-top views-partition
+handoff: finish-partition finish-top views-partition views-top
 	$(MAKE) --no-print-directory -j 4 handoff-sdc THREADS=$(HANDOFF_THREADS)
 	rm -rf $(HANDOFF_DIR)/views && mkdir -p $(HANDOFF_DIR)/views
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/views/
