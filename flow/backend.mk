@@ -49,7 +49,7 @@ $(PARTITION_DIR)/final/reduce_partition.gds: $(PARTITION_DIR)/final/reduce_parti
 doc/images/reduce_partition_final.png: $(PARTITION_DIR)/final/reduce_partition.odb flow/reduce_partition/finish_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PARTITION_DIR)/final/reduce_partition.def IMAGE=$(PARTITION_DIR)/final/final.png IMAGE_WIDTH=600 \
 		$(RUN_OPENROAD) flow/reduce_partition/finish_image.tcl
-	convert $(PARTITION_DIR)/final/final.png -colors 8 $@
+	convert $(PARTITION_DIR)/final/final.png -colors 8 -strip -define png:exclude-chunk=date,time $@
 
 # timing views of the partition from its final layout
 PARTITION_VIEW_STAGE = final

@@ -53,7 +53,7 @@ $(SLICE_DIR)/views/reduce_slice_%.lib: $(SLICE_DIR)/final/reduce_slice.odb flow/
 doc/images/reduce_slice_final.png: $(SLICE_DIR)/final/reduce_slice.odb flow/reduce_slice/finish_image_top.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(SLICE_DIR)/final/reduce_slice.def IMAGE=$(SLICE_DIR)/final/final.png IMAGE_WIDTH=1200 \
 		PARTITION_LEF=$(PARTITION_DIR)/views/reduce_partition.lef $(RUN_OPENROAD) flow/reduce_slice/finish_image_top.tcl
-	convert $(SLICE_DIR)/final/final.png -colors 8 $@
+	convert $(SLICE_DIR)/final/final.png -colors 8 -strip -define png:exclude-chunk=date,time $@
 
 # insertion delay, skew and port registers at the slow and fast corners, after the tree and on the
 # final layout, with the partitions' registers placed behind their pins by their views

@@ -105,5 +105,5 @@ layout-images: $(PARTITION_DIR)/place/reduce_partition.def $(SLICE_DIR)/place/re
 	QT_QPA_PLATFORM=offscreen DEF=$(SLICE_DIR)/place/reduce_slice.def IMAGE=$(SLICE_DIR)/place/place.png \
 		IMAGE_WIDTH=1600 MACRO_LEFS="$(PARTITION_DIR)/views/reduce_partition.lef $(MACRO_LEF_DIR)/fakeregfile_128x64.lef \
 		$(MACRO_LEF_DIR)/fakeregfile_64x64.lef $(MACRO_LEF_DIR)/fakeram_32x46.lef" $(RUN_OPENROAD) flow/image.tcl
-	convert $(PARTITION_DIR)/place/place.png -colors 8 doc/images/reduce_partition_place.png
-	convert $(SLICE_DIR)/place/place.png -colors 8 doc/images/reduce_slice_place.png
+	convert $(PARTITION_DIR)/place/place.png -colors 8 -strip -define png:exclude-chunk=date,time doc/images/reduce_partition_place.png
+	convert $(SLICE_DIR)/place/place.png -colors 8 -strip -define png:exclude-chunk=date,time doc/images/reduce_slice_place.png
