@@ -45,9 +45,11 @@ Figures come from the release run, `make signoff` on a fresh clone of commit
 `flat-t05` and `handoff-02` in `runs/runs.csv`), and from the runs named in
 the last column. Its final DEFs and the top's SPEF equal those of commit
 `fe8e5b9` byte for byte, and it gave the same figures as the run there
-(`signoff-p09`, `signoff-t09`). Later commits change documents, records
-and the prerequisites of `make handoff` only, which now builds both levels'
-final layouts itself, as `make signoff` did before it in the release run.
+(`signoff-p09`, `signoff-t09`). Later commits change documents and records,
+let `make handoff` build both levels' final layouts itself (as `make signoff`
+did before it in the release run), and write the layout pictures without
+time stamps. A clean `make handoff` of commit `b83f08e` rebuilt the same
+hand-off comparison in 3 min 50 s.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
