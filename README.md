@@ -161,9 +161,10 @@ levels, the partition's flow through global placement with its equivalence
 check, the floorplan check and the early sign-off of both levels, and ends
 with a line `ci: N passed, N failed`. The function checks of the two levels
 run side by side with six jobs each, beside the unit tests and the layout
-checks. On a fresh clone of commit `1d03284`, whose CI script is the present
-one, with an empty HOME it passed all 15 checks in 19 minutes 24 seconds,
-against 49 minutes with the function checks one after the other.
+checks. On a fresh clone of commit `50b0c09` with an empty HOME it passed
+all 15 checks in 16 minutes 50 seconds (19 minutes 24 seconds at commit
+`1d03284`, which first ran them side by side), against 49 minutes with the
+function checks one after the other.
 
 | Target | What it does |
 |---|---|
