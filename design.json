@@ -5,6 +5,7 @@
     "rtl/partition_pkg.sv",
     "rtl/sram_1r1w_128x64.sv",
     "rtl/sram_1r1w_64x64.sv",
+    "rtl/clock_gate.sv",
     "rtl/memory_collar_1r1w.sv",
     "rtl/fp32_adder.sv",
     "rtl/bf16_round.sv",

@@ -2,6 +2,7 @@ module element_lane
   import partition_pkg::*;
 (
   input  logic                                clk,
+  input  logic                                scan_en,
   input  logic [FIRST_LEVEL_ADDERS-1:0][15:0] first_augend,
   input  logic [FIRST_LEVEL_ADDERS-1:0][15:0] first_addend,
   input  logic [FIRST_LEVEL_ADDERS-1:0]       first_hold_select,
@@ -25,13 +26,27 @@ module element_lane
 
   // the first pair of each quad waits for the second, which always leaves adder 0
   logic [31:0] first_hold;
+  logic [31:0] first_hold_next;
+  logic        first_hold_clk;
 
-  always_ff @(posedge clk) begin
-    for (int adder = 0; adder < FIRST_LEVEL_ADDERS; adder++) begin
+  clock_gate u_first_hold_gate (
+    .clk       (clk),
+    .enable    (|first_hold_select),
+    .scan_en   (scan_en),
+    .gated_clk (first_hold_clk)
+  );
+
+  always_comb begin
+    first_hold_next = first_sum[0];
+    for (int adder = 1; adder < FIRST_LEVEL_ADDERS; adder++) begin
       if (first_hold_select[adder]) begin
-        first_hold <= first_sum[adder];
+        first_hold_next = first_sum[adder];
       end
     end
+  end
+
+  always_ff @(posedge first_hold_clk) begin
+    first_hold <= first_hold_next;
   end
 
   // quads
@@ -45,10 +60,17 @@ module element_lane
     .sum    (second_sum)
   );
 
-  always_ff @(posedge clk) begin
-    if (second_hold_load) begin
-      second_hold <= second_sum;
-    end
+  logic        second_hold_clk;
+
+  clock_gate u_second_hold_gate (
+    .clk       (clk),
+    .enable    (second_hold_load),
+    .scan_en   (scan_en),
+    .gated_clk (second_hold_clk)
+  );
+
+  always_ff @(posedge second_hold_clk) begin
+    second_hold <= second_sum;
   end
 
   // all eight members

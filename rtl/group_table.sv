@@ -3,6 +3,7 @@ module group_table
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         scan_en,
 
   // access, one per cycle from the lookup command register
   input  logic                         enable_a,
@@ -24,6 +25,7 @@ module group_table
   input  logic                         bist_select,
   input  logic                         bist_write,
   input  logic                         bist_read,
+  input  logic                         bist_access,
   input  logic [BIST_ADDRESS_BITS-1:0] bist_address,
   input  logic                         bist_invert,
   input  logic                         bist_checker,
@@ -72,44 +74,48 @@ module group_table
     .DEPTH (GROUP_COUNT),
     .WIDTH (46)
   ) u_group_table_a (
-    .clk           (clk),
-    .reset         (reset),
-    .enable        (enable_a),
-    .write_enable  (write_enable),
-    .address       (address),
-    .write_data    (write_entry),
-    .read_data     (entry_a),
-    .bist_select   (bist_select),
-    .bist_write    (bist_write),
-    .bist_read     (bist_read),
-    .bist_address  (bist_address),
-    .bist_invert   (bist_invert),
-    .bist_checker  (bist_checker),
-    .bist_clear    (bist_clear),
-    .bist_final    (bist_final),
-    .fail          (fail_a)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .enable       (enable_a),
+    .write_enable (write_enable),
+    .address      (address),
+    .write_data   (write_entry),
+    .read_data    (entry_a),
+    .bist_select  (bist_select),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_access  (bist_access),
+    .bist_address (bist_address),
+    .bist_invert  (bist_invert),
+    .bist_checker (bist_checker),
+    .bist_clear   (bist_clear),
+    .bist_final   (bist_final),
+    .fail         (fail_a)
   );
 
   memory_collar_single #(
     .DEPTH (GROUP_COUNT),
     .WIDTH (46)
   ) u_group_table_b (
-    .clk           (clk),
-    .reset         (reset),
-    .enable        (enable_b),
-    .write_enable  (write_enable),
-    .address       (address),
-    .write_data    (write_entry),
-    .read_data     (entry_b),
-    .bist_select   (bist_select),
-    .bist_write    (bist_write),
-    .bist_read     (bist_read),
-    .bist_address  (bist_address),
-    .bist_invert   (bist_invert),
-    .bist_checker  (bist_checker),
-    .bist_clear    (bist_clear),
-    .bist_final    (bist_final),
-    .fail          (fail_b)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .enable       (enable_b),
+    .write_enable (write_enable),
+    .address      (address),
+    .write_data   (write_entry),
+    .read_data    (entry_b),
+    .bist_select  (bist_select),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_access  (bist_access),
+    .bist_address (bist_address),
+    .bist_invert  (bist_invert),
+    .bist_checker (bist_checker),
+    .bist_clear   (bist_clear),
+    .bist_final   (bist_final),
+    .fail         (fail_b)
   );
 
 endmodule

@@ -4,6 +4,7 @@ module memory_collar_1r1w #(
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
 
   // functional ports
   input  logic                     write_enable,
@@ -53,10 +54,29 @@ module memory_collar_1r1w #(
   assign macro_read_enable   = bist_select ? (bist_read & in_range) : read_enable;
   assign macro_read_address  = bist_select ? bist_address[ADDRESS_BITS-1:0] : read_address;
 
+  // each port is clocked only in the cycles that use it, and always in scan shift
+  logic write_clk;
+  logic read_clk;
+
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (macro_write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (macro_read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
   generate
     if (DEPTH == 128) begin : g_macro
       sram_1r1w_128x64 u_sram (
-        .clk           (clk),
+        .write_clk     (write_clk),
+        .read_clk      (read_clk),
         .write_enable  (macro_write_enable),
         .write_address (macro_write_address),
         .write_data    (macro_write_data),
@@ -66,7 +86,8 @@ module memory_collar_1r1w #(
       );
     end else if (DEPTH == 64) begin : g_macro
       sram_1r1w_64x64 u_sram (
-        .clk           (clk),
+        .write_clk     (write_clk),
+        .read_clk      (read_clk),
         .write_enable  (macro_write_enable),
         .write_address (macro_write_address),
         .write_data    (macro_write_data),

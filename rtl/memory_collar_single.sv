@@ -4,6 +4,7 @@ module memory_collar_single #(
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
 
   // functional ports
   input  logic                     enable,
@@ -16,6 +17,7 @@ module memory_collar_single #(
   input  logic                     bist_select,
   input  logic                     bist_write,
   input  logic                     bist_read,
+  input  logic                     bist_access,
   input  logic [6:0]               bist_address,
   input  logic                     bist_invert,
   input  logic                     bist_checker,
@@ -45,14 +47,24 @@ module memory_collar_single #(
     end
   end
 
-  // port select
-  assign macro_enable       = bist_select ? ((bist_write | bist_read) & in_range) : enable;
+  // port select; the self-test's access within range comes registered with the address, so
+  // that the clock gate's enable is one multiplexer after a register
+  assign macro_enable       = bist_select ? bist_access : enable;
   assign macro_write_enable = bist_select ? bist_write : write_enable;
   assign macro_address      = bist_select ? bist_address[ADDRESS_BITS-1:0] : address;
   assign macro_write_data   = bist_select ? (bist_final ? EMPTY_ENTRY : pattern) : write_data;
 
+  logic macro_clk;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (macro_enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   sram_single_32x46 u_sram (
-    .clk          (clk),
+    .clk          (macro_clk),
     .enable       (macro_enable),
     .write_enable (macro_write_enable),
     .address      (macro_address),

@@ -95,11 +95,12 @@ module read_issue
   assign issue = !empty && credit_available;
 
   credit_counter u_credit (
-    .clk       (clk),
-    .reset     (reset),
-    .credit    (rrq_credit),
-    .consume   (issue),
-    .available (credit_available)
+    .clk            (clk),
+    .reset          (reset),
+    .credit         (rrq_credit),
+    .consume        (issue),
+    .available      (credit_available),
+    .available_next ()
   );
 
   // output register

@@ -57,6 +57,7 @@ module reduce_partition
   reorder_buffer u_reorder_buffer (
     .clk               (clk),
     .reset             (partition_reset),
+    .scan_en           (scan_en),
     .rsp0_data         (rsp0_data),
     .rsp1_data         (rsp1_data),
     .rob_write0_valid  (rob_write0_valid),
@@ -117,6 +118,7 @@ module reduce_partition
 
     element_lane u_lane (
       .clk               (clk),
+      .scan_en           (scan_en),
       .first_augend      (lane_augend),
       .first_addend      (lane_addend),
       .first_hold_select (first_hold_select),
@@ -134,10 +136,17 @@ module reduce_partition
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_load) begin
-      result_data <= lane_sum;
-    end
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (result_load),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_data <= lane_sum;
   end
 
   // chains are stitched by the flow

@@ -84,6 +84,7 @@ module reduce_slice
   logic                         bus_select;
   logic                         bus_write;
   logic                         bus_read;
+  logic                         bus_table_access;
   logic [BIST_ADDRESS_BITS-1:0] bus_address;
   logic                         bus_invert;
   logic                         bus_checker;
@@ -99,6 +100,7 @@ module reduce_slice
       bus_select <= 1'b0;
       bus_write <= 1'b0;
       bus_read <= 1'b0;
+      bus_table_access <= 1'b0;
       bus_clear <= 1'b0;
       bus_final <= 1'b0;
       bus_invalidate <= 1'b0;
@@ -106,6 +108,7 @@ module reduce_slice
       bus_select <= bist_select;
       bus_write <= bist_write;
       bus_read <= bist_read;
+      bus_table_access <= (bist_write || bist_read) && 32'(bist_address) < GROUP_COUNT;
       bus_clear <= bist_clear;
       bus_final <= bist_final;
       bus_invalidate <= table_invalidate;
@@ -232,6 +235,7 @@ module reduce_slice
   group_table u_group_table (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .enable_a         (table_enable_a),
     .enable_b         (table_enable_b),
     .write_enable     (table_write),
@@ -247,6 +251,7 @@ module reduce_slice
     .bist_select      (bus_select),
     .bist_write       (bus_write),
     .bist_read        (bus_read),
+    .bist_access      (bus_table_access),
     .bist_address     (bus_address),
     .bist_invert      (bus_invert),
     .bist_checker     (bus_checker),
@@ -523,34 +528,35 @@ module reduce_slice
   end
 
   // result FIFO
-  logic                 result_available;
+  logic                 result_available_next;
   logic [TAG_BITS-1:0]  result_tag;
   logic                 result_read;
   logic [FLIT_BITS-1:0] result_read_data;
   logic                 result_fifo_empty;
 
   result_fifo u_result_fifo (
-    .clk          (clk),
-    .reset        (reset),
-    .pick_valid   (pick_valid),
-    .pick_tag     (pick_tag),
-    .pick_enable  (pick_enable),
-    .result_valid (result_valid),
-    .result_data  (result_data),
-    .head_valid   (result_available),
-    .head_tag     (result_tag),
-    .head_read    (result_read),
-    .read_data    (result_read_data),
-    .empty        (result_fifo_empty),
-    .bist_select  (bus_select),
-    .bist_write   (bus_write),
-    .bist_read    (bus_read),
-    .bist_address (bus_address),
-    .bist_invert  (bus_invert),
-    .bist_checker (bus_checker),
-    .bist_clear   (bus_clear),
-    .bist_final   (bus_final),
-    .fail         (bist_fail[38:35])
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .pick_valid      (pick_valid),
+    .pick_tag        (pick_tag),
+    .pick_enable     (pick_enable),
+    .result_valid    (result_valid),
+    .result_data     (result_data),
+    .head_valid_next (result_available_next),
+    .head_tag        (result_tag),
+    .head_read       (result_read),
+    .read_data       (result_read_data),
+    .empty           (result_fifo_empty),
+    .bist_select     (bus_select),
+    .bist_write      (bus_write),
+    .bist_read       (bus_read),
+    .bist_address    (bus_address),
+    .bist_invert     (bus_invert),
+    .bist_checker    (bus_checker),
+    .bist_clear      (bus_clear),
+    .bist_final      (bus_final),
+    .fail            (bist_fail[38:35])
   );
 
   // tag metadata
@@ -564,6 +570,7 @@ module reduce_slice
   ) u_tag_metadata (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .write_enable  (metadata_write),
     .write_address (metadata_write_address),
     .write_data    (metadata_write_data),
@@ -585,29 +592,29 @@ module reduce_slice
   logic output_empty;
 
   result_output u_result_output (
-    .clk              (clk),
-    .reset            (reset),
-    .reply_push       (reply_push),
-    .reply_info       (reply_info),
-    .reply_data       (reply_data),
-    .reply_ready      (reply_ready),
-    .error_push       (error_push),
-    .error_tag        (error_tag),
-    .error_ready      (error_ready),
-    .result_available (result_available),
-    .result_tag       (result_tag),
-    .result_read      (result_read),
-    .result_data      (result_read_data),
-    .metadata_read    (metadata_read),
-    .metadata_address (metadata_read_address),
-    .metadata_data    (metadata_read_data),
-    .res_valid        (res_valid),
-    .res_data         (res_data),
-    .res_info         (res_info),
-    .res_credit       (res_credit),
-    .release_valid    (release_valid),
-    .release_tag      (release_tag),
-    .empty            (output_empty)
+    .clk                   (clk),
+    .reset                 (reset),
+    .reply_push            (reply_push),
+    .reply_info            (reply_info),
+    .reply_data            (reply_data),
+    .reply_ready           (reply_ready),
+    .error_push            (error_push),
+    .error_tag             (error_tag),
+    .error_ready           (error_ready),
+    .result_available_next (result_available_next),
+    .result_tag            (result_tag),
+    .result_read           (result_read),
+    .result_data           (result_read_data),
+    .metadata_read         (metadata_read),
+    .metadata_address      (metadata_read_address),
+    .metadata_data         (metadata_read_data),
+    .res_valid             (res_valid),
+    .res_data              (res_data),
+    .res_info              (res_info),
+    .res_credit            (res_credit),
+    .release_valid         (release_valid),
+    .release_tag           (release_tag),
+    .empty                 (output_empty)
   );
 
   // self-test controller and test access port

@@ -3,6 +3,7 @@ module reorder_buffer
 (
   input  logic                                    clk,
   input  logic                                    reset,
+  input  logic                                    scan_en,
 
   input  logic [SLICE_BITS-1:0]                   rsp0_data,
   input  logic [SLICE_BITS-1:0]                   rsp1_data,
@@ -84,6 +85,7 @@ module reorder_buffer
   ) u_rob_member0 (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[0]),
     .write_address (write_tag[0]),
     .write_data    (write_data[0]),
@@ -107,6 +109,7 @@ module reorder_buffer
   ) u_rob_member1 (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[1]),
     .write_address (write_tag[0]),
     .write_data    (write_data[0]),
@@ -130,6 +133,7 @@ module reorder_buffer
   ) u_rob_member2 (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[2]),
     .write_address (write_tag[0]),
     .write_data    (write_data[0]),
@@ -153,6 +157,7 @@ module reorder_buffer
   ) u_rob_member3 (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[3]),
     .write_address (write_tag[0]),
     .write_data    (write_data[0]),
@@ -176,6 +181,7 @@ module reorder_buffer
   ) u_rob_member4 (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[4]),
     .write_address (write_tag[1]),
     .write_data    (write_data[1]),
@@ -199,6 +205,7 @@ module reorder_buffer
   ) u_rob_member5 (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[5]),
     .write_address (write_tag[1]),
     .write_data    (write_data[1]),
@@ -222,6 +229,7 @@ module reorder_buffer
   ) u_rob_member6 (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[6]),
     .write_address (write_tag[1]),
     .write_data    (write_data[1]),
@@ -245,6 +253,7 @@ module reorder_buffer
   ) u_rob_member7 (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[7]),
     .write_address (write_tag[1]),
     .write_data    (write_data[1]),

@@ -3,6 +3,7 @@ module result_fifo
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         scan_en,
 
   // picks reserve an entry and queue their tag
   input  logic                         pick_valid,
@@ -14,7 +15,7 @@ module result_fifo
   input  logic [FLIT_BITS-1:0]         result_data,
 
   // head, read at the edge that ends a cycle with head_read
-  output logic                         head_valid,
+  output logic                         head_valid_next,
   output logic [TAG_BITS-1:0]          head_tag,
   input  logic                         head_read,
   output logic [FLIT_BITS-1:0]         read_data,
@@ -42,6 +43,7 @@ module result_fifo
   logic [RESULT_FIFO_BITS-1:0] next_read_pointer;
   logic [RESULT_FIFO_BITS:0]  reserved_count;
   logic [RESULT_FIFO_BITS:0]  data_count;
+  logic [RESULT_FIFO_BITS:0]  data_count_next;
   logic                       data_write;
 
   // result input register
@@ -89,14 +91,15 @@ module result_fifo
         read_pointer <= read_pointer + 1'b1;
       end
       reserved_count <= reserved_count + (RESULT_FIFO_BITS + 1)'(pick_valid) - (RESULT_FIFO_BITS + 1)'(head_read);
-      data_count <= data_count + (RESULT_FIFO_BITS + 1)'(data_write) - (RESULT_FIFO_BITS + 1)'(head_read);
+      data_count <= data_count_next;
     end
   end
 
   // a pick made this cycle is not yet counted
   assign pick_enable = 32'(reserved_count) + 32'(pick_valid) < RESULT_FIFO_DEPTH;
 
-  assign head_valid = data_count != '0;
+  assign data_count_next = data_count + (RESULT_FIFO_BITS + 1)'(data_write) - (RESULT_FIFO_BITS + 1)'(head_read);
+  assign head_valid_next = !reset && data_count_next != '0;
 
   // head tag from a register, to keep the wide select off the metadata address path
   // an entry's tag is written at its pick, many cycles before its result arrives, so the
@@ -116,6 +119,7 @@ module result_fifo
   ) u_result_fifo0 (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .write_enable  (input_valid[0]),
     .write_address (write_pointer),
     .write_data    (input_data[0]),
@@ -139,6 +143,7 @@ module result_fifo
   ) u_result_fifo1 (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .write_enable  (input_valid[1]),
     .write_address (write_pointer),
     .write_data    (input_data[1]),
@@ -162,6 +167,7 @@ module result_fifo
   ) u_result_fifo2 (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .write_enable  (input_valid[2]),
     .write_address (write_pointer),
     .write_data    (input_data[2]),
@@ -185,6 +191,7 @@ module result_fifo
   ) u_result_fifo3 (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .write_enable  (input_valid[3]),
     .write_address (write_pointer),
     .write_data    (input_data[3]),

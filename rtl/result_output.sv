@@ -16,7 +16,7 @@ module result_output
   output logic                 error_ready,
 
   // result FIFO head
-  input  logic                 result_available,
+  input  logic                 result_available_next,
   input  logic [TAG_BITS-1:0]  result_tag,
   output logic                 result_read,
   input  logic [FLIT_BITS-1:0] result_data,
@@ -58,12 +58,9 @@ module result_output
   logic [2:0]          error_count;
   logic                error_pop;
 
-  logic                credit_available;
-  logic [2:0]          candidate;
   logic [2:0]          grant;
   logic [1:0]          last_source;
   logic [1:0]          source;
-  logic [1:0]          next_source;
   logic                stage_valid;
   logic [1:0]          stage_source;
   logic [TAG_BITS-1:0] stage_tag;
@@ -120,23 +117,54 @@ module result_output
   // a push in flight takes a place that the lookup cannot see yet
   assign error_ready = error_count + 3'(error_push) < 3'(ERROR_DEPTH);
 
-  // round-robin choice among the three sources
-  // a reply waits while the one before it is still in the stage register, because the queue
-  // head moves only then
-  assign candidate[SOURCE_RESULT] = result_available;
-  assign candidate[SOURCE_ERROR] = error_count != '0;
-  assign candidate[SOURCE_REPLY] = reply_count != '0 && !(stage_valid && stage_source == 2'(SOURCE_REPLY));
+  // Round-robin choice among the three sources. It is made a cycle ahead, from the values that
+  // the edge loads, so that the grant and the memory read enables behind it leave registers.
+  // A reply waits while the one before it is still in the stage register, because the queue
+  // head moves only then.
+  typedef struct packed {
+    logic [2:0] grant;
+    logic [1:0] source;
+  } choice_t;
 
-  always_comb begin
-    grant = '0;
-    source = last_source;
+  function automatic choice_t choose(input logic [1:0] last, input logic [2:0] ready, input logic credit);
+    logic [1:0] candidate_source;
+    choose.grant = '0;
+    choose.source = last;
     for (int offset = 3; offset >= 1; offset--) begin
-      next_source = 2'((32'(last_source) + offset) % 3);
-      if (candidate[next_source]) begin
-        grant = '0;
-        grant[next_source] = credit_available;
-        source = next_source;
+      candidate_source = 2'((32'(last) + offset) % 3);
+      if (ready[candidate_source]) begin
+        choose.grant = '0;
+        choose.grant[candidate_source] = credit;
+        choose.source = candidate_source;
       end
+    end
+  endfunction
+
+  logic                credit_available_next;
+  logic [2:0]          error_count_next;
+  logic [1:0]          reply_count_next;
+  logic [1:0]          stage_source_next;
+  logic [1:0]          last_source_next;
+  logic [2:0]          candidate_next;
+  choice_t             choice_next;
+
+  assign error_count_next = error_count + 3'(error_push) - 3'(error_pop);
+  assign reply_count_next = reply_count + 2'(reply_push) - 2'(reply_pop);
+  assign stage_source_next = grant != '0 ? source : stage_source;
+  assign last_source_next = grant != '0 ? source : last_source;
+
+  assign candidate_next[SOURCE_RESULT] = result_available_next;
+  assign candidate_next[SOURCE_ERROR] = error_count_next != '0;
+  assign candidate_next[SOURCE_REPLY] = reply_count_next != '0 && !(grant != '0 && stage_source_next == 2'(SOURCE_REPLY));
+  assign choice_next = choose(last_source_next, candidate_next, credit_available_next);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant <= '0;
+      source <= 2'(SOURCE_REPLY);
+    end else begin
+      grant <= choice_next.grant;
+      source <= choice_next.source;
     end
   end
 
@@ -146,18 +174,19 @@ module result_output
   assign metadata_address = grant[SOURCE_RESULT] ? result_tag : error_tags[error_read_pointer];
 
   credit_counter u_credit (
-    .clk       (clk),
-    .reset     (reset),
-    .credit    (res_credit),
-    .consume   (grant != '0),
-    .available (credit_available)
+    .clk            (clk),
+    .reset          (reset),
+    .credit         (res_credit),
+    .consume        (grant != '0),
+    .available      (),
+    .available_next (credit_available_next)
   );
 
   always_ff @(posedge clk) begin
     if (reset) begin
       last_source <= 2'(SOURCE_REPLY);
-    end else if (grant != '0) begin
-      last_source <= source;
+    end else begin
+      last_source <= last_source_next;
     end
   end
 

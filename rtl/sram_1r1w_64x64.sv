@@ -1,5 +1,6 @@
 module sram_1r1w_64x64 (
-  input  logic        clk,
+  input  logic        write_clk,
+  input  logic        read_clk,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
   input  logic [63:0] write_data,
@@ -9,8 +10,8 @@ module sram_1r1w_64x64 (
 );
 
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable),
     .wen_in    (write_enable),
     .raddr_in  (read_address),

@@ -6,7 +6,7 @@ SUMS ?= 200000
 JOBS ?= 2
 
 RTL := $(addprefix $(REPO)/rtl/,partition_pkg.sv fp32_adder.sv bf16_round.sv element_lane.sv partition_read_sequencer.sv reorder_buffer.sv reduce_partition.sv)
-COLLAR_FILES ?= $(addprefix $(REPO)/,sim/macros/macro_fault_pkg.sv sim/macros/fakeregfile_128x64.sv sim/macros/fakeregfile_64x64.sv rtl/sram_1r1w_128x64.sv rtl/sram_1r1w_64x64.sv rtl/memory_collar_1r1w.sv)
+COLLAR_FILES ?= $(addprefix $(REPO)/,sim/cells/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.sv sim/macros/macro_fault_pkg.sv sim/macros/fakeregfile_128x64.sv sim/macros/fakeregfile_64x64.sv rtl/sram_1r1w_128x64.sv rtl/sram_1r1w_64x64.sv rtl/memory_collar_1r1w.sv)
 TEST_PACKAGE := $(CURDIR)/partition_test_pkg.sv
 VERILATE := verilator --binary --timing -j $(JOBS) --timescale 1ns/1ps
 

@@ -10,7 +10,7 @@ $(BUILD)/Vtb_top_units: tb_top_units.sv $(RTL)
 	mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_top_units -Mdir $(BUILD) -j 1 $(RTL) tb_top_units.sv
 
-SLICE_RTL := $(ROOT)/rtl/reduce_pkg.sv $(ROOT)/rtl/partition_pkg.sv $(ROOT)/sim/macros/*.sv \
+SLICE_RTL := $(ROOT)/rtl/reduce_pkg.sv $(ROOT)/rtl/partition_pkg.sv $(ROOT)/sim/macros/*.sv $(ROOT)/sim/cells/*.sv \
              $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
 
 .PHONY: smoke
