@@ -17,6 +17,7 @@ set slice_margin 1.08
 set slice_strips 62.0
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
+set memory_gate_master ICGx4_ASAP7_75t_L
 
 # physical views
 proc read_physical {macros} {
@@ -99,4 +100,90 @@ proc report_figures {folder} {
     report_design_area
     report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $folder/setup_paths.rpt
     report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $folder/hold_paths.rpt
+}
+
+# Each memory clock pin's gate stands in the row level with the pin, just outside the macro's
+# keep-out and its end cap, so that the gated clock is a short stub. The gate takes a cell strong
+# enough for the pin's 25 fF and stays fixed for the rest of the flow.
+proc place_memory_clock_gates {gate_master expected} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set master [$db findMaster $gate_master]
+    set site [[lindex [$block getRows] 0] getSpacing]
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {rclk wclk clk}} {
+                continue
+            }
+            set gate ""
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal] && [string match ICG* [[[$load getInst] getMaster] getName]]} {
+                    set gate [$load getInst]
+                }
+            }
+            if {$gate eq ""} {
+                continue
+            }
+            $gate swapMaster $master
+            set pin [$iterm getBBox]
+            set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set box [$inst getBBox]
+            set west [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])}]
+            set row ""
+            foreach candidate [$block getRows] {
+                set row_box [$candidate getBBox]
+                if {$pin_y >= [$row_box yMin] && $pin_y < [$row_box yMax]
+                        && (($west && [$row_box xMax] <= [$box xMin]) || (!$west && [$row_box xMin] >= [$box xMax]))} {
+                    if {$row eq "" || ($west ? [$row_box xMax] > [[$row getBBox] xMax] : [$row_box xMin] < [[$row getBBox] xMin])} {
+                        set row $candidate
+                    }
+                }
+            }
+            if {$row eq ""} {
+                error "no row beside [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            set row_box [$row getBBox]
+            set width [$master getWidth]
+            set step [expr {$west ? -$site : $site}]
+            set x [expr {$west ? [$row_box xMax] - $width : [$row_box xMin]}]
+            set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site * $site}]
+            set free 0
+            for {set tries 0} {$tries < 400 && !$free} {incr tries} {
+                set free [expr {$x >= [$row_box xMin] && $x + $width <= [$row_box xMax]}]
+                foreach other [$block getInsts] {
+                    if {!$free} {
+                        break
+                    }
+                    if {$other eq $gate || ![$other isPlaced] || [[$other getMaster] isBlock]} {
+                        continue
+                    }
+                    set other_box [$other getBBox]
+                    if {[$other_box yMin] < [$row_box yMax] && [$other_box yMax] > [$row_box yMin]
+                            && [$other_box xMin] < $x + $width && [$other_box xMax] > $x} {
+                        set free 0
+                    }
+                }
+                if {!$free} {
+                    incr x $step
+                }
+            }
+            if {!$free} {
+                error "no free sites beside [$inst getName]"
+            }
+            $gate setOrient [$row getOrient]
+            $gate setLocation $x [$row_box yMin]
+            $gate setPlacementStatus FIRM
+            lappend placed [$gate getName]
+        }
+    }
+    if {[llength $placed] != $expected} {
+        error "placed [llength $placed] memory clock gates, expected $expected"
+    }
+    puts "floorplan: [llength $placed] memory clock gates beside their pins"
 }

@@ -31,6 +31,10 @@ proc clock_driver {net} {
 }
 
 proc input_net {inst} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+        return [$clock_pin getNet]
+    }
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
             return [$iterm getNet]
@@ -39,7 +43,43 @@ proc input_net {inst} {
     return NULL
 }
 
-# leaf buffers: tree cells that drive register clock pins
+proc is_clock_gate {inst} {
+    string match ICG* [[$inst getMaster] getName]
+}
+
+# a clock gate that drives a memory clock pin
+proc is_memory_gate {inst} {
+    if {![is_clock_gate $inst]} {
+        return 0
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# a clock net behind a clock gate
+proc is_gated {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [clock_driver $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        if {[is_clock_gate $driver]} {
+            return 1
+        }
+        set net [input_net $driver]
+    }
+    return 0
+}
+
+# leaf buffers: tree buffers that drive register clock pins, with no clock gate above them
 proc leaf_buffers {} {
     set leaves {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -48,11 +88,37 @@ proc leaf_buffers {} {
             continue
         }
         set driver [clock_driver [$clock_pin getNet]]
-        if {$driver ne "NULL"} {
+        if {$driver ne "NULL" && ![is_clock_gate $driver] && ![is_gated [$clock_pin getNet]]} {
             dict set leaves [$driver getName] $driver
         }
     }
     return $leaves
+}
+
+# Memory clock gates come off the clock net before the tree is built, so that the builder does
+# not balance them as gates with one sink each, ahead of the registers. After the tree, each is
+# fed from the net that feeds the leaf buffer nearest to it, and so takes the place of a leaf.
+proc detach_memory_gates {clock_net} {
+    set gates {}
+    foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_memory_gate $inst]} {
+            lappend gates $inst
+            $iterm disconnect
+        }
+    }
+    puts "cts: [llength $gates] memory clock gates taken off the clock net"
+    return $gates
+}
+
+proc attach_memory_gates {gates leaves} {
+    foreach gate $gates {
+        lassign [$gate getLocation] x y
+        lassign [nearest_leaf $leaves $x $y] best distance
+        set feed [input_net $best]
+        [$gate findITerm CLK] connect $feed
+        puts [format "cts: %s fed from %s, %.1f um from its leaf" [$gate getName] [$feed getName] [microns $distance]]
+    }
 }
 
 # the leaf buffer nearest a point and its distance

@@ -79,6 +79,23 @@ proc drive_output {bterm net} {
     $bterm connect $net
 }
 
+# registers behind a clock gate share the clock net that feeds the gate, whose tree balances them
+proc clock_source {net} {
+    while {$net ne "NULL"} {
+        set gate ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq ""} {
+            break
+        }
+        set net [[$gate findITerm CLK] getNet]
+    }
+    return $net
+}
+
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set lockups 0
 file mkdir $build_dir/place
@@ -92,7 +109,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_net [input_net [$block findBTerm "scan_in\[$port\]"]]
     set previous_clock ""
     foreach flop $members {
-        set clock [[$flop findITerm CLK] getNet]
+        set clock [clock_source [[$flop findITerm CLK] getNet]]
         # a lockup latch where the chain moves to another clock net
         if {$previous_clock ne "" && $clock ne $previous_clock} {
             set name "scan_lockup_${port}_$lockups"

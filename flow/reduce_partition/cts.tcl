@@ -1,14 +1,4 @@
-# The macro clock pins (25 fF each) come off the net before the tree is built, so that
-# the builder does not put them on a tree of their own ahead of the registers.
-set macro_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-        dict lappend macro_clock_pins [$inst getName] [[$iterm getMTerm] getName]
-        $iterm disconnect
-    }
-}
-puts "cts: [dict size $macro_clock_pins] macros taken off the clock net"
+set memory_gates [detach_memory_gates $clock_net]
 
 # The skew bound keeps the port registers near the mean arrival and leaves room for routing.
 # A clock pin slew of 60 ps at the slow corner keeps the typical one well under its 60 ps limit.
@@ -35,42 +25,7 @@ proc clock_path {net} {
 set leaf_buffers [leaf_buffers]
 puts "cts: [dict size $leaf_buffers] leaf buffers"
 
-# Each macro clock pin gets its own buffer, fed from the net that feeds the nearest leaf
-# buffer, so that the pins arrive with the registers and the leaf keeps its load. One
-# buffer a pin, two rows apart, halves the current that a rail carries to a strap.
-set macro_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set row_step [expr {round(0.27 * $dbu)}]
-set macro_count 0
-dict for {name pins} $macro_clock_pins {
-    set inst [$block findInst $name]
-    set box [[$inst findITerm [lindex $pins 0]] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [nearest_leaf $leaf_buffers $pin_x $pin_y] best best_distance
-    set feed [input_net $best]
-    set macro_box [$inst getBBox]
-    set offset 0
-    foreach pin $pins {
-        set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$macro_count"]
-        set macro_net [odb::dbNet_create $block "macro_clock_$macro_count"]
-        $macro_net setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $macro_net
-        [$inst findITerm $pin] connect $macro_net
-
-        # beside the pin edge, in the channel; legalized below
-        if {$pin_x <= [$macro_box xMin] + $dbu} {
-            set x [expr {$pin_x - round(2.0 * $dbu)}]
-        } else {
-            set x [expr {$pin_x + round(1.0 * $dbu)}]
-        }
-        $buffer setLocation $x [expr {$pin_y - round(1.0 * $dbu) - $offset * 2 * $row_step}]
-        $buffer setPlacementStatus PLACED
-        incr offset
-        incr macro_count
-    }
-    puts [format "cts: %s fed from %s, %.1f um from its leaf" $name [$feed getName] [expr {$best_distance / double($dbu)}]]
-}
+attach_memory_gates $memory_gates $leaf_buffers
 
 # The branches of the tree are the subtrees below the first net that feeds more than one
 # tree cell.
@@ -213,11 +168,8 @@ puts "cts: $chains chains of [expr {$total / $chains}] to [expr {($total + $chai
 global_connect
 
 # Clock buffers switch every cycle and draw more current than any other cell. Each is
-# centred between the nearest VDD and VSS straps whose vias reach its row. A macro clock
-# buffer, which drives 25 fF, also needs the outer neighbours of that pair to reach the
-# row, to keep it off the thin rail ends beside the macro's keep-out, where the drop was
-# worst. Tree buffers move at most to the nearest pair, so that the tree keeps its shape.
-# The rows are legalized below.
+# centred between the nearest VDD and VSS straps whose vias reach its row, and moves at most
+# to the nearest pair, so that the tree keeps its shape. The rows are legalized below.
 set m5 [[$db getTech] findLayer M5]
 proc strap_centres {net layer} {
     set centres {}
@@ -232,7 +184,6 @@ proc strap_centres {net layer} {
 }
 set vdd_straps [strap_centres [$block findNet VDD] $m5]
 set vss_straps [strap_centres [$block findNet VSS] $m5]
-set strap_gap [expr {abs([lindex $vdd_straps 0] - [lindex $vss_straps 0])}]
 set keep_outs {}
 set margin [expr {round(1.6 * $dbu)}]
 foreach inst [$block getInsts] {
@@ -255,18 +206,17 @@ lassign [site_size] site_width row_height
 set site_step [expr {round($site_width * $dbu)}]
 set moved 0
 foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf_|macro_clock_buffer_)} [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]]} {
         continue
     }
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     set centre [expr {$x + $width / 2}]
-    set reach [expr {[string match macro_clock_buffer_* [$inst getName]] ? $strap_gap : 0}]
     set best ""
     foreach vdd $vdd_straps {
         foreach vss $vss_straps {
-            set left [expr {min($vdd, $vss) - $reach}]
-            set right [expr {max($vdd, $vss) + $reach}]
+            set left [expr {min($vdd, $vss)}]
+            set right [expr {max($vdd, $vss)}]
             if {abs($vdd - $vss) > 3 * $dbu || ![reaches_row $left $y] || ![reaches_row $right $y]} {
                 continue
             }

@@ -1,14 +1,4 @@
-# The memory clock pins come off the net before the tree is built, so that the builder does
-# not put them on one macro tree with the partitions, ahead of the registers.
-set memory_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] in $memory_macros} {
-        dict lappend memory_clock_pins [$inst getName] [[$iterm getMTerm] getName]
-        $iterm disconnect
-    }
-}
-puts "cts: [dict size $memory_clock_pins] memories taken off the clock net"
+set memory_gates [detach_memory_gates $clock_net]
 
 # partitions west to east, their clock pins and the channels between them
 set partitions {}
@@ -116,30 +106,7 @@ set leaf_buffers [dict filter [leaf_buffers] script {name driver} {
 }]
 puts "cts: [dict size $leaf_buffers] leaf buffers"
 
-# Each memory gets its own buffer, fed from the net that feeds the nearest leaf buffer, so
-# that its clock pins arrive with the registers around it.
-set memory_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set memory_count 0
-dict for {name pins} $memory_clock_pins {
-    set inst [$block findInst $name]
-    set box [[$inst findITerm [lindex $pins 0]] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [nearest_leaf $leaf_buffers $pin_x $pin_y] best best_distance
-    set feed [input_net $best]
-    set buffer [odb::dbInst_create $block $memory_buffer_master "memory_clock_buffer_$memory_count"]
-    set memory_net [odb::dbNet_create $block "memory_clock_$memory_count"]
-    $memory_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $memory_net
-    foreach pin $pins {
-        [$inst findITerm $pin] connect $memory_net
-    }
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s fed from %s, %.1f um from its leaf" $name [$feed getName] [microns $best_distance]]
-    incr memory_count
-}
+attach_memory_gates $memory_gates $leaf_buffers
 
 # A chain that passes between trunk taps needs a lockup latch at each crossing, and one that
 # runs through a channel or along the line between the north and south taps would cross back

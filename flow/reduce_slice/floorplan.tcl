@@ -21,6 +21,9 @@ set partitions {}
 set memories {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
     if {[[$inst getMaster] getName] eq $partition_macro && [regexp {^u_partition(\d)$} $name -> index]} {
         dict set partitions $index $inst
     } elseif {[regexp {u_result_fifo(\d)[./]} $name -> index]} {
@@ -177,6 +180,8 @@ place_macro_at [dict get $memories group_table_b] [snap_up [expr {$x + $width + 
 # rows, taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $halo_x -halo_width_y $halo_y
+
+place_memory_clock_gates $memory_gate_master 12
 
 source $script_dir/pdn.tcl
 
