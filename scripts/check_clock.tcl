@@ -59,19 +59,34 @@ if {[info exists ::env(ROUTED)]} {
     estimate_parasitics -placement
 }
 
-# clock pins of the edge-triggered registers and of the macros
+# clock pins of the memories, by their Liberty clock pins whatever drives them, and of the
+# edge-triggered registers, gated ones included
 set macro_cells {}
 set macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        dict set macro_cells [$inst getName] 1
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
-                lappend macro_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            }
-        }
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    dict set macro_cells [$inst getName] 1
+    if {$master ni $macros} {
+        continue
+    }
+    foreach port [get_lib_pins $master/*] {
+        if {![get_property $port is_clock]} {
+            continue
+        }
+        set iterm [$inst findITerm [get_name $port]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            puts "FAIL: memory clock pin [$inst getName]/[get_name $port] is not connected"
+            exit 1
+        }
+        lappend macro_pins [get_pins [$inst getName]/[get_name $port]]
+    }
+}
+if {[llength $macro_pins] == 0} {
+    puts "FAIL: no memory clock pins found"
+    exit 1
 }
 set register_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -84,7 +99,8 @@ if {[llength $register_pins] == 0} {
     exit 1
 }
 
-# arrival of the rising edge, midway between early and late, and the late one for insertion
+# arrival of the rising edge at the pin itself, through any gate ahead of it: midway between
+# early and late, and the late one for insertion
 proc arrivals {pins} {
     set found {}
     foreach pin $pins {
@@ -99,21 +115,38 @@ proc arrivals {pins} {
     return $found
 }
 set registers [arrivals $register_pins]
-set all $registers
-dict for {name times} [arrivals $macro_pins] {
-    dict set all $name $times
-}
+set memories [arrivals $macro_pins]
+set all [dict merge $registers $memories]
 
 set slews [lmap pin [concat $register_pins $macro_pins] {get_property $pin slew_max}]
 set worst_slew [tcl::mathfunc::max {*}$slews]
 
-set middles [lmap times [dict values $all] {lindex $times 0}]
-set lates [lmap times [dict values $all] {lindex $times 1}]
+# earliest and latest middle, and the latest late arrival, each with its pin
+proc extremes {group} {
+    set earliest {Inf {}}
+    set latest {-Inf {}}
+    set insertion {-Inf {}}
+    dict for {name times} $group {
+        lassign $times middle late
+        if {$middle < [lindex $earliest 0]} {
+            set earliest [list $middle $name]
+        }
+        if {$middle > [lindex $latest 0]} {
+            set latest [list $middle $name]
+        }
+        if {$late > [lindex $insertion 0]} {
+            set insertion [list $late $name]
+        }
+    }
+    concat $earliest $latest $insertion
+}
+lassign [extremes $registers] register_earliest - register_latest - register_insertion register_insertion_name
+lassign [extremes $memories] memory_earliest - memory_latest - memory_insertion memory_insertion_name
+lassign [extremes $all] earliest earliest_name latest latest_name insertion insertion_name
 set register_middles [lmap times [dict values $registers] {lindex $times 0}]
 set mean [expr {[tcl::mathop::+ {*}$register_middles] / [llength $register_middles]}]
-set insertion [tcl::mathfunc::max {*}$lates]
-set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
-set register_skew [expr {[tcl::mathfunc::max {*}$register_middles] - [tcl::mathfunc::min {*}$register_middles]}]
+set skew [expr {$latest - $earliest}]
+set register_skew [expr {$register_latest - $register_earliest}]
 
 # registers on port paths: fed by a data input or feeding an output
 set data_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
@@ -153,18 +186,12 @@ if {$port_count == 0} {
     exit 1
 }
 
-set macro_middles [lmap name [dict keys $all] {
-    if {[dict exists $registers $name]} continue
-    lindex [dict get $all $name] 0
-}]
-puts [format "clock %s %s %s: %d registers, %d macro clock pins, %d port registers" $design $stage $corner \
-    [dict size $registers] [llength $macro_middles] $port_count]
-puts [format "clock %s %s %s: register arrival %.1f to %.1f ps, mean %.1f ps" $design $stage $corner \
-    [tcl::mathfunc::min {*}$register_middles] [tcl::mathfunc::max {*}$register_middles] $mean]
-if {[llength $macro_middles]} {
-    puts [format "clock %s %s %s: macro arrival %.1f to %.1f ps" $design $stage $corner \
-        [tcl::mathfunc::min {*}$macro_middles] [tcl::mathfunc::max {*}$macro_middles]]
-}
+puts [format "clock %s %s %s: %d registers, %d memory clock pins, %d port registers" $design $stage $corner \
+    [dict size $registers] [dict size $memories] $port_count]
+puts [format "clock %s %s %s: registers arrive %.1f to %.1f ps, mean %.1f ps, insertion %.1f ps at %s" \
+    $design $stage $corner $register_earliest $register_latest $mean $register_insertion $register_insertion_name]
+puts [format "clock %s %s %s: memory clock pins arrive %.1f to %.1f ps, insertion %.1f ps at %s" \
+    $design $stage $corner $memory_earliest $memory_latest $memory_insertion $memory_insertion_name]
 
 set failures 0
 proc judge {label value limit} {
@@ -179,7 +206,8 @@ if {$corner eq "TT"} {
 } else {
     puts [format "clock %s %s %s: clock pin slew up to %.1f ps" $design $stage $corner $worst_slew]
 }
-judge "$corner insertion delay" $insertion $latency_limit
-judge "$corner skew (registers alone [format %.1f $register_skew] ps)" $skew $skew_limit
+judge "$corner insertion delay ($insertion_name)" $insertion $latency_limit
+judge "$corner skew from $earliest_name to $latest_name (registers alone [format %.1f $register_skew] ps)" \
+    $skew $skew_limit
 judge "$corner port register furthest from the mean ($worst_name)" $worst_port $port_limit
 exit [expr {$failures > 0}]
