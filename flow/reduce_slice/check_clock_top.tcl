@@ -80,7 +80,7 @@ proc arrival {pin} {
     list $early $late [expr {($early + $late) / 2}]
 }
 
-# clock pins of the rising-edge registers of clk, and of the memories and partitions
+# clock pins of the memories and partitions, by their Liberty clock pins whatever drives them
 set block_cells {}
 set memory_pins {}
 set partition_pins {}
@@ -90,12 +90,16 @@ foreach inst [[ord::get_db_block] getInsts] {
         continue
     }
     dict set block_cells [$inst getName] 1
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+    foreach port [get_lib_pins $master/*] {
+        if {![get_property $port is_clock]} {
             continue
         }
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set iterm [$inst findITerm [get_name $port]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            puts "FAIL: clock pin [$inst getName]/[get_name $port] is not connected"
+            exit 1
+        }
+        set pin [get_pins [$inst getName]/[get_name $port]]
         if {$master in $memories} {
             lappend memory_pins $pin
         } else {
@@ -103,6 +107,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
+
+# the rising-edge registers of clk, those behind clock gates included
 set registers {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     if {![dict exists $block_cells [get_full_name [get_cells -of_objects $pin]]]} {
@@ -114,36 +120,74 @@ if {![dict size $registers] || ![llength $memory_pins] || [llength $partition_pi
     exit 1
 }
 
+# A register that no clock reaches would drop out of the set above unseen, for example behind
+# a gate that the timer does not pass, so it fails the check.
+set clocked {}
+foreach pin [all_registers -clock [get_clocks {clk tck}] -edge_triggered -clock_pins] {
+    dict set clocked [get_full_name $pin] 1
+}
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $clocked $name] && ![dict exists $block_cells [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend unclocked $name
+    }
+}
+if {[llength $unclocked]} {
+    puts "FAIL: [llength $unclocked] register clock pins without a clock, [lindex $unclocked 0] the first"
+    exit 1
+}
+
+set memory_arrivals {}
+foreach pin $memory_pins {
+    dict set memory_arrivals [get_full_name $pin] [arrival $pin]
+}
+
+# earliest and latest middle, and the latest late arrival, each with its pin
+proc extremes {group} {
+    set earliest {Inf {}}
+    set latest {-Inf {}}
+    set insertion {-Inf {}}
+    dict for {name times} $group {
+        lassign $times early late middle
+        if {$middle < [lindex $earliest 0]} {
+            set earliest [list $middle $name]
+        }
+        if {$middle > [lindex $latest 0]} {
+            set latest [list $middle $name]
+        }
+        if {$late > [lindex $insertion 0]} {
+            set insertion [list $late $name]
+        }
+    }
+    concat $earliest $latest $insertion
+}
 set middles [lmap times [dict values $registers] {lindex $times 2}]
 set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
-set lates [lmap times [dict values $registers] {lindex $times 1}]
-puts [format "clock reduce_slice %s %s: %d registers of clk, arrival %.1f to %.1f ps, mean %.1f ps" $stage $corner \
-    [dict size $registers] [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] $mean]
-
-foreach pin $memory_pins {
-    lassign [arrival $pin] early late middle
-    lappend middles $middle
-    lappend lates $late
-}
-set memory_middles [lrange $middles [dict size $registers] end]
-puts [format "clock reduce_slice %s %s: %d memory clock pins, arrival %.1f to %.1f ps" $stage $corner \
-    [llength $memory_pins] [tcl::mathfunc::min {*}$memory_middles] [tcl::mathfunc::max {*}$memory_middles]]
+lassign [extremes $registers] earliest - latest - insertion insertion_name
+puts [format "clock reduce_slice %s %s: %d registers of clk, arrival %.1f to %.1f ps, mean %.1f ps, insertion %.1f ps at %s" \
+    $stage $corner [dict size $registers] $earliest $latest $mean $insertion $insertion_name]
+lassign [extremes $memory_arrivals] earliest - latest - insertion insertion_name
+puts [format "clock reduce_slice %s %s: %d memory clock pins, arrival %.1f to %.1f ps, insertion %.1f ps at %s" \
+    $stage $corner [dict size $memory_arrivals] $earliest $latest $insertion $insertion_name]
+set sinks [dict merge $registers $memory_arrivals]
 
 # a partition's registers lie between its earliest and latest tree paths, each taken at the middle
 # of the 5% derates that the view carries
 foreach pin $partition_pins {
     lassign [arrival $pin] early late middle
     set slew [get_property $pin slew_max_rise]
-    set earliest [expr {[lookup $earliest_table $slew] / 0.95}]
-    set latest [expr {[lookup $latest_table $slew] / 1.05}]
-    lappend middles [expr {$middle + $earliest}] [expr {$middle + $latest}]
-    lappend lates [expr {$late + [lookup $latest_table $slew]}]
+    set earliest [expr {$middle + [lookup $earliest_table $slew] / 0.95}]
+    set latest [expr {$middle + [lookup $latest_table $slew] / 1.05}]
+    set name [get_full_name $pin]
+    dict set sinks "$name (earliest register)" [list {} [expr {$late + [lookup $earliest_table $slew]}] $earliest]
+    dict set sinks "$name (latest register)" [list {} [expr {$late + [lookup $latest_table $slew]}] $latest]
     puts [format "clock reduce_slice %s %s: %s at %.1f ps, its registers %.1f to %.1f ps" $stage $corner \
-        [get_full_name $pin] $middle [expr {$middle + $earliest}] [expr {$middle + $latest}]]
+        $name $middle $earliest $latest]
 }
 
-set insertion [tcl::mathfunc::max {*}$lates]
-set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
+lassign [extremes $sinks] earliest earliest_name latest latest_name insertion insertion_name
+set skew [expr {$latest - $earliest}]
 
 # registers on port paths: fed by a data input or feeding an output
 set data_inputs [delete_from_list [all_inputs] [get_ports {clk tck scan_en}]]
@@ -187,7 +231,9 @@ proc judge {label value limit} {
         incr ::failures
     }
 }
-judge "$corner insertion delay to every register, the partitions' included" $insertion $latency_limit
-judge "$corner skew over registers, memories and the partitions' registers" $skew $skew_limit
+judge "$corner insertion delay to every register and memory, the partitions' included ($insertion_name)" \
+    $insertion $latency_limit
+judge "$corner skew over registers, memories and the partitions' registers, from $earliest_name to $latest_name" \
+    $skew $skew_limit
 judge "$corner port register furthest from the mean ($worst_name)" $worst_port $port_limit
 exit [expr {$failures > 0}]
