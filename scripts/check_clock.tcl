@@ -106,7 +106,9 @@ proc arrivals {pins} {
     foreach pin $pins {
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
-        if {![string is double -strict $early] || ![string is double -strict $late]} {
+        # a pin off the tree still has a data arrival, so the clock is asked for by name
+        set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+        if {"clk" ni $clocks || ![string is double -strict $early] || ![string is double -strict $late]} {
             puts "FAIL: no clock arrival at [get_full_name $pin]"
             exit 1
         }
