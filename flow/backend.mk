@@ -66,22 +66,27 @@ check-clock-partition: $(PARTITION_DIR)/cts/reduce_partition.def $(PARTITION_DIR
 			$(RUN_OPENROAD) scripts/check_clock.tcl || exit 1; \
 	done
 
-# the same check on a tree with one leaf buffer turned into a delay cell, and on one whose first
-# memory clock pin is fed through a clock gate and two delay cells; both must fail, the second
-# naming that pin
+# $(1) layout, $(2) copy without its extension, $(3) settings of the edit, $(4) check and its
+# settings; passes only when the check fails naming the edited memory clock pin
+define fail_on_memory_pin
+	DEF=$(1) OUT=$(2).def $(3) $(RUN_OPENROAD) scripts/edit_clock_pins.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	pin=$$(sed -n 's/^edited clock pins: //p' $(2).log); test -n "$$pin" && \
+	! DEF=$(2).def $(4) > $(2)_check.log 2>&1 && \
+	grep '^FAIL: ' $(2)_check.log | grep -F "$$pin"
+endef
+
+# the same check on a tree with one leaf buffer turned into a delay cell, one whose first memory
+# clock pin is fed through a clock gate and two delay cells, and one whose first memory clock pin
+# hangs on scan_en instead of the tree; all must fail, the last two naming that pin
 LATE_MEMORY_CELLS = ICGx1_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-check-clock-broken: $(PARTITION_DIR)/cts/reduce_partition.def scripts/delay_clock_pins.tcl
+PARTITION_CLOCK_CHECK = CORNER=SS DESIGN=reduce_partition $(RUN_OPENROAD) scripts/check_clock.tcl
+check-clock-broken: $(PARTITION_DIR)/cts/reduce_partition.def scripts/edit_clock_pins.tcl
 	awk '!done && /^ *- clkbuf_leaf_.* BUFx(4|8|12f)_ASAP7_75t_L / { sub(/BUFx(4|8|12f)_ASAP7_75t_L/, "HB4xp67_ASAP7_75t_L"); done = 1 } 1' \
 		$< > $(PARTITION_DIR)/cts/slow_leaf.def
 	grep -c 'HB4xp67_ASAP7_75t_L' $(PARTITION_DIR)/cts/slow_leaf.def
-	! DEF=$(PARTITION_DIR)/cts/slow_leaf.def CORNER=SS DESIGN=reduce_partition $(RUN_OPENROAD) scripts/check_clock.tcl
-	DEF=$< OUT=$(PARTITION_DIR)/cts/late_memory.def CELLS="$(LATE_MEMORY_CELLS)" \
-		$(RUN_OPENROAD) scripts/delay_clock_pins.tcl > $(PARTITION_DIR)/cts/late_memory.log 2>&1 || \
-		{ tail -20 $(PARTITION_DIR)/cts/late_memory.log; exit 1; }
-	pin=$$(sed -n 's/^delayed clock pins: //p' $(PARTITION_DIR)/cts/late_memory.log); test -n "$$pin" && \
-	! DEF=$(PARTITION_DIR)/cts/late_memory.def CORNER=SS DESIGN=reduce_partition \
-		$(RUN_OPENROAD) scripts/check_clock.tcl > $(PARTITION_DIR)/cts/late_memory_check.log 2>&1 && \
-	grep '^FAIL: ' $(PARTITION_DIR)/cts/late_memory_check.log | grep -F "$$pin"
+	! DEF=$(PARTITION_DIR)/cts/slow_leaf.def $(PARTITION_CLOCK_CHECK)
+	$(call fail_on_memory_pin,$<,$(PARTITION_DIR)/cts/late_memory,CELLS="$(LATE_MEMORY_CELLS)",$(PARTITION_CLOCK_CHECK))
+	$(call fail_on_memory_pin,$<,$(PARTITION_DIR)/cts/memory_off_tree,FEED=scan_en,$(PARTITION_CLOCK_CHECK))
 
 signoff-partition: $(PARTITION_DIR)/final/reduce_partition.gds
 	signoff run signoff/reduce_partition.toml -j 8 --out $(BUILD)/signoff/reduce_partition

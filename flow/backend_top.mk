@@ -65,23 +65,19 @@ check-clock-top: $(SLICE_DIR)/cts/reduce_slice.odb $(SLICE_DIR)/final/reduce_sli
 			PARTITION_VIEWS=$(PARTITION_DIR)/views $(RUN_OPENROAD) flow/reduce_slice/check_clock_top.tcl || exit 1; \
 	done
 
-# the same check on a tree whose tap below the east partition is a delay cell, and on one whose
-# first memory clock pin is fed through a clock gate and two delay cells; both must fail, the
-# second naming that pin
-check-clock-top-broken: $(SLICE_DIR)/cts/reduce_slice.odb scripts/delay_clock_pins.tcl
+# the same check on a tree whose tap below the east partition is a delay cell, and on the two
+# memory clock pin edits of the partition's broken target
+TOP_CLOCK_CHECK = CORNER=SS PARTITION_VIEWS=$(PARTITION_DIR)/views $(RUN_OPENROAD) flow/reduce_slice/check_clock_top.tcl
+TOP_EDIT = PARTITION_LEF=$(PARTITION_DIR)/views/reduce_partition.lef
+check-clock-top-broken: $(SLICE_DIR)/cts/reduce_slice.odb scripts/edit_clock_pins.tcl
 	sed -E '/^ *- clock_trunk_south3 BUFx12f_ASAP7_75t_L / s/BUFx12f_ASAP7_75t_L/HB4xp67_ASAP7_75t_L/' \
 		$(SLICE_DIR)/cts/reduce_slice.def > $(SLICE_DIR)/cts/slow_tap.def
 	grep -c 'clock_trunk_south3 HB4xp67_ASAP7_75t_L' $(SLICE_DIR)/cts/slow_tap.def
-	! DEF=$(SLICE_DIR)/cts/slow_tap.def CORNER=SS PARTITION_VIEWS=$(PARTITION_DIR)/views \
-		$(RUN_OPENROAD) flow/reduce_slice/check_clock_top.tcl
-	DEF=$(SLICE_DIR)/cts/reduce_slice.def OUT=$(SLICE_DIR)/cts/late_memory.def CELLS="$(LATE_MEMORY_CELLS)" \
-		PARTITION_LEF=$(PARTITION_DIR)/views/reduce_partition.lef \
-		$(RUN_OPENROAD) scripts/delay_clock_pins.tcl > $(SLICE_DIR)/cts/late_memory.log 2>&1 || \
-		{ tail -20 $(SLICE_DIR)/cts/late_memory.log; exit 1; }
-	pin=$$(sed -n 's/^delayed clock pins: //p' $(SLICE_DIR)/cts/late_memory.log); test -n "$$pin" && \
-	! DEF=$(SLICE_DIR)/cts/late_memory.def CORNER=SS PARTITION_VIEWS=$(PARTITION_DIR)/views \
-		$(RUN_OPENROAD) flow/reduce_slice/check_clock_top.tcl > $(SLICE_DIR)/cts/late_memory_check.log 2>&1 && \
-	grep '^FAIL: ' $(SLICE_DIR)/cts/late_memory_check.log | grep -F "$$pin"
+	! DEF=$(SLICE_DIR)/cts/slow_tap.def $(TOP_CLOCK_CHECK)
+	$(call fail_on_memory_pin,$(SLICE_DIR)/cts/reduce_slice.def,$(SLICE_DIR)/cts/late_memory,\
+		$(TOP_EDIT) CELLS="$(LATE_MEMORY_CELLS)",$(TOP_CLOCK_CHECK))
+	$(call fail_on_memory_pin,$(SLICE_DIR)/cts/reduce_slice.def,$(SLICE_DIR)/cts/memory_off_tree,\
+		$(TOP_EDIT) FEED=scan_en,$(TOP_CLOCK_CHECK))
 
 signoff-top: $(SLICE_DIR)/final/reduce_slice.gds
 	signoff run signoff/reduce_slice.toml -j 8 --out $(BUILD)/signoff/reduce_slice

@@ -17,7 +17,7 @@ read_def $::env(DEF)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# the pins to delay, by default the first clock pin of the first memory by name
+# the pins to edit, by default the first clock pin of the first memory by name
 if {[info exists ::env(PINS)]} {
     # split on blanks alone, since register names hold escaped brackets
     set pins [regexp -all -inline {\S+} $::env(PINS)]
@@ -54,10 +54,23 @@ foreach iterm $iterms {
     $iterm disconnect
 }
 
-# the chain, placed on the first pin, from the pins' old net to the pins
+# a named net, such as a held input's, can stand in for the tree
+if {[info exists ::env(FEED)]} {
+    set feed [$block findNet $::env(FEED)]
+    if {$feed eq "NULL"} {
+        puts "FAIL: no net $::env(FEED)"
+        exit 1
+    }
+}
+
+# the chain, placed on the first pin, from the feed to the pins
+set cells {}
+if {[info exists ::env(CELLS)]} {
+    set cells $::env(CELLS)
+}
 set location [[lindex $iterms 0] getAvgXY]
 set index 0
-foreach name $::env(CELLS) {
+foreach name $cells {
     set master [$db findMaster $name]
     set cell [odb::dbInst_create $block $master delayed_clock_cell_$index]
     set net [odb::dbNet_create $block delayed_clock_$index]
@@ -76,5 +89,5 @@ foreach name $::env(CELLS) {
 foreach iterm $iterms {
     $iterm connect $feed
 }
-puts "delayed clock pins: [join $pins]"
+puts "edited clock pins: [join $pins]"
 write_def $::env(OUT)
