@@ -73,7 +73,11 @@ registers of one partition leaf and 8 of one top leaf moved behind an
 ``ICGx1_ASAP7_75t_R``, the register counts stayed at 3442 and 6754 and the
 latest register arrival rose from 207.3 to 271.2 ps and from 470.1 to
 507.2 ps. The partition then failed on skew (93.5 ps) and the top on its
-port register (53.9 ps), each naming a gated register.
+port register (53.9 ps), each naming a gated register. With one register's
+clock pin moved onto ``scan_en`` instead, the partition failed with ``no
+clock arrival at u_reorder_buffer.write_data[11]$_DFF_P_/CLK`` and the top
+with ``1 register clock pins without a clock``, naming
+``u_status.group_error_count[2]$_SDFFE_PP0P_/CLK``.
 
 Not checked
 -----------
