@@ -65,13 +65,19 @@ check-clock-top: $(SLICE_DIR)/cts/reduce_slice.odb $(SLICE_DIR)/final/reduce_sli
 			PARTITION_VIEWS=$(PARTITION_DIR)/views $(RUN_OPENROAD) flow/reduce_slice/check_clock_top.tcl || exit 1; \
 	done
 
-# the same check on a tree whose tap below the east partition is a delay cell; it must fail
-check-clock-top-broken: $(SLICE_DIR)/cts/reduce_slice.odb
+# the same check on a tree whose tap below the east partition is a delay cell, and on the two
+# memory clock pin edits of the partition's broken target
+TOP_CLOCK_CHECK = CORNER=SS PARTITION_VIEWS=$(PARTITION_DIR)/views $(RUN_OPENROAD) flow/reduce_slice/check_clock_top.tcl
+TOP_EDIT = PARTITION_LEF=$(PARTITION_DIR)/views/reduce_partition.lef
+check-clock-top-broken: $(SLICE_DIR)/cts/reduce_slice.odb scripts/edit_clock_pins.tcl
 	sed -E '/^ *- clock_trunk_south3 BUFx12f_ASAP7_75t_L / s/BUFx12f_ASAP7_75t_L/HB4xp67_ASAP7_75t_L/' \
 		$(SLICE_DIR)/cts/reduce_slice.def > $(SLICE_DIR)/cts/slow_tap.def
 	grep -c 'clock_trunk_south3 HB4xp67_ASAP7_75t_L' $(SLICE_DIR)/cts/slow_tap.def
-	! DEF=$(SLICE_DIR)/cts/slow_tap.def CORNER=SS PARTITION_VIEWS=$(PARTITION_DIR)/views \
-		$(RUN_OPENROAD) flow/reduce_slice/check_clock_top.tcl
+	! DEF=$(SLICE_DIR)/cts/slow_tap.def $(TOP_CLOCK_CHECK)
+	$(call fail_on_memory_pin,$(SLICE_DIR)/cts/reduce_slice.def,$(SLICE_DIR)/cts/late_memory,\
+		$(TOP_EDIT) CELLS="$(LATE_MEMORY_CELLS)",$(TOP_CLOCK_CHECK))
+	$(call fail_on_memory_pin,$(SLICE_DIR)/cts/reduce_slice.def,$(SLICE_DIR)/cts/memory_off_tree,\
+		$(TOP_EDIT) FEED=scan_en,$(TOP_CLOCK_CHECK))
 
 signoff-top: $(SLICE_DIR)/final/reduce_slice.gds
 	signoff run signoff/reduce_slice.toml -j 8 --out $(BUILD)/signoff/reduce_slice
