@@ -3,6 +3,8 @@ OUT ?= $(ROOT)/build/unit/bist
 
 SOURCES := \
   $(ROOT)/rtl/reduce_pkg.sv \
+  $(ROOT)/sim/cells/ICGx1_ASAP7_75t_R.sv \
+  $(ROOT)/rtl/clock_gate.sv \
   $(ROOT)/sim/macros/macro_fault_pkg.sv \
   $(ROOT)/sim/macros/fakeregfile_128x64.sv \
   $(ROOT)/sim/macros/fakeregfile_64x64.sv \

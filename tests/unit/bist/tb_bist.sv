@@ -88,12 +88,15 @@ module tb_bist;
 
   bist_bus_t top_bus;
   bist_bus_t partition_bus;
+  logic      top_table_access;
   logic      top_reset;
   logic      partition_reset;
 
+  // the group table's access in range is registered with the bus, as in the top
   always_ff @(posedge clk) begin
-    top_bus         <= '{bist_select, bist_write, bist_read, bist_address, bist_invert, bist_checker,
-                         bist_clear, bist_final};
+    top_bus          <= '{bist_select, bist_write, bist_read, bist_address, bist_invert, bist_checker,
+                          bist_clear, bist_final};
+    top_table_access <= (bist_write | bist_read) & (bist_address < 7'd32);
     partition_bus   <= top_bus;
     top_reset       <= reset;
     partition_reset <= top_reset;
@@ -108,6 +111,7 @@ module tb_bist;
     memory_collar_1r1w #(.DEPTH(128), .WIDTH(64)) u_collar (
       .clk           (clk),
       .reset         (partition_reset),
+      .scan_en       (1'b0),
       .write_enable  (1'b0),
       .write_address (7'd0),
       .write_data    (64'd0),
@@ -134,6 +138,7 @@ module tb_bist;
   memory_collar_1r1w #(.DEPTH(64), .WIDTH(64)) u_result_fifo (
     .clk           (clk),
     .reset         (top_reset),
+    .scan_en       (1'b0),
     .write_enable  (1'b0),
     .write_address (6'd0),
     .write_data    (64'd0),
@@ -157,6 +162,7 @@ module tb_bist;
   memory_collar_single #(.DEPTH(32), .WIDTH(46)) u_table (
     .clk          (clk),
     .reset        (top_reset),
+    .scan_en      (1'b0),
     .enable       (table_enable),
     .write_enable (1'b0),
     .address      (table_address),
@@ -165,6 +171,7 @@ module tb_bist;
     .bist_select  (top_bus.select),
     .bist_write   (top_bus.write),
     .bist_read    (top_bus.read),
+    .bist_access  (top_table_access),
     .bist_address (top_bus.address),
     .bist_invert  (top_bus.invert),
     .bist_checker (top_bus.checkerboard),

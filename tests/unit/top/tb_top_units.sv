@@ -72,7 +72,9 @@ module tb_top_units;
   logic                 error_push = 1'b0;
   logic [TAG_BITS-1:0]  error_tag = '0;
   logic                 error_ready;
-  logic                 result_available = 1'b0;
+  logic                 result_push = 1'b0;
+  int                   result_count = 0;
+  logic                 result_available_next;
   logic [TAG_BITS-1:0]  result_tag = '0;
   logic                 result_read;
   logic [FLIT_BITS-1:0] result_data;
@@ -88,29 +90,29 @@ module tb_top_units;
   logic                 output_empty;
 
   result_output u_result_output (
-    .clk              (clk),
-    .reset            (reset),
-    .reply_push       (reply_push),
-    .reply_info       (reply_info),
-    .reply_data       (reply_data),
-    .reply_ready      (reply_ready),
-    .error_push       (error_push),
-    .error_tag        (error_tag),
-    .error_ready      (error_ready),
-    .result_available (result_available),
-    .result_tag       (result_tag),
-    .result_read      (result_read),
-    .result_data      (result_data),
-    .metadata_read    (metadata_read),
-    .metadata_address (metadata_address),
-    .metadata_data    (metadata_data),
-    .res_valid        (res_valid),
-    .res_data         (res_data),
-    .res_info         (res_info),
-    .res_credit       (res_credit),
-    .release_valid    (release_valid),
-    .release_tag      (release_tag),
-    .empty            (output_empty)
+    .clk                   (clk),
+    .reset                 (reset),
+    .reply_push            (reply_push),
+    .reply_info            (reply_info),
+    .reply_data            (reply_data),
+    .reply_ready           (reply_ready),
+    .error_push            (error_push),
+    .error_tag             (error_tag),
+    .error_ready           (error_ready),
+    .result_available_next (result_available_next),
+    .result_tag            (result_tag),
+    .result_read           (result_read),
+    .result_data           (result_data),
+    .metadata_read         (metadata_read),
+    .metadata_address      (metadata_address),
+    .metadata_data         (metadata_data),
+    .res_valid             (res_valid),
+    .res_data              (res_data),
+    .res_info              (res_info),
+    .res_credit            (res_credit),
+    .release_valid         (release_valid),
+    .release_tag           (release_tag),
+    .empty                 (output_empty)
   );
 
   int result_request_cycle;
@@ -130,10 +132,21 @@ module tb_top_units;
     end
     if (result_read) begin
       result_data <= result_of(result_tag);
-      result_available <= 1'b0;
       result_request_cycle <= cycle;
     end
   end
+
+  // result FIFO model, whose head is offered as it will be after the coming edge
+  always @(posedge clk) begin
+    if (reset) begin
+      result_count <= 0;
+    end else begin
+      check(result_count > 0 || !result_read, "result read from an empty FIFO");
+      result_count <= result_count + int'(result_push) - int'(result_read);
+    end
+  end
+
+  assign result_available_next = !reset && result_count + int'(result_push) - int'(result_read) > 0;
 
   // monitors, sampled between edges
   int request_credit_cycles[$];
@@ -270,9 +283,11 @@ module tb_top_units;
     error_tag = 7'd5;
     @(negedge clk);
     error_push = 1'b0;
-    result_available = 1'b1;
+    result_push = 1'b1;
     result_tag = 7'd9;
-    repeat (5) @(negedge clk);
+    @(negedge clk);
+    result_push = 1'b0;
+    repeat (4) @(negedge clk);
     check(output_cycles.size() == 0, "output without credit");
 
     give_result_credits(2);
