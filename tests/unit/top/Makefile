@@ -20,3 +20,11 @@ smoke: $(BUILD)/smoke/Vtb_slice_smoke
 $(BUILD)/smoke/Vtb_slice_smoke: tb_slice_smoke.sv $(SLICE_RTL)
 	mkdir -p $(BUILD)/smoke
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_slice_smoke -Mdir $(BUILD)/smoke -j 1 $(SLICE_RTL) tb_slice_smoke.sv
+
+.PHONY: reset
+reset: $(BUILD)/reset/Vtb_slice_reset
+	$(BUILD)/reset/Vtb_slice_reset
+
+$(BUILD)/reset/Vtb_slice_reset: tb_slice_reset.sv ../gates/gate_monitor.sv $(SLICE_RTL)
+	mkdir -p $(BUILD)/reset
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_slice_reset -Mdir $(BUILD)/reset -j 1 $(SLICE_RTL) ../gates/gate_monitor.sv tb_slice_reset.sv

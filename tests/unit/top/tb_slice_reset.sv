@@ -1,0 +1,442 @@
+module tb_slice_reset;
+  import reduce_pkg::*;
+
+  localparam logic [4:0]  GROUP = 5'd11;
+  localparam logic [47:0] ADDRESS = 48'h0000_4400_1000;
+  localparam logic [39:0] NOT_RUN = 40'hFF_FFFF_FFFE;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic tck = 1'b0;
+  logic trst_n = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic scan_en = 1'b0;
+  int   cycle = 0;
+  int   errors = 0;
+
+  always #0.5 clk = !clk;
+
+  initial begin
+    #3.3;
+    forever #10 tck = !tck;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic check(input string name, input logic [63:0] seen, input logic [63:0] expected);
+    if (seen !== expected) begin
+      $display("MISS %s: seen %h expected %h", name, seen, expected);
+      errors++;
+    end else begin
+      $display("ok   %s: %h", name, seen);
+    end
+  endtask
+
+  logic                        rsp_valid [2];
+  logic [7:0]                  rsp_tag [2];
+  logic [1:0]                  rsp_member [2];
+  logic [FLIT_BITS-1:0]        rsp_data [2];
+  logic                        rsp_credit [2];
+  logic                        rrq_valid [2];
+  logic [7:0]                  rrq_tag [2];
+  logic [1:0]                  rrq_member [2];
+  logic [DESTINATION_BITS-1:0] rrq_destination [2];
+  logic [ADDRESS_BITS-1:0]     rrq_address [2];
+  logic                        rrq_credit [2];
+  logic                        req_valid = 1'b0;
+  logic [63:0]                 req_data = '0;
+  logic                        req_credit;
+  logic                        res_valid;
+  logic [FLIT_BITS-1:0]        res_data;
+  logic [63:0]                 res_info;
+  logic                        res_credit = 1'b0;
+  logic                        tdo;
+  logic [SCAN_CHAINS-1:0]      scan_out;
+
+  reduce_slice dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .rsp0_valid       (rsp_valid[0]),
+    .rsp0_tag         (rsp_tag[0]),
+    .rsp0_member      (rsp_member[0]),
+    .rsp0_data        (rsp_data[0]),
+    .rsp0_credit      (rsp_credit[0]),
+    .rsp1_valid       (rsp_valid[1]),
+    .rsp1_tag         (rsp_tag[1]),
+    .rsp1_member      (rsp_member[1]),
+    .rsp1_data        (rsp_data[1]),
+    .rsp1_credit      (rsp_credit[1]),
+    .rrq0_valid       (rrq_valid[0]),
+    .rrq0_tag         (rrq_tag[0]),
+    .rrq0_member      (rrq_member[0]),
+    .rrq0_destination (rrq_destination[0]),
+    .rrq0_address     (rrq_address[0]),
+    .rrq0_credit      (rrq_credit[0]),
+    .rrq1_valid       (rrq_valid[1]),
+    .rrq1_tag         (rrq_tag[1]),
+    .rrq1_member      (rrq_member[1]),
+    .rrq1_destination (rrq_destination[1]),
+    .rrq1_address     (rrq_address[1]),
+    .rrq1_credit      (rrq_credit[1]),
+    .req_valid        (req_valid),
+    .req_data         (req_data),
+    .req_credit       (req_credit),
+    .res_valid        (res_valid),
+    .res_data         (res_data),
+    .res_info         (res_info),
+    .res_credit       (res_credit),
+    .tck              (tck),
+    .trst_n           (trst_n),
+    .tms              (tms),
+    .tdi              (tdi),
+    .tdo              (tdo),
+    .test_mode        (1'b0),
+    .scan_en          (scan_en),
+    .scan_in          ('0),
+    .scan_out         (scan_out)
+  );
+
+  // gated clocks of the top's memories, with the self-test run through the TAP
+`define TOP_MONITOR(name, collar, gate, pin) \
+  gate_monitor #(.NAME(`"collar.gate`")) name ( \
+    .clk (clk), .gated_clk (dut.collar.gate.gated_clk), .strobe (dut.collar.pin), \
+    .scan_en (scan_en), .reset (dut.collar.reset), .bist_select (dut.collar.bist_select));
+
+  `TOP_MONITOR(u_fifo0_write, u_result_fifo.u_result_fifo0, u_write_gate, g_macro.u_sram.u_macro.wen_in)
+  `TOP_MONITOR(u_fifo0_read, u_result_fifo.u_result_fifo0, u_read_gate, g_macro.u_sram.u_macro.ren_in)
+  `TOP_MONITOR(u_fifo1_write, u_result_fifo.u_result_fifo1, u_write_gate, g_macro.u_sram.u_macro.wen_in)
+  `TOP_MONITOR(u_fifo1_read, u_result_fifo.u_result_fifo1, u_read_gate, g_macro.u_sram.u_macro.ren_in)
+  `TOP_MONITOR(u_fifo2_write, u_result_fifo.u_result_fifo2, u_write_gate, g_macro.u_sram.u_macro.wen_in)
+  `TOP_MONITOR(u_fifo2_read, u_result_fifo.u_result_fifo2, u_read_gate, g_macro.u_sram.u_macro.ren_in)
+  `TOP_MONITOR(u_fifo3_write, u_result_fifo.u_result_fifo3, u_write_gate, g_macro.u_sram.u_macro.wen_in)
+  `TOP_MONITOR(u_fifo3_read, u_result_fifo.u_result_fifo3, u_read_gate, g_macro.u_sram.u_macro.ren_in)
+  `TOP_MONITOR(u_metadata_write, u_tag_metadata, u_write_gate, g_macro.u_sram.u_macro.wen_in)
+  `TOP_MONITOR(u_metadata_read, u_tag_metadata, u_read_gate, g_macro.u_sram.u_macro.ren_in)
+  `TOP_MONITOR(u_table_a, u_group_table.u_group_table_a, u_gate, u_sram.u_macro.ce_in)
+  `TOP_MONITOR(u_table_b, u_group_table.u_group_table_b, u_gate, u_sram.u_macro.ce_in)
+
+  // the group tables' self-test access against the bus at their collars
+  int access_misses = 0;
+  int table_bist_accesses = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_group_table.u_group_table_a.bist_access !==
+        ((dut.u_group_table.u_group_table_a.bist_write || dut.u_group_table.u_group_table_a.bist_read)
+         && dut.u_group_table.u_group_table_a.bist_address < 7'd32)) begin
+      if (access_misses < 3) $display("MISS group table bist_access in cycle %0d", cycle);
+      access_misses++;
+    end
+    if (dut.u_group_table.u_group_table_a.bist_select && dut.u_group_table.u_group_table_a.bist_access) begin
+      table_bist_accesses++;
+    end
+  end
+  // host drives on the falling edge of tck and samples on the rising edge
+  task automatic tick(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic shift_ir(input logic [3:0] value);
+    logic bit_out;
+    tick(1'b1, 1'b0, bit_out);
+    tick(1'b1, 1'b0, bit_out);
+    tick(1'b0, 1'b0, bit_out);
+    tick(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 4; i++) tick(i == 3, value[i], bit_out);
+    tick(1'b1, 1'b0, bit_out);
+    tick(1'b0, 1'b0, bit_out);
+  endtask
+
+  task automatic shift_dr(input int length, input logic [39:0] value, output logic [39:0] captured);
+    logic bit_out;
+    captured = '0;
+    tick(1'b1, 1'b0, bit_out);
+    tick(1'b0, 1'b0, bit_out);
+    tick(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      tick(i == length - 1, value[i], bit_out);
+      captured[i] = bit_out;
+    end
+    tick(1'b1, 1'b0, bit_out);
+    tick(1'b0, 1'b0, bit_out);
+  endtask
+
+  task automatic read_status(output logic [39:0] value);
+    shift_ir(INSTRUCTION_BIST_STATUS);
+    shift_dr(40, 40'h0, value);
+  endtask
+
+  // rst_n is asserted between edges, as an asynchronous source would
+  task automatic pulse_reset(input int cycles);
+    @(negedge clk);
+    #0.2 rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #0.3 rst_n = 1'b1;
+  endtask
+
+  // link partners, reset with the slice
+  // The crossbar returns each read-request credit a few cycles after the read and answers the
+  // reads while answer_reads is set. The port logic returns each result credit at once.
+  typedef struct {
+    logic [7:0] tag;
+    logic [1:0] member;
+    int         due;
+  } read_t;
+
+  read_t      pending_reads [2][$];
+  int         request_credits = 0;
+  int         response_credits [2] = '{0, 0};
+  int         read_credits_owed [2] = '{0, 0};
+  int         result_credits_owed = 0;
+  int         grant_cycle = -1;
+  bit         answer_reads = 1'b0;
+  int         reads_seen = 0;
+  int         flits_sent = 0;
+  int         results_seen = 0;
+  int         replies_seen = 0;
+
+  // outputs are registers, so they are low from the first edge that sees rst_n low
+  logic reset_before = 1'b0;
+  int   first_edge_active = 0;
+
+  always @(posedge clk) begin
+    reset_before <= !rst_n;
+    if (!rst_n) begin
+      if (reset_before) begin
+        check_quiet();
+      end else if (res_valid || rrq_valid[0] || rrq_valid[1] || req_credit || rsp_credit[0] || rsp_credit[1]) begin
+        first_edge_active++;
+      end
+      request_credits <= 0;
+      response_credits <= '{0, 0};
+      read_credits_owed <= '{0, 0};
+      result_credits_owed <= 0;
+      pending_reads[0].delete();
+      pending_reads[1].delete();
+      grant_cycle <= cycle + 12;
+    end else begin
+      if (req_credit) request_credits <= request_credits + 1;
+      for (int channel = 0; channel < 2; channel++) begin
+        if (rsp_credit[channel]) response_credits[channel] <= response_credits[channel] + 1;
+        if (rrq_valid[channel]) begin
+          automatic read_t entry;
+          entry.tag = rrq_tag[channel];
+          entry.member = rrq_member[channel];
+          entry.due = cycle + 20;
+          pending_reads[channel].push_back(entry);
+          reads_seen++;
+        end
+      end
+      if (res_valid) begin
+        if (res_info[63:62] == KIND_RESULT) results_seen++;
+        if (res_info[63:62] == KIND_REPLY) replies_seen++;
+      end
+    end
+  end
+
+  task automatic check_quiet();
+    if (res_valid || rrq_valid[0] || rrq_valid[1] || req_credit || rsp_credit[0] || rsp_credit[1]) begin
+      $display("MISS active output in reset in cycle %0d: res %b rrq %b%b req_credit %b rsp_credit %b%b",
+               cycle, res_valid, rrq_valid[0], rrq_valid[1], req_credit, rsp_credit[0], rsp_credit[1]);
+      errors++;
+    end
+  endtask
+
+  // partners drive between edges
+  always @(negedge clk) begin
+    for (int channel = 0; channel < 2; channel++) begin
+      rrq_credit[channel] = 1'b0;
+      rsp_valid[channel] = 1'b0;
+    end
+    res_credit = 1'b0;
+    if (rst_n) begin
+      if (cycle == grant_cycle) begin
+        read_credits_owed = '{16, 16};
+        result_credits_owed = 16;
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        if (rrq_valid[channel]) read_credits_owed[channel]++;
+        if (read_credits_owed[channel] > 0 && cycle >= grant_cycle) begin
+          rrq_credit[channel] = 1'b1;
+          read_credits_owed[channel]--;
+        end
+        if (answer_reads && pending_reads[channel].size() > 0 && pending_reads[channel][0].due <= cycle
+            && response_credits[channel] > 0) begin
+          automatic read_t entry = pending_reads[channel].pop_front();
+          rsp_valid[channel] = 1'b1;
+          rsp_tag[channel] = entry.tag;
+          rsp_member[channel] = entry.member;
+          rsp_data[channel] = {16{16'h3F80}};
+          response_credits[channel]--;
+          flits_sent++;
+        end
+      end
+      if (res_valid) result_credits_owed++;
+      if (result_credits_owed > 0 && cycle >= grant_cycle) begin
+        res_credit = 1'b1;
+        result_credits_owed--;
+      end
+    end
+  end
+
+  task automatic send_request(input logic [63:0] data);
+    wait (request_credits > 0);
+    @(negedge clk);
+    request_credits--;
+    req_valid = 1'b1;
+    req_data = data;
+    @(negedge clk);
+    req_valid = 1'b0;
+  endtask
+
+  task automatic write_group();
+    send_request({OPCODE_TABLE_WRITE, 9'h001, 1'b0, GROUP, 3'b0, {4{11'h400}}});
+    send_request({OPCODE_TABLE_WRITE, 9'h002, 1'b1, GROUP, 3'b0, {4{11'h400}}});
+  endtask
+
+  // allocations after the reset in traffic, from the tracker's port and from the first read
+  bit         count_allocations = 1'b0;
+  logic [7:0] allocations [$];
+  logic [7:0] first_reads [$];
+
+  always @(posedge clk) begin
+    if (count_allocations && dut.u_tag_tracker.alloc_valid && dut.u_tag_tracker.alloc_ready) begin
+      allocations.push_back({dut.u_tag_tracker.alloc_generation, dut.u_tag_tracker.alloc_tag});
+    end
+    if (count_allocations && rrq_valid[0] && rrq_member[0] == 2'd0) begin
+      first_reads.push_back(rrq_tag[0]);
+    end
+  end
+
+  function automatic int distinct(input logic [7:0] tags [$]);
+    bit seen [256];
+    int count = 0;
+    foreach (tags[index]) begin
+      if (!seen[tags[index]]) count++;
+      seen[tags[index]] = 1'b1;
+    end
+    return count;
+  endfunction
+
+  initial begin
+    for (int channel = 0; channel < 2; channel++) begin
+      rsp_valid[channel] = 1'b0;
+      rsp_tag[channel] = '0;
+      rsp_member[channel] = '0;
+      rsp_data[channel] = '0;
+      rrq_credit[channel] = 1'b0;
+    end
+  end
+
+  logic [39:0] status;
+  int          polls;
+  int          misses;
+  int          in_flight;
+  logic        bit_out;
+
+  initial begin
+    // both resets, then the TAP out of Test-Logic-Reset
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    #45 trst_n = 1'b1;
+    tick(1'b0, 1'b0, bit_out);
+    read_status(status);
+    check("after reset: status", 64'(status), 64'(NOT_RUN));
+
+    // self-test run to completion
+    shift_ir(INSTRUCTION_BIST_CONTROL);
+    shift_dr(1, 40'h1, status);
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (!status[0] && polls < 20);
+    $display("self-test done after %0d status reads, %0d group table accesses", polls, table_bist_accesses);
+    check("self-test: done, every macro passing", 64'(status), 64'h1);
+
+    // rst_n after the completed run, instruction left at BIST_STATUS
+    pulse_reset(20);
+    repeat (10) @(posedge clk);
+    shift_dr(40, 40'h0, status);
+    check("rst_n after the run: status with the instruction kept", 64'(status), 64'(NOT_RUN));
+    read_status(status);
+    check("rst_n after the run: status", 64'(status), 64'(NOT_RUN));
+
+    // traffic with every read answered
+    answer_reads = 1'b1;
+    write_group();
+    for (int request = 0; request < 400 && results_seen < 40; request++) begin
+      send_request({OPCODE_LOAD_REDUCE, 9'(request), GROUP, ADDRESS});
+    end
+    in_flight = reads_seen - flits_sent;
+    $display("before the reset: %0d reads, %0d flits, %0d results", reads_seen, flits_sent, results_seen);
+    check("reset in traffic: results out", 64'(results_seen >= 40), 64'h1);
+    check("reset in traffic: reads in flight", 64'(in_flight > 0), 64'h1);
+
+    // rst_n in traffic, then 128 load-reduce requests that are never answered
+    pulse_reset(20);
+    answer_reads = 1'b0;
+    count_allocations = 1'b1;
+    write_group();
+    for (int request = 0; request < 128; request++) begin
+      send_request({OPCODE_LOAD_REDUCE, 9'(request), GROUP, ADDRESS});
+    end
+    repeat (200) @(negedge clk);
+    $display("after the reset: %0d allocations at the tracker, %0d distinct, %0d first reads on rrq0, %0d distinct",
+             allocations.size(), distinct(allocations), first_reads.size(), distinct(first_reads));
+    check("allocations after the reset", 64'(allocations.size()), 64'd128);
+    check("distinct tags at the tracker", 64'(distinct(allocations)), 64'd128);
+    check("first reads after the reset", 64'(first_reads.size()), 64'd128);
+    check("distinct tags on rrq0", 64'(distinct(first_reads)), 64'd128);
+    begin
+      automatic int in_order = 0;
+      foreach (allocations[index]) begin
+        if (allocations[index] == 8'(index)) in_order++;
+      end
+      check("tags 0 to 127 in order, generation 0", 64'(in_order), 64'd128);
+    end
+
+    // a stretch of shift with the core idle
+    @(negedge clk);
+    scan_en = 1'b1;
+    repeat (40) @(negedge clk);
+    scan_en = 1'b0;
+    repeat (10) @(negedge clk);
+
+    $display("outputs active before the first edge of a reset: %0d times", first_edge_active);
+    misses = errors + access_misses;
+    check("group table bist_access against its bus", 64'(access_misses), 64'd0);
+    misses += u_fifo0_write.report(1'b1);
+    misses += u_fifo0_read.report(1'b1);
+    misses += u_fifo1_write.report(1'b1);
+    misses += u_fifo1_read.report(1'b1);
+    misses += u_fifo2_write.report(1'b1);
+    misses += u_fifo2_read.report(1'b1);
+    misses += u_fifo3_write.report(1'b1);
+    misses += u_fifo3_read.report(1'b1);
+    misses += u_metadata_write.report(1'b1);
+    misses += u_metadata_read.report(1'b1);
+    misses += u_table_a.report(1'b1);
+    misses += u_table_b.report(1'b1);
+    if (misses == 0) begin
+      $display("slice reset: PASS");
+    end else begin
+      $display("slice reset: FAIL, %0d misses", misses);
+      $fatal(1);
+    end
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("slice reset: FAIL, watchdog");
+    $fatal(1);
+  end
+
+endmodule
