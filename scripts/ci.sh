@@ -37,6 +37,9 @@ unit_tests() {
     check unit_top make -C tests/unit/top test
     check unit_slice_smoke make -C tests/unit/top smoke
     check unit_partition make -C tests/unit/partition
+    check unit_gates make -C tests/unit/gates run
+    check unit_gates_must_fail make -C tests/unit/gates must-fail
+    check unit_slice_reset make -C tests/unit/top reset
 }
 
 # The two levels' function checks are independent and most of their time is the simulator's
