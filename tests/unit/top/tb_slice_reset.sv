@@ -212,6 +212,8 @@ module tb_slice_reset;
         check_quiet();
       end else if (res_valid || rrq_valid[0] || rrq_valid[1] || req_credit || rsp_credit[0] || rsp_credit[1]) begin
         first_edge_active++;
+        $display("cycle %0d, rst_n just fallen: res %b rrq %b%b req_credit %b rsp_credit %b%b", cycle, res_valid,
+                 rrq_valid[0], rrq_valid[1], req_credit, rsp_credit[0], rsp_credit[1]);
       end
       request_credits <= 0;
       response_credits <= '{0, 0};
@@ -384,10 +386,18 @@ module tb_slice_reset;
     answer_reads = 1'b0;
     count_allocations = 1'b1;
     write_group();
-    for (int request = 0; request < 128; request++) begin
-      send_request({OPCODE_LOAD_REDUCE, 9'(request), GROUP, ADDRESS});
-    end
-    repeat (200) @(negedge clk);
+    // a slice that stops allocating is reported by the counts below, not by the watchdog
+    fork
+      begin
+        for (int request = 0; request < 128; request++) begin
+          send_request({OPCODE_LOAD_REDUCE, 9'(request), GROUP, ADDRESS});
+        end
+        repeat (200) @(negedge clk);
+      end
+      repeat (8000) @(negedge clk);
+    join_any
+    disable fork;
+    req_valid = 1'b0;
     $display("after the reset: %0d allocations at the tracker, %0d distinct, %0d first reads on rrq0, %0d distinct",
              allocations.size(), distinct(allocations), first_reads.size(), distinct(first_reads));
     check("allocations after the reset", 64'(allocations.size()), 64'd128);
