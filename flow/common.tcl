@@ -17,7 +17,7 @@ set slice_margin 1.08
 set slice_strips 62.0
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
-set memory_gate_master ICGx4_ASAP7_75t_L
+set clock_gate_master ICGx4_ASAP7_75t_L
 
 # physical views
 proc read_physical {macros} {

@@ -95,10 +95,18 @@ proc leaf_buffers {} {
     return $leaves
 }
 
-# Memory clock gates come off the clock net before the tree is built, so that the builder does
-# not balance them as gates with one sink each, ahead of the registers. After the tree, each is
-# fed from the net that feeds the leaf buffer nearest to it, and so takes the place of a leaf.
-proc detach_memory_gates {clock_net} {
+# Every clock gate takes a cell strong enough for a memory pin or the root of a small tree. Memory
+# clock gates come off the clock net before the tree is built, so that the builder does not
+# balance them as gates with one sink each, ahead of the registers. A bank's gate stays, and the
+# builder gives its registers a tree of their own.
+proc detach_clock_gates {clock_net gate_master} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $gate_master]
+    foreach inst [$block getInsts] {
+        if {[is_clock_gate $inst] && [$inst getMaster] ne $master} {
+            $inst swapMaster $master
+        }
+    }
     set gates {}
     foreach iterm [$clock_net getITerms] {
         set inst [$iterm getInst]
@@ -111,14 +119,100 @@ proc detach_memory_gates {clock_net} {
     return $gates
 }
 
-proc attach_memory_gates {gates leaves} {
-    foreach gate $gates {
-        lassign [$gate getLocation] x y
-        lassign [nearest_leaf $leaves $x $y] best distance
-        set feed [input_net $best]
-        [$gate findITerm CLK] connect $feed
-        puts [format "cts: %s fed from %s, %.1f um from its leaf" [$gate getName] [$feed getName] [microns $distance]]
+# clock pins of the registers and memories behind a net, through the buffers of its tree
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend sinks {*}[clock_sinks [$output getNet]]
+        } else {
+            lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
     }
+    return $sinks
+}
+
+proc mean_register_arrival {} {
+    set block [ord::get_db_block]
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [llength [get_property $pin clocks]] == 0} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+# After the tree, each memory gate is fed from the leaf buffer nearest to it, from the leaf's own
+# net, the net that feeds the leaf or the one above. Each bank's gate may also move up to two nets
+# above its own. The choice brings the memory pin or the mean of the bank's registers closest to
+# the mean arrival of all registers.
+proc attach_clock_gates {gates leaves} {
+    set block [ord::get_db_block]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set target [mean_register_arrival]
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {[is_clock_gate $inst] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+            lappend banks $inst
+        }
+    }
+    foreach gate [concat $gates $banks] {
+        set clock_pin [$gate findITerm CLK]
+        set candidates {}
+        set distance 0
+        if {$gate in $gates} {
+            lassign [$gate getLocation] x y
+            lassign [nearest_leaf $leaves $x $y] leaf distance
+            set candidates [list [[$leaf findITerm Y] getNet]]
+            set net [input_net $leaf]
+        } else {
+            set net [$clock_pin getNet]
+        }
+        foreach level {1 2 3} {
+            if {$net eq "NULL"} {
+                break
+            }
+            lappend candidates $net
+            set driver [clock_driver $net]
+            if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+                break
+            }
+            set net [input_net $driver]
+        }
+        set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+        set best ""
+        foreach feed $candidates {
+            if {[$clock_pin getNet] ne "NULL"} {
+                $clock_pin disconnect
+            }
+            $clock_pin connect $feed
+            estimate_parasitics -placement
+            set arrival 0.0
+            foreach sink $sinks {
+                set arrival [expr {$arrival + [get_property $sink arrival_max_rise] / [llength $sinks]}]
+            }
+            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+                set best [list $feed $arrival]
+            }
+        }
+        lassign $best feed arrival
+        $clock_pin disconnect
+        $clock_pin connect $feed
+        puts [format "cts: %s fed from %s, %d sinks at %.1f ps against the registers' %.1f ps" \
+            [$gate getName] [$feed getName] [llength $sinks] $arrival $target]
+    }
+    estimate_parasitics -placement
 }
 
 # the leaf buffer nearest a point and its distance

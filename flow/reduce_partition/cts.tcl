@@ -1,4 +1,4 @@
-set memory_gates [detach_memory_gates $clock_net]
+set clock_gates [detach_clock_gates $clock_net $clock_gate_master]
 
 # The skew bound keeps the port registers near the mean arrival and leaves room for routing.
 # A clock pin slew of 60 ps at the slow corner keeps the typical one well under its 60 ps limit.
@@ -25,7 +25,7 @@ proc clock_path {net} {
 set leaf_buffers [leaf_buffers]
 puts "cts: [dict size $leaf_buffers] leaf buffers"
 
-attach_memory_gates $memory_gates $leaf_buffers
+attach_clock_gates $clock_gates $leaf_buffers
 
 # The branches of the tree are the subtrees below the first net that feeds more than one
 # tree cell.

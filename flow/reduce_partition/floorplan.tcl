@@ -116,7 +116,7 @@ $mouth setSoft
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
-place_memory_clock_gates $memory_gate_master 16
+place_memory_clock_gates $clock_gate_master 16
 
 source $script_dir/pdn.tcl
 

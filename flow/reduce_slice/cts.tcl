@@ -1,4 +1,4 @@
-set memory_gates [detach_memory_gates $clock_net]
+set clock_gates [detach_clock_gates $clock_net $clock_gate_master]
 
 # partitions west to east, their clock pins and the channels between them
 set partitions {}
@@ -100,13 +100,136 @@ proc tap_of {net} {
     $net getName
 }
 
+# The tree below each tap is built to its own latency, and a partition's pin is placed so that
+# its latest register arrives with the registers around it. Buffers in series bring the north
+# tap's registers and each partition's registers, taken at the middle of its view's earliest and
+# latest tree paths, to the mean arrival of the registers on the south taps.
+proc tap_register_pins {} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+            continue
+        }
+        set tap [tap_of [[$inst findITerm CLK] getNet]]
+        if {$tap ne ""} {
+            dict lappend pins $tap $pin
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# a buffer between a net and some of its loads, and its removal
+proc insert_clock_buffer {net loads master name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set box [[lindex $loads 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc remove_clock_buffer {buffer} {
+    set net [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+# buffers ahead of some loads while they bring the measured arrival closer to a target
+proc delay_towards {net loads target measure name} {
+    set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+    estimate_parasitics -placement
+    set arrival [{*}$measure]
+    set count 0
+    while {$count < 6} {
+        set buffer [insert_clock_buffer $net $loads $master ${name}_$count]
+        estimate_parasitics -placement
+        set delayed [{*}$measure]
+        if {abs($target - $delayed) >= abs($target - $arrival)} {
+            remove_clock_buffer $buffer
+            break
+        }
+        set net [[$buffer findITerm Y] getNet]
+        set arrival $delayed
+        incr count
+    }
+    estimate_parasitics -placement
+    list $count $arrival
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tap_pins [tap_register_pins]
+set south_pins {}
+dict for {tap pins} $tap_pins {
+    if {$tap ne "clock_trunk_north_net"} {
+        lappend south_pins {*}$pins
+    }
+}
+set target [mean_arrival $south_pins]
+
+set north_pins [dict get $tap_pins clock_trunk_north_net]
+set north_net [$block findNet clock_trunk_north_net]
+set north_loads [lmap iterm [$north_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+set start [mean_arrival $north_pins]
+lassign [delay_towards $north_net $north_loads $target [list mean_arrival $north_pins] tap_delay_north] count arrival
+puts [format "cts: north tap, %d registers from %.1f to %.1f ps by %d buffers, against %.1f ps on the south taps" \
+    [llength $north_pins] $start $arrival $count $target]
+
+set view [open [string map {CORNER SS} [lindex $corner_libs 0]]]
+set view_text [read $view]
+close $view
+foreach type {min max} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^,"]+)}]
+    if {![regexp $pattern $view_text -> tree_$type]} {
+        error "no ${type}_clock_tree_path in the partition's view"
+    }
+}
+set tree_middle [expr {($tree_min + $tree_max) / 2}]
+proc partition_arrival {pin} {
+    expr {[get_property $pin arrival_max_rise] + $::tree_middle}
+}
+foreach inst $partitions {
+    set iterm [$inst findITerm clk]
+    set pin [get_pins [$inst getName]/clk]
+    set start [partition_arrival $pin]
+    lassign [delay_towards [$iterm getNet] [list $iterm] $target [list partition_arrival $pin] \
+        partition_delay_[lsearch $partitions $inst]] count arrival
+    puts [format "cts: %s registers from %.1f to %.1f ps by %d buffers, against %.1f ps" \
+        [$inst getName] $start $arrival $count $target]
+}
+
 # leaf buffers below the trunk, the test clock's left out
 set leaf_buffers [dict filter [leaf_buffers] script {name driver} {
     string match clock_trunk_* [tap_of [input_net $driver]]
 }]
 puts "cts: [dict size $leaf_buffers] leaf buffers"
 
-attach_memory_gates $memory_gates $leaf_buffers
+attach_clock_gates $clock_gates $leaf_buffers
 
 # A chain that passes between trunk taps needs a lockup latch at each crossing, and one that
 # runs through a channel or along the line between the north and south taps would cross back

@@ -181,7 +181,7 @@ place_macro_at [dict get $memories group_table_b] [snap_up [expr {$x + $width + 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
-place_memory_clock_gates $memory_gate_master 12
+place_memory_clock_gates $clock_gate_master 12
 
 source $script_dir/pdn.tcl
 
