@@ -69,6 +69,13 @@ puts "eco: routed"
 report_tns
 report_worst_slack -max
 report_worst_slack -min
+
+# cells with a net and its inverse on two inputs
+set pair_steps $script_dir/$design/complement_inputs.tcl
+if {[file exists $pair_steps]} {
+    source $pair_steps
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 if {[worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
