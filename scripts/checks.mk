@@ -1,4 +1,4 @@
-.PHONY: FORCE checks checks-final check-x-reset-final check-scan-final check-bad check-cells check-cells-bad check-x-reset check-x-reset-placed check-x-reset-bad \
+.PHONY: FORCE checks checks-final check-x-reset-final check-scan-final check-bad check-cells check-cells-bad count-complement-inputs check-complement-inputs-bad check-x-reset check-x-reset-placed check-x-reset-bad \
 	check-scan-partition check-scan-partition-layout check-scan-top check-scan-partition-bad check-scan-structure-bad \
 	scan-structure-partition scan-structure-top
 
@@ -7,7 +7,7 @@ CHECKS_DIR = $(BUILD)/checks
 checks: check-x-reset check-x-reset-placed check-scan-partition check-scan-partition-layout check-scan-top \
 	check-cells
 checks-final: check-x-reset-final check-scan-final check-cells
-check-bad: check-x-reset-bad check-scan-partition-bad check-scan-structure-bad check-cells-bad
+check-bad: check-x-reset-bad check-scan-partition-bad check-scan-structure-bad check-cells-bad check-complement-inputs-bad
 
 # cell models for netlist simulation
 # The kit models only its RVT cells. The LVT and SLVT cells differ from them in name alone, so
@@ -181,3 +181,27 @@ check-cells-bad:
 	sed -E 's/^( *- )_([0-9]+)_ (AO[0-9]+x[0-9]+_ASAP7_75t_)/\1hold\2 \3/' $(PARTITION_DIR)/place/reduce_partition.def > $(CELLS_BAD_DIR)/hold.def
 	! python3 scripts/check_cells.py --partition $(CELLS_BAD_DIR)/hold.def --top $(CELLS_TOP) > $(CELLS_BAD_DIR)/hold.log
 	grep 'FAIL.*hold buffers' $(CELLS_BAD_DIR)/hold.log
+
+# cells that read a net and its inverse, counted at both levels
+COMPLEMENT_NETLISTS ?= $(PARTITION_DIR)/final/reduce_partition.v $(SLICE_DIR)/final/reduce_slice.v
+count-complement-inputs:
+	python3 scripts/complement_inputs.py --block reduce_partition $(COMPLEMENT_NETLISTS)
+
+# A planted pair must be found, and a cell without a view or a connection that is not read must
+# stop the count.
+COMPLEMENT_BAD_DIR = $(CHECKS_DIR)/complement_bad
+check-complement-inputs-bad:
+	rm -rf $(COMPLEMENT_BAD_DIR) && mkdir -p $(COMPLEMENT_BAD_DIR)
+	printf '%s\n' 'module pair (a, b, c, y);' 'input a, b, c;' 'output y;' 'wire a_n;' \
+		'INVx1_ASAP7_75t_R u_inverter (.A(a), .Y(a_n));' \
+		'AO22x1_ASAP7_75t_R u_mux (.A1(a), .A2(b), .B1(a_n), .B2(c), .Y(y));' 'endmodule' > $(COMPLEMENT_BAD_DIR)/pair.v
+	! python3 scripts/complement_inputs.py --none --list $(COMPLEMENT_BAD_DIR)/pair.v > $(COMPLEMENT_BAD_DIR)/pair.log
+	grep -q 'u_mux AO22x1_ASAP7_75t_R A1 = !B1' $(COMPLEMENT_BAD_DIR)/pair.log
+	grep -q 'complement inputs: 1 cells' $(COMPLEMENT_BAD_DIR)/pair.log
+	sed 's/AO22x1_ASAP7_75t_R/AO22x7_ASAP7_75t_R/' $(COMPLEMENT_BAD_DIR)/pair.v > $(COMPLEMENT_BAD_DIR)/view.v
+	! python3 scripts/complement_inputs.py $(COMPLEMENT_BAD_DIR)/view.v > $(COMPLEMENT_BAD_DIR)/view.log 2>&1
+	grep -q 'FAIL  cells without a Liberty view: AO22x7_ASAP7_75t_R' $(COMPLEMENT_BAD_DIR)/view.log
+	sed 's/\.B2(c)/.B2(c[)/' $(COMPLEMENT_BAD_DIR)/pair.v > $(COMPLEMENT_BAD_DIR)/connection.v
+	! python3 scripts/complement_inputs.py $(COMPLEMENT_BAD_DIR)/connection.v > $(COMPLEMENT_BAD_DIR)/connection.log 2>&1
+	grep -q 'FAIL .*connections of u_mux not read' $(COMPLEMENT_BAD_DIR)/connection.log
+	@echo "complement inputs: every bad input failed as expected"
