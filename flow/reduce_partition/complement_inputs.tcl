@@ -264,14 +264,22 @@ foreach entry $pair_cells {
         }
     }
     odb::dbInst_destroy $inst
-    foreach signal $signals {
-        foreach polarity {0 1} {
-            if {![dict exists $block_nets $signal $polarity]} {
-                set net [new_net $block pair_net]
-                new_cell $block INVx1_ASAP7_75t_$flavour pair_rebuild $location \
-                    [list A [dict get $block_nets $signal [expr {!$polarity}]] Y $net]
-                dict set block_nets $signal $polarity $net
+    set needed {}
+    foreach cube $cover {
+        set single [expr {[llength [lsearch -all -not -exact $cube -]] == 1}]
+        foreach bit $cube signal $signals {
+            if {$bit ne "-"} {
+                lappend needed [list $signal [expr {$single ? !$bit : $bit}]]
             }
+        }
+    }
+    foreach literal [lsort -unique $needed] {
+        lassign $literal signal polarity
+        if {![dict exists $block_nets $signal $polarity]} {
+            set net [new_net $block pair_net]
+            new_cell $block INVx1_ASAP7_75t_$flavour pair_rebuild $location \
+                [list A [dict get $block_nets $signal 1] Y $net]
+            dict set block_nets $signal $polarity $net
         }
     }
     set products {}
