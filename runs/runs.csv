@@ -73,3 +73,5 @@ signoff-p10,reduce_partition,signoff,27.0,0,14.2,not run,0,5377
 signoff-t10,reduce_slice,signoff,90.0,0,13.6,not run,0,47696
 flat-t05,reduce_slice,flat,-14.0,-384.2,8.26,not run,not run,not run
 handoff-02,reduce_slice,handoff,82.1,not run,14.6,not run,not run,not run
+flat-t06,reduce_slice,flat,22.05,0,8.26,not run,not run,not run
+slack-p02,reduce_partition,signoff,26.9,0,14.2,not run,not run,not run
