@@ -26,7 +26,7 @@ $(PARTITION_DIR)/route/reduce_partition.odb: $(PARTITION_DIR)/groute/reduce_part
 	$(call run_stage,$(PARTITION_ENV),flow/route.tcl,$(@D)/route.log)
 
 $(PARTITION_DIR)/eco/reduce_partition.odb: $(PARTITION_DIR)/route/reduce_partition.odb flow/eco.tcl \
-		flow/reduce_partition/eco.tcl flow/reduce_partition/settings.tcl
+		flow/reduce_partition/eco.tcl flow/reduce_partition/complement_inputs.tcl flow/reduce_partition/settings.tcl
 	$(call run_stage,$(PARTITION_ENV),flow/eco.tcl,$(@D)/eco.log)
 
 $(PARTITION_DIR)/final/reduce_partition.odb: $(PARTITION_DIR)/eco/reduce_partition.odb flow/reduce_partition/finish.tcl
