@@ -157,7 +157,8 @@ Sign-off capture SS at ``wdata_in[5]``             +33.54             +64.90
 In the flat run the gate is now ``pair_rebuild_6`` (NAND2, 42.63 ps) and
 ``pair_rebuild_7`` (NAND3, 33.14 ps). All eight modes and corners of the flat
 check pass (``flat-t06``), and 220 drivers have no load, as in the release.
-A first run of the step also put in inverters for literals that no product
+The stock OpenSTA binary, on the same inputs, gives +45.23 ps at that memory
+pin in capture at SS. A first run of the step also put in inverters for literals that no product
 used, which left 16 drivers without a load, and the step now adds only those
 that its cover needs.
 
