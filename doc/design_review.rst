@@ -5,7 +5,9 @@ The plan was reviewed before design work by engineers who had no part in it
 and were given only the requirements and the plan. Each finding below was
 shown with a concrete failing case and checked against the plan, which was then
 corrected. A second reading of the corrected plan added the cases S1 to S4, and the
-protocol models (``protocol.rst``) added M1.
+protocol models (``protocol.rst``) added M1. The gated clocks of revision 1.1
+(``plan.rst``, section "Clock gating") were read the same way and gave R15 to
+R18.
 The last column names the testbench run (``+test=`` argument of
 ``tb/tb_reduce_slice.sv``) or the flow run that covers each one.
 
@@ -162,3 +164,40 @@ The last column names the testbench run (``+test=`` argument of
        interface requires that a member never answers a read twice.
      - Directed duplicate in the testbench (``config``), listed as a miss;
        ``runs/tag-reuse-hold.rst``
+   * - R15
+     - With the self-test and status registers gated by their load enable, a
+       ``rst_n`` pulse in ``func`` gives them no edge, so the status still
+       reads done with every macro passing. A gated free-tag queue keeps
+       stale slots and hands one tag out twice.
+     - serious
+     - A bank's gate is enabled by its load enable or its reset, so a bank
+       that is reset is clocked in every reset cycle. No bank with a reset is
+       gated in this revision. The gated banks (the lanes' hold registers and
+       the partition's result register) have no reset.
+     - Unit test ``unit/top reset`` (done cleared and all 39 fail flags set
+       after ``rst_n``, 128 distinct tags after a reset in traffic), the
+       gate counts of ``unit/gates``, ``make check-x-reset-placed``
+   * - R16
+     - The plan's power figures left out that a single-port macro has one
+       clock pin and that the result FIFO and tag metadata ports are used one
+       cycle in four.
+     - minor
+     - Corrected: about 51 mW for the memory clock pins after gating, about
+       115 mW for the slice and about 1.5% of drop at the top.
+     - Sign-off's power and drop checks of both levels before and after
+       (``runs/clock-gating.rst``)
+   * - R17
+     - The member masks were listed for gating, but they lie on the one-cycle
+       pick loop, and a gate's clock pin arrives ahead of the registers'
+       own, which takes time from the top's tightest loop.
+     - minor
+     - The masks and every other bank on the pick loop stay ungated.
+     - Top sign-off setup at SS in every mode
+   * - R18
+     - The memory clock pins behind the new gates had no clock limit, since
+       insertion and skew were held at registers only.
+     - minor
+     - The insertion limit of 595 ps and the skew limits of 100 ps and 80 ps
+       hold at every sink of ``clk``, memory clock pins included.
+     - ``make check-clock-partition`` and ``check-clock-top``, which report
+       the memory clock pins with the registers (``runs/clock-check-memory-pins.rst``)

@@ -343,6 +343,67 @@ With the partition's clock entering at its south edge, the north input
 registers sit at the far end of its tree, so the tree is built to hold them
 within 35 ps of the mean (R12), and this is measured after every tree build.
 
+Clock gating
+------------
+
+Every memory port is clocked through its own gate (``clock_gate``, an
+integrated clock gate cell) in its collar. The write clock of a 1R1W macro is
+enabled by the write enable that the collar presents to the macro, the read
+clock by the read enable and the single-port clock by the chip enable, each
+after the self-test multiplexer, so the self-test opens the gates it uses.
+``scan_en`` opens every gate in shift, and in capture the gates follow their
+functional enables. That gives 76 gates, 16 in each partition and 12 at the
+top.
+
+A gate's enable is set up at the gate's clock pin, which lies ahead of the
+macro's, so each enable comes from a register or from at most two levels of
+logic after one. The partition's write enables are registered decodes and its
+read enables are one AND of the read timeline and the command mask. The result
+port's arbiter chooses a cycle ahead from the state that the edge loads, so
+the result FIFO and tag metadata read enables leave registers. The group
+tables take the self-test access within their depth from the self-test bus
+register. No port's cycle behaviour changes.
+
+Register banks are gated where their load is idle in most cycles and their
+clock power in the release 1.0 power table is at least 0.15 mW. In each
+partition these are the four lanes' first and second hold registers (32 bits
+each, loaded once a result), and the 64-bit result register is gated with
+them, which gives nine gates of 32 to 64 registers. The member masks and every
+bank on the one-cycle pick loop stay ungated (R17). The top's one candidate,
+its 320 result output registers (0.4 mW, loaded once a result), stays ungated
+in this revision, since the top's tree is built tap by tap and gives a gated
+net no tree of its own unless the net is listed, which was not tried. Every ``clk`` register resets synchronously, so a gated bank that is
+reset must be clocked in every reset cycle (R15); none of the gated banks has a
+reset.
+
+Each memory gate stands beside its macro's clock pin and replaces the leaf
+buffer that drove that pin, so it is fed from a net of the tree chosen to bring
+the pin to the registers' mean arrival. A bank's gate drives a small tree of
+its own. The limits of the previous section hold at every sink of ``clk``,
+memory clock pins included (R18).
+
+The memories' Liberty views charge 1.345 pJ for each edge of each clock pin,
+so a free-running pin draws 2.69 mW at 1 GHz, used or not. In the sustained
+workload every port is used in one cycle of four: a reorder buffer macro is
+written by two flits a cycle over eight members and read by the eight members
+of each result, and each result writes and reads one entry of each result FIFO
+macro, of the tag metadata and of the group tables. The memory clock pins then
+draw
+
+=========================================  =====  ===========  ==========
+Memories                                   Pins   Before, mW   After, mW
+=========================================  =====  ===========  ==========
+Reorder buffer, 32 of 1R1W                 64     172.2        43.0
+Result FIFO and tag metadata, 5 of 1R1W    10     26.9         6.7
+Group tables, 2 single-port                2      5.4          1.3
+Total                                      76     204.5        51.1
+=========================================  =====  ===========  ==========
+
+against 204.8 mW that sign-off measured at release 1.0, so the slice falls
+from 268.9 mW to about 115 mW, and the top's drop at sign-off's load, which
+grows with the current, from 3.51% to about 1.5%. The measured figures are in
+``runs/clock-gating.rst``.
+
 Floorplan
 ---------
 
