@@ -83,6 +83,107 @@ module tb_partition_gates;
     .clk (clk), .gated_clk (dut.u_result_gate.gated_clk), .strobe (dut.result_load),
     .scan_en (scan_en), .reset (reset), .bist_select (1'b0));
 
+  // Reorder buffer accesses as specified, from the partition's own inputs. A read command
+  // is registered once and then reads W members a cycle in member order, a write command
+  // is registered once and then written, and the self-test bus is registered once and then
+  // replaces both ports. The partition registers its reset once more, and a command
+  // register loaded under that reset holds no command, so the reads in flight end with it.
+  logic partition_reset = 1'b1;
+  logic [MEMBER_COUNT-1:0] read_schedule [READ_CYCLES];
+  logic [MEMBER_COUNT-1:0] read_required = '0;
+  logic [MEMBER_COUNT-1:0] write_required = '0;
+
+  initial begin
+    for (int cycle = 0; cycle < READ_CYCLES; cycle++) begin
+      read_schedule[cycle] = '0;
+    end
+  end
+
+  always @(posedge clk) begin
+    automatic logic [MEMBER_COUNT-1:0] reads [READ_CYCLES];
+    automatic logic [MEMBER_COUNT-1:0] writes = '0;
+
+    for (int cycle = 0; cycle < READ_CYCLES; cycle++) begin
+      reads[cycle] = cycle + 1 < READ_CYCLES ? read_schedule[cycle + 1] : '0;
+    end
+    if (partition_reset) begin
+      for (int cycle = 0; cycle < READ_CYCLES; cycle++) begin
+        reads[cycle] = '0;
+      end
+    end else begin
+      if (read_valid) begin
+        for (int member = 0; member < MEMBER_COUNT; member++) begin
+          reads[member / MEMBERS_PER_CYCLE][member] = read_mask[member];
+        end
+      end
+      for (int member = 0; member < 4; member++) begin
+        writes[member] = rob_write0_valid && rob_write0_member == 2'(member);
+        writes[4 + member] = rob_write1_valid && rob_write1_member == 2'(member);
+      end
+    end
+
+    // every bus address is within the reorder buffer's depth
+    read_required <= bist_select ? {MEMBER_COUNT{bist_read}} : reads[0];
+    write_required <= bist_select ? {MEMBER_COUNT{bist_write}} : writes;
+    read_schedule <= reads;
+    partition_reset <= reset;
+  end
+
+`define SCHEDULE_MONITORS(member) \
+  gate_monitor #(.NAME(`"u_rob_member``member`` write schedule`")) u_write_schedule_``member ( \
+    .clk (clk), .gated_clk (dut.u_reorder_buffer.u_rob_member``member``.u_write_gate.gated_clk), \
+    .strobe (write_required[member]), \
+    .scan_en (scan_en), .reset (reset), .bist_select (bist_select)); \
+  gate_monitor #(.NAME(`"u_rob_member``member`` read schedule`")) u_read_schedule_``member ( \
+    .clk (clk), .gated_clk (dut.u_reorder_buffer.u_rob_member``member``.u_read_gate.gated_clk), \
+    .strobe (read_required[member]), \
+    .scan_en (scan_en), .reset (reset), .bist_select (bist_select));
+
+  `SCHEDULE_MONITORS(0)
+  `SCHEDULE_MONITORS(1)
+  `SCHEDULE_MONITORS(2)
+  `SCHEDULE_MONITORS(3)
+  `SCHEDULE_MONITORS(4)
+  `SCHEDULE_MONITORS(5)
+  `SCHEDULE_MONITORS(6)
+  `SCHEDULE_MONITORS(7)
+
+  // self-test background, solid or checkerboard by the parity of bit index and address
+  function automatic logic [SLICE_BITS-1:0] background(input int address, input logic invert,
+                                                       input logic checkerboard);
+    for (int bit_index = 0; bit_index < SLICE_BITS; bit_index++) begin
+      background[bit_index] = invert ^ (checkerboard & ((bit_index ^ address) % 2 == 1));
+    end
+  endfunction
+
+`define CHECK_BACKGROUND(member) \
+  for (int address = 0; address < TAG_COUNT; address++) begin \
+    if (dut.u_reorder_buffer.u_rob_member``member``.g_macro.u_sram.u_macro.memory[address] \
+        !== background(address, invert, checkerboard)) begin \
+      wrong++; \
+      if (wrong <= 3) begin \
+        $display("miss u_rob_member%0d background at address %0d: %h, expected %h", member, \
+                 address, dut.u_reorder_buffer.u_rob_member``member``.g_macro.u_sram.u_macro.memory[address], \
+                 background(address, invert, checkerboard)); \
+      end \
+    end \
+  end
+
+  task automatic check_background(input logic invert, input logic checkerboard);
+    int wrong = 0;
+    `CHECK_BACKGROUND(0)
+    `CHECK_BACKGROUND(1)
+    `CHECK_BACKGROUND(2)
+    `CHECK_BACKGROUND(3)
+    `CHECK_BACKGROUND(4)
+    `CHECK_BACKGROUND(5)
+    `CHECK_BACKGROUND(6)
+    `CHECK_BACKGROUND(7)
+    $display("background invert %b checkerboard %b: %0d of %0d words wrong", invert,
+             checkerboard, wrong, MEMBER_COUNT * TAG_COUNT);
+    errors += wrong;
+  endtask
+
   // Flits are written on both channels at the given rate, each command two cycles after its
   // data, and reads of random tags and masks follow at full rate or with a gap.
   logic                command_valid [2][2];
@@ -131,13 +232,13 @@ module tb_partition_gates;
     end
   endtask
 
-  task automatic bist_sweep(input logic write, input logic invert);
+  task automatic bist_sweep(input logic write, input logic invert, input logic checkerboard);
     for (int address = 0; address < TAG_COUNT; address++) begin
       bist_write = write;
       bist_read = !write;
       bist_address = 7'(address);
       bist_invert = invert;
-      bist_checker = 1'b1;
+      bist_checker = checkerboard;
       traffic_cycle(0, 1'b0);
     end
     bist_write = 1'b0;
@@ -166,8 +267,14 @@ module tb_partition_gates;
     bist_clear = 1'b1;
     traffic_cycle(0, 1'b0);
     bist_clear = 1'b0;
-    bist_sweep(1'b1, 1'b0);
-    bist_sweep(1'b0, 1'b0);
+    bist_sweep(1'b1, 1'b0, 1'b1);
+    repeat (2) traffic_cycle(0, 1'b0);
+    check_background(1'b0, 1'b1);
+    bist_sweep(1'b0, 1'b0, 1'b1);
+    bist_sweep(1'b1, 1'b1, 1'b0);
+    repeat (2) traffic_cycle(0, 1'b0);
+    check_background(1'b1, 1'b0);
+    bist_sweep(1'b0, 1'b1, 1'b0);
     repeat (4) traffic_cycle(0, 1'b0);
     if (bist_fail !== '0) begin
       $display("miss: self-test failed on good macros: %b", bist_fail);
@@ -218,6 +325,22 @@ module tb_partition_gates;
     misses += u_first_hold_3.report(1'b0);
     misses += u_second_hold_3.report(1'b0);
     misses += u_result.report(1'b0);
+    misses += u_write_schedule_0.report(1'b1);
+    misses += u_read_schedule_0.report(1'b1);
+    misses += u_write_schedule_1.report(1'b1);
+    misses += u_read_schedule_1.report(1'b1);
+    misses += u_write_schedule_2.report(1'b1);
+    misses += u_read_schedule_2.report(1'b1);
+    misses += u_write_schedule_3.report(1'b1);
+    misses += u_read_schedule_3.report(1'b1);
+    misses += u_write_schedule_4.report(1'b1);
+    misses += u_read_schedule_4.report(1'b1);
+    misses += u_write_schedule_5.report(1'b1);
+    misses += u_read_schedule_5.report(1'b1);
+    misses += u_write_schedule_6.report(1'b1);
+    misses += u_read_schedule_6.report(1'b1);
+    misses += u_write_schedule_7.report(1'b1);
+    misses += u_read_schedule_7.report(1'b1);
     $display("reads issued: %0d, results: %0d", reads, results);
     if (misses == 0) begin
       $display("partition gates: PASS");
