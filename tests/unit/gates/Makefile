@@ -7,6 +7,9 @@ COLLAR_1R1W ?= $(ROOT)/rtl/memory_collar_1r1w.sv
 COLLAR_SINGLE ?= $(ROOT)/rtl/memory_collar_single.sv
 ELEMENT_LANE ?= $(ROOT)/rtl/element_lane.sv
 PARTITION_TOP ?= $(ROOT)/rtl/reduce_partition.sv
+READ_SEQUENCER ?= $(ROOT)/rtl/partition_read_sequencer.sv
+REORDER_BUFFER ?= $(ROOT)/rtl/reorder_buffer.sv
+PARTITION_EXTRA ?=
 
 COLLAR_SOURCES = $(CELLS) \
   $(ROOT)/sim/macros/macro_fault_pkg.sv \
@@ -25,13 +28,13 @@ PARTITION_SOURCES = $(ROOT)/rtl/reduce_pkg.sv $(ROOT)/rtl/partition_pkg.sv $(CEL
   $(ROOT)/sim/macros/fakeregfile_64x64.sv \
   $(ROOT)/rtl/sram_1r1w_128x64.sv \
   $(ROOT)/rtl/sram_1r1w_64x64.sv \
-  $(COLLAR_1R1W) \
-  $(addprefix $(ROOT)/rtl/,fp32_adder.sv bf16_round.sv partition_read_sequencer.sv reorder_buffer.sv) \
-  $(ELEMENT_LANE) $(PARTITION_TOP) \
+  $(COLLAR_1R1W) $(PARTITION_EXTRA) \
+  $(addprefix $(ROOT)/rtl/,fp32_adder.sv bf16_round.sv) \
+  $(READ_SEQUENCER) $(REORDER_BUFFER) $(ELEMENT_LANE) $(PARTITION_TOP) \
   gate_monitor.sv tb_partition_gates.sv
 
 .PHONY: run collar partition must-fail open-write open-read open-table open-first-hold open-second-hold \
-	open-result shut-read
+	open-result shut-read read-absent-member read-member-always background-swapped
 
 run: collar partition
 
@@ -51,7 +54,8 @@ $(OUT)/partition/Vtb_partition_gates: $(PARTITION_SOURCES)
 
 # One gate's enable in a copy of the RTL is tied to a constant, the copy must differ from rtl/ in
 # exactly one line, and the test must then report misses on that gate.
-must-fail: open-write open-read open-table open-first-hold open-second-hold open-result shut-read
+must-fail: open-write open-read open-table open-first-hold open-second-hold open-result shut-read \
+	read-absent-member read-member-always background-swapped
 
 # name, test, file, variable, instance, enable value
 define tied_gate
@@ -72,3 +76,46 @@ $(eval $(call tied_gate,open-first-hold,partition,element_lane.sv,ELEMENT_LANE,u
 $(eval $(call tied_gate,open-second-hold,partition,element_lane.sv,ELEMENT_LANE,u_second_hold_gate,1'b1))
 $(eval $(call tied_gate,open-result,partition,reduce_partition.sv,PARTITION_TOP,u_result_gate,1'b1))
 $(eval $(call tied_gate,shut-read,collar,memory_collar_1r1w.sv,COLLAR_1R1W,u_read_gate,1'b0))
+
+# The partition's surviving mutants, each applied to a copy of the RTL. The macro enable pins
+# follow the mutant, so the pin monitors must pass while the schedule or background check
+# reports misses.
+
+# name, file, variable, sed script, miss pattern
+define mutant
+$(1):
+	rm -rf $(OUT)/$(1) && mkdir -p $(OUT)/$(1)
+	sed "$(4)" $(ROOT)/rtl/$(2) > $(OUT)/$(1)/$(2)
+	test "$$$$(diff $(ROOT)/rtl/$(2) $(OUT)/$(1)/$(2) | grep -c '^>')" -eq 1
+	diff $(ROOT)/rtl/$(2) $(OUT)/$(1)/$(2) | grep '^>'
+	! $(MAKE) --no-print-directory partition OUT=$(OUT)/$(1) $(3)=$(OUT)/$(1)/$(2) > $(OUT)/$(1)/make.log 2>&1
+	grep -m 3 '^miss $(5)' $(OUT)/$(1)/make.log
+	! grep '^miss .*_gate' $(OUT)/$(1)/make.log
+	grep 'gates: FAIL' $(OUT)/$(1)/make.log
+endef
+
+$(eval $(call mutant,read-absent-member,partition_read_sequencer.sv,READ_SEQUENCER,\
+  s/& command_mask\[member\];/\& (member == 3 ? 1'b1 : command_mask[member]);/,u_rob_member3 read schedule))
+$(eval $(call mutant,background-swapped,reorder_buffer.sv,REORDER_BUFFER,\
+  s/bist_checker_q <= bist_checker;/bist_checker_q <= !bist_checker;/,u_rob_member. background))
+
+# Member 2's collar alone reads in every functional cycle, so its copy of the collar takes
+# its own module name. Its pin monitor sees no pulse miss but no idle cycle either, which
+# its coverage rule reports.
+read-member-always:
+	rm -rf $(OUT)/$@ && mkdir -p $(OUT)/$@
+	sed -e "s/^module memory_collar_1r1w /module memory_collar_1r1w_member2 /" \
+	  -e "/assign macro_read_enable /s/: read_enable;/: 1'b1;/" \
+	  $(ROOT)/rtl/memory_collar_1r1w.sv > $(OUT)/$@/memory_collar_1r1w_member2.sv
+	sed "/^  memory_collar_1r1w #($$/{N;N;N;/u_rob_member2 (/s/memory_collar_1r1w/memory_collar_1r1w_member2/}" \
+	  $(ROOT)/rtl/reorder_buffer.sv > $(OUT)/$@/reorder_buffer.sv
+	test "$$(diff $(ROOT)/rtl/memory_collar_1r1w.sv $(OUT)/$@/memory_collar_1r1w_member2.sv | grep -c '^>')" -eq 2
+	test "$$(diff $(ROOT)/rtl/reorder_buffer.sv $(OUT)/$@/reorder_buffer.sv | grep -c '^>')" -eq 1
+	diff $(ROOT)/rtl/memory_collar_1r1w.sv $(OUT)/$@/memory_collar_1r1w_member2.sv | grep '^>'
+	diff -U 3 $(ROOT)/rtl/reorder_buffer.sv $(OUT)/$@/reorder_buffer.sv | grep -A 3 '^-'
+	! $(MAKE) --no-print-directory partition OUT=$(OUT)/$@ REORDER_BUFFER=$(OUT)/$@/reorder_buffer.sv \
+	  PARTITION_EXTRA=$(OUT)/$@/memory_collar_1r1w_member2.sv > $(OUT)/$@/make.log 2>&1
+	grep -m 3 '^miss u_rob_member2 read schedule' $(OUT)/$@/make.log
+	! grep '^miss .* in cycle' $(OUT)/$@/make.log | grep -v 'u_rob_member2 read schedule'
+	grep '^miss u_rob_member2.u_read_gate: not every kind' $(OUT)/$@/make.log
+	grep 'gates: FAIL' $(OUT)/$@/make.log
