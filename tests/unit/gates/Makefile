@@ -55,7 +55,7 @@ $(OUT)/partition/Vtb_partition_gates: $(PARTITION_SOURCES)
 # One gate's enable in a copy of the RTL is tied to a constant, the copy must differ from rtl/ in
 # exactly one line, and the test must then report misses on that gate.
 must-fail: open-write open-read open-table open-first-hold open-second-hold open-result shut-read \
-	read-absent-member read-member-always background-swapped
+	read-absent-member read-member-always write-member-swapped background-swapped
 
 # name, test, file, variable, instance, enable value
 define tied_gate
@@ -77,9 +77,9 @@ $(eval $(call tied_gate,open-second-hold,partition,element_lane.sv,ELEMENT_LANE,
 $(eval $(call tied_gate,open-result,partition,reduce_partition.sv,PARTITION_TOP,u_result_gate,1'b1))
 $(eval $(call tied_gate,shut-read,collar,memory_collar_1r1w.sv,COLLAR_1R1W,u_read_gate,1'b0))
 
-# The partition's surviving mutants, each applied to a copy of the RTL. The macro enable pins
-# follow the mutant, so the pin monitors must pass while the schedule or background check
-# reports misses.
+# The partition's surviving mutants, and a swapped write decode for the write schedule, each
+# applied to a copy of the RTL. The macro enable pins follow the change, so the pin monitors
+# must see no pulse miss while the schedule or background check reports misses.
 
 # name, file, variable, sed script, miss pattern
 define mutant
@@ -96,6 +96,8 @@ endef
 
 $(eval $(call mutant,read-absent-member,partition_read_sequencer.sv,READ_SEQUENCER,\
   s/& command_mask\[member\];/\& (member == 3 ? 1'b1 : command_mask[member]);/,u_rob_member3 read schedule))
+$(eval $(call mutant,write-member-swapped,reorder_buffer.sv,REORDER_BUFFER,\
+  s/(rob_write0_member == 2'(member))/(rob_write0_member == 2'(3 - member))/,u_rob_member. write schedule))
 $(eval $(call mutant,background-swapped,reorder_buffer.sv,REORDER_BUFFER,\
   s/bist_checker_q <= bist_checker;/bist_checker_q <= !bist_checker;/,u_rob_member. background))
 
