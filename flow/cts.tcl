@@ -155,7 +155,9 @@ proc mean_register_arrival {} {
 # After the tree, each memory gate is fed from the leaf buffer nearest to it, from the leaf's own
 # net, the net that feeds the leaf or the one above. Each bank's gate may also move up to two nets
 # above its own. The choice brings the memory pin or the mean of the bank's registers closest to
-# the mean arrival of all registers.
+# the mean arrival of all registers, among the feeds that keep the slew at every load of the feed
+# net within 55 ps at the slow corner, about 47 ps at the typical one where the limit is 60 ps.
+set gate_feed_slew 55.0
 proc attach_clock_gates {gates leaves} {
     set block [ord::get_db_block]
     set_propagated_clock [all_clocks]
@@ -202,15 +204,24 @@ proc attach_clock_gates {gates leaves} {
             foreach sink $sinks {
                 set arrival [expr {$arrival + [get_property $sink arrival_max_rise] / [llength $sinks]}]
             }
-            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-                set best [list $feed $arrival]
+            set slew 0.0
+            foreach iterm [$feed getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set slew [expr {max($slew, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+                }
+            }
+            # a feed that would slow its net's edges past the limit loses to any that does not
+            set fits [expr {$slew <= $::gate_feed_slew}]
+            if {$best eq "" || ($fits && ![lindex $best 2]) || ($fits == [lindex $best 2] && ($fits ? \
+                    abs($arrival - $target) < abs([lindex $best 1] - $target) : $slew < [lindex $best 3]))} {
+                set best [list $feed $arrival $fits $slew]
             }
         }
-        lassign $best feed arrival
+        lassign $best feed arrival fits slew
         $clock_pin disconnect
         $clock_pin connect $feed
-        puts [format "cts: %s fed from %s, %d sinks at %.1f ps against the registers' %.1f ps" \
-            [$gate getName] [$feed getName] [llength $sinks] $arrival $target]
+        puts [format "cts: %s fed from %s, %d sinks at %.1f ps against the registers' %.1f ps, feed slew %.1f ps" \
+            [$gate getName] [$feed getName] [llength $sinks] $arrival $target $slew]
     }
     estimate_parasitics -placement
 }
