@@ -79,16 +79,18 @@ Clock
 ``clk`` enters at the pin in the southwest corner, where the switch's clock
 spine lands. The slice's tree balances the top's registers, its seven
 memories and the registers of the four partitions (measured through their
-timing views). Figures are from ``make check-clock-top`` on the final layout.
+timing views). Every memory clock pin is driven by its own clock gate, and the
+figures count the memory pins with the registers. They are from ``make
+check-clock-top`` on the final layout of revision 1.1.
 
 =========================================  =============  =============  ======
 Figure                                     SS             FF             Limit
 =========================================  =============  =============  ======
-Insertion delay from ``clk`` to the        439.3 ps       270.8 ps       595 ps
+Insertion delay from ``clk`` to the        467.8 ps       292.6 ps       595 ps
 latest register, partitions included
-Mean arrival at the top's registers        378.1 ps       233.6 ps
-Skew over every register and memory        60.7 ps        32.9 ps        100 ps
-Port register furthest from the mean       20.1 ps        12.1 ps        35 ps
+Mean arrival at the top's registers        403.4 ps       250.9 ps
+Skew over every register and memory        50.2 ps        37.5 ps        100 ps
+Port register furthest from the mean       14.4 ps        10.5 ps        35 ps
 =========================================  =============  =============  ======
 
 Neighbouring slices can share one spine tap without balancing between them.

@@ -169,12 +169,25 @@ slack,equiv``, out folder ``build/signoff_after`` of this branch): slack 72 of
 and moved by less than 0.1 ps. In capture at SS the memory pin of the failing
 path now has +64.90 ps, from ``u_reorder_buffer.bist_select_q``.
 
+Revision 1.1 layout
+-------------------
+
+Both levels were rebuilt from synthesis with the gated clocks and the step in
+place (commit ``1359193``, row ``flat-t07``). The partition's ECO rebuilt one
+cell with the pair, ``_20155_`` (``AO332x1``, -70.4 ps before the step).
+Every mode and corner of the flat check passes. Setup at SS is +6.52 ps in
+func, capture and bist, on each partition's path from
+``u_reorder_buffer.bist_select_q`` to the enable of ``u_rob_member6``'s read
+clock gate, a clock gating check, and hold is +12.42 ps at FF. Sign-off timed
+the partition alone at +35.4 ps of setup (``signoff-p11``). The path's margin
+in the flat check is thin because the gate's clock pin lies ahead of the
+memory's own, and its enable passes the self-test select multiplexer.
+
 Not run
 -------
 
-The step lives in the partition's folder, so the top's ECO is unchanged. The
-layouts were not rebuilt from synthesis, and the rule has not yet seen the
-new netlist of revision 1.1. Only the partition's slack and equivalence items
+The step lives in the partition's folder, so the top's ECO is unchanged. For the
+release 1.0 inputs above the layouts were not rebuilt from synthesis. Only the partition's slack and equivalence items
 of sign-off ran, not the full sign-off of either level (DRC, LVS, antenna,
 power and the rest), and the top was not rebuilt or signed off with the new
 partition. The flat check ran by ``make check-timing-flat`` with the inputs
