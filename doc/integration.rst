@@ -137,30 +137,32 @@ mirrored or rotated slice keeps the rule in its own coordinates.
 
 The power of the two specified loads, before the factor of 1.25, is from
 ``make check-ir-loads`` at the typical corner, with every memory at its
-specified power (2 mW a 1R1W, 1 mW a single-port memory):
+specified power (2 mW a 1R1W, 1 mW a single-port memory), on the layouts of
+revision 1.1:
 
 ========================================  ============  ============  ==========
 Load                                      Partition     Top           Slice
 ========================================  ============  ============  ==========
-Sustained eight-member reduction          27.71 mW      28.61 mW      139.43 mW
-Memory self-test on all 39 macros         23.70 mW      26.56 mW      121.37 mW
+Sustained eight-member reduction          27.22 mW      28.91 mW      137.79 mW
+Memory self-test on all 39 macros         22.77 mW      26.79 mW      117.89 mW
 ========================================  ============  ============  ==========
 
 The static drop was solved at 1.25 times the worse load (the reduction) with
-the bump grid of the rule above. The top's own drop is 15.53 mV on VDD and
-15.17 mV on VSS, and with the partition's own drop added the sum is 2.55% of
-the supply on VDD and 2.50% on VSS, against a limit of 3%
-(``runs/ir-loads.rst``).
+the bump grid of the rule above. The top's own drop is 18.08 mV on VDD and
+12.10 mV on VSS, so VDD misses the top's share of 17.5 mV by 0.58 mV. With the
+partition's own drop added the sum is 2.96% of the supply on VDD and 2.07% on
+VSS, against a limit of 3%.
 
 Sign-off's power model counts each memory at the Liberty energy of its clock
-pins instead, 268.9 mW for the slice's workload. At that load the top drops
-3.51% on VDD and 3.44% on VSS (``runs/reduce_slice-drop.rst``). This figure
-is an upper bound for the integrator's own analysis, not the specified load.
+pins, which with the gated clocks comes to 105.2 mW for the slice's workload.
+At that load the top drops 1.55% on VDD and 1.04% on VSS, within its share of
+2.0% (``runs/clock-gating.rst``).
 
-Positions within 12.5 um of the rule in x or y were also checked and stay
-within the top's share of the drop. At the worst position of the grid against
-the slice (a VDD bump 37.5 um east and 25 um north of the origin) the sum
-reaches 3.08% on VSS and misses the 3% limit.
+Positions within 12.5 um of the rule in x or y were checked on the layouts of
+release 1.0 and stayed within the top's share of the drop there. At the worst
+position of that grid against the slice (a VDD bump 37.5 um east and 25 um
+north of the origin) the sum reached 3.08% on VSS. These positions were not
+analysed again for revision 1.1.
 
 Scan test
 ---------
@@ -177,11 +179,13 @@ Chains                 Level            Flops
 =====================  ===============  =====
 4p and 4p + 1          partition p      861
 4p + 2 and 4p + 3      partition p      860
-16 to 18               top              844
-19 to 23               top              843
+16                     top              845
+17 to 23               top              844
 =====================  ===============  =====
 
-Each partition holds 3 lockup latches and the top 19. A lockup latch (``DLLx1``, open while its clock is low) stands wherever a
+Each partition holds 3 lockup latches and the top 16. Registers behind a clock
+gate share their chain with the others without a latch, since one tree
+balances both. A lockup latch (``DLLx1``, open while its clock is low) stands wherever a
 chain passes from one branch of the clock tree to another, so that shift is
 safe against the skew between branches. A latch adds no shift cycle: a full
 load takes 861 shift cycles.
@@ -199,9 +203,11 @@ Operation    0              0            driven     driven      1.0 GHz
 
 ``test_mode`` bypasses the reset synchronizer, so that ``rst_n`` held high
 keeps the core out of reset in both phases and no unscanned synchronizer flop
-reaches a scanned one. ``scan_en`` opens every clock gate (``ICGx1``, on its
-test enable) and selects the scan input of every flop. In capture the clock
-gates follow their functional enables. ``trst_n`` held low keeps the test
+reaches a scanned one. ``scan_en`` opens every clock gate (``ICGx4``, on its
+test enable), the memories' gates included, and selects the scan input of every flop. In capture the clock
+gates follow their functional enables. Since every memory's gates are open in
+shift, the memories are clocked with whatever enables the shifted state
+gives, so their contents are undefined after scan test, as after power-up. ``trst_n`` held low keeps the test
 access port in Test-Logic-Reset, where it samples nothing from ``clk``. The
 ``tck`` domain and the synchronizer flops are not scanned. The acceptance
 run of the shift is ``make check-scan-final``, which shifts through all 24

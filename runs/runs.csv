@@ -75,3 +75,6 @@ flat-t05,reduce_slice,flat,-14.0,-384.2,8.26,not run,not run,not run
 handoff-02,reduce_slice,handoff,82.1,not run,14.6,not run,not run,not run
 flat-t06,reduce_slice,flat,22.05,0,8.26,not run,not run,not run
 slack-p02,reduce_partition,signoff,26.9,0,14.2,not run,not run,not run
+signoff-p11,reduce_partition,signoff,35.4,0,13.2,not run,0,5339
+signoff-t11,reduce_slice,signoff,48.5,0,4.9,not run,0,47173
+flat-t07,reduce_slice,flat,6.52,0,12.42,not run,not run,not run

@@ -1,12 +1,14 @@
 # Reduction slice
 
 `reduce_slice` is the multicast-pull reduction slice of an AI scale-up switch,
-built in ASAP7 for 1.0 GHz at the slow corner. **The slice is not signed
-off.** Release 1.0 (see below) signs off the hardened partition
-`reduce_partition` (SIGNOFF PASS), while the top `reduce_slice` ends SIGNOFF
-OPEN on the static drop, which the sign-off command judges at the memories'
-Liberty power, more than twice the specified memory load, and the project's
-flat timing check misses capture at SS by 14.0 ps inside each partition.
+built in ASAP7 for 1.0 GHz at the slow corner. Release 1.1 (see below) signs
+off both levels: the hardened partition `reduce_partition` and the top
+`reduce_slice` each end SIGNOFF PASS. Revision 1.1 clocks every memory port
+and the partitions' hold and result registers through clock gates, which cut
+the slice's power at sign-off's load from 268.9 mW to 105.2 mW and the top's
+static drop from 3.51% to 1.55%. The project's own drop check at the
+specified memory load misses the top's share on VDD by 0.58 mV, and one
+listed testbench miss stays open (see Status).
 
 A load-reduce request reads up to eight members of a group through the
 crossbar, and the slice sums their 256-bit response flits element by element
@@ -16,68 +18,74 @@ buffer macros and four element lanes.
 
 ![Routed slice: four partitions in a row, north and south strips](doc/images/reduce_slice_final.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `24cc66e`. `make signoff` ran once on a fresh clone of
-it with an empty build folder and an empty HOME, in 96 minutes, and every
-figure came out as in the table below (`runs/release-1.0.rst`).
+Release 1.1 is commit `2516574`. RELEASE11_RUN
 
 | Item | Result |
 |---|---|
-| `reduce_partition` | SIGNOFF PASS (`signoff-p10`) |
-| `reduce_slice` (top) | SIGNOFF OPEN, with only ir open (`signoff-t10`): the slice is not signed off |
-| Scan shift through all 24 chains of the final netlists | pass, 41,861 bits compared at `scan_out`, 0 errors (`make check-scan-final`) |
+| `reduce_partition` | SIGNOFF PASS (`signoff-p11`) |
+| `reduce_slice` (top) | SIGNOFF PASS (`signoff-t11`) |
+| Scan shift through all 24 chains of the final netlists | RELEASE11_SCAN |
 | Self-test on the final netlist | `final/test=bist` passes from three random register states and from all ones, at both levels (sign-off's gate-level check) |
-| Own checks | all pass but flat timing of capture at SS, -13.96 ps (`flat-t05`) |
-| Hand-off views | 23 files from `make handoff`, listed in `doc/integration.rst`; constraints read back equal to the project's and within 7.9 ps of sign-off (`handoff-02`) |
+| Own checks | all pass but the top's share of the drop at the specified load on VDD, 18.08 mV against 17.5 mV (`make check-ir-loads`) |
+| Hand-off views | RELEASE11_HANDOFF |
 
-Rows of `signoff/pending` at the release:
+Rows of `signoff/pending` at release 1.1:
 
 | Row | Figure | Cause |
 |---|---|---|
-| `reduce_slice:ir` (tool) | 3.51% VDD, 3.44% VSS at 269 mW, against the top's 2.0% | sign-off counts the 39 memories at their Liberty clock energy, 210 mW, against the specified 76 mW, and `power.macro_mw` can only add to it; at the specified load the own check `make check-ir-loads` passes: 15.53 and 15.17 mV against the top's 17.5 mV, and 2.55% and 2.50% with the partition against 3% |
 | `duplicate` | `+test=duplicate` fails (outside the twelve signed-off runs) | a copy of a flit that arrives after the second release of its tag is summed; the hold that closes it lowers the rate below one result in four cycles, and the interface requires members never to answer a read twice |
+
+The row `reduce_slice:ir` of release 1.0 is gone: the top's drop now meets its
+share at sign-off's own load.
+
+## Release 1.0
+
+Release 1.0 is commit `24cc66e` and stays buildable from it. `make signoff`
+ran once on a fresh clone of it with an empty build folder and an empty HOME,
+in 96 minutes (`runs/release-1.0.rst`). The partition ended SIGNOFF PASS
+(`signoff-p10`) and the top SIGNOFF OPEN with only its static drop open, 3.51%
+on VDD and 3.44% on VSS at sign-off's 268.9 mW (`signoff-t10`), of which the
+free-running memory clock pins drew 204.8 mW. Flat timing of capture at SS
+missed by 13.96 ps (`flat-t05`).
 
 ## Targets and results
 
-Figures come from the release run, `make signoff` on a fresh clone of commit
-`24cc66e` with an empty build folder (`signoff-p10`, `signoff-t10`,
-`flat-t05` and `handoff-02` in `runs/runs.csv`), and from the runs named in
-the last column. Its final DEFs and the top's SPEF equal those of commit
-`fe8e5b9` byte for byte, and it gave the same figures as the run there
-(`signoff-p09`, `signoff-t09`). Later commits change documents and records,
-let `make handoff` build both levels' final layouts itself (as `make signoff`
-did before it in the release run), and write the layout pictures without
-time stamps. A clean `make handoff` of commit `b83f08e` rebuilt the same
-hand-off comparison in 3 min 50 s.
+Figures come from the sign-off runs of both levels on commit `1359193`, whose
+layouts release 1.1 rebuilds (`signoff-p11`, `signoff-t11` and `flat-t07` in
+`runs/runs.csv`), from the own checks on the same build, and from the runs
+named in the last column. RELEASE11_MATCH
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Result interval, sustained eight-member workload | 4 cycles | 3.998 cycles | testbench `+test=workload` |
 | Last member's flit to result, no contention | 30 cycles | 24 cycles | testbench `+test=uncontended` |
 | Memory self-test of all 39 macros | 20,000 cycles | 2,682 cycles | testbench `+test=bist` |
-| Partition size (plan 26,000 cells) | 78,000 cells synthesized | 19,504 cells | `runs/synth-sizing.rst` |
-| Top's own size (plan 16,000 cells) | 48,000 cells synthesized | 28,166 cells | top sign-off |
-| Placed cells, fill, tap and decap cells apart (statement about 120,000) | estimate | partition 21,603, top 41,303, slice 127,715 | `make check-cells` |
-| Partition setup and hold slack, all modes, SS and FF | 0 | +27.0 ps, +14.2 ps | partition sign-off, `runs/signoff.csv` |
-| Top setup and hold slack, all modes, SS and FF | 0 | +90.0 ps, +13.6 ps | top sign-off, `runs/signoff.csv` |
-| Flat setup and hold slack across the hierarchy | 0 | -14.0 ps (capture at SS, +15.3 ps in the other modes), +8.3 ps | `make check-timing-flat`, `flat-t05`, `runs/test-mode-reset.rst` |
-| Insertion delay, slice | 595 ps | 439.3 ps at SS | `make check-clock-top` on the final layout |
-| Skew, slice | 100 ps | 60.7 ps at SS | `make check-clock-top` on the final layout |
-| Skew, partition | 80 ps | 26.1 ps at SS | `make check-clock-partition` on the final layout |
-| Port registers from the mean arrival | 35 ps planned, 50 ps sign-off | partition 17.0 ps, top 20.1 ps | `check-clock-partition`, `check-clock-top` |
+| Partition size (plan 26,000 cells) | 78,000 cells synthesized | 19,211 cells | partition sign-off |
+| Top's own size (plan 16,000 cells) | 48,000 cells synthesized | 28,285 cells | top sign-off |
+| Cells of the final layouts, fill, tap and decap cells apart (statement about 120,000) | estimate | partition 21,666, top 41,066, slice 127,730 | `make check-cells` |
+| Partition setup and hold slack, all modes, SS and FF | 0 | +35.4 ps, +13.2 ps | partition sign-off, `runs/signoff.csv` |
+| Top setup and hold slack, all modes, SS and FF | 0 | +48.5 ps, +4.9 ps | top sign-off, `runs/signoff.csv` |
+| Flat setup and hold slack across the hierarchy | 0 | +6.52 ps (every mode at SS), +12.42 ps (FF) | `make check-timing-flat`, `flat-t07`, `runs/flat-capture.rst` |
+| Insertion delay, slice, registers and memory clock pins | 595 ps | 467.8 ps at SS | `make check-clock-top` on the final layout |
+| Skew, slice, registers and memory clock pins | 100 ps | 50.2 ps at SS | `make check-clock-top` on the final layout |
+| Skew, partition, registers and memory clock pins | 80 ps | 50.9 ps at SS | `make check-clock-partition` on the final layout |
+| Port registers from the mean arrival | 35 ps planned, 50 ps sign-off | partition 22.2 ps, top 14.4 ps | `check-clock-partition`, `check-clock-top` |
 | Partition utilization | 54% | 54.7% placed, within 2 points | `make check-floorplan` |
 | Top outline | 2:1, channels at most 12 um | 380.27 x 190.13 um, channels 11.77 um | `doc/plan.rst`, `runs/reduce_slice-second-pass.rst` |
-| Static drop, top, at sign-off's load | 2.0% | 3.51% VDD, 3.44% VSS at 269 mW | top sign-off, `runs/reduce_slice-drop.rst` |
-| Static drop, top's own share, 1.25 times the worse specified load | 17.5 mV (2.0% at the load) | 15.53 mV VDD, 15.17 mV VSS | `make check-ir-loads`, `runs/reduce_slice-drop.rst` |
-| Static drop, both levels, 1.25 times the worse specified load | 3% | 2.55% VDD, 2.50% VSS | `make check-ir-loads`, `runs/ir-loads.rst` |
-| Static drop, partition | 0.4% | 0.26% | partition sign-off |
+| Power of the slice on the workload, sign-off's load | none | 105.2 mW (268.9 mW at release 1.0) | top sign-off, `runs/clock-gating.rst` |
+| Static drop, top, at sign-off's load | 2.0% | 1.55% VDD, 1.04% VSS | top sign-off, `runs/clock-gating.rst` |
+| Static drop, partition, at sign-off's load | 0.4% | 0.26% VDD, 0.24% VSS | partition sign-off |
+| Static drop, top's own share, 1.25 times the worse specified load | 17.5 mV (2.0% at the load) | 18.08 mV VDD (miss), 12.10 mV VSS | `make check-ir-loads`, `runs/clock-gating.rst` |
+| Static drop, partition's own share, 1.25 times the worse specified load | 3.5 mV (0.4% at the load) | 2.67 mV VDD, 2.36 mV VSS | `make check-ir-loads` |
+| Static drop, both levels, 1.25 times the worse specified load | 3% | 2.96% VDD, 2.07% VSS | `make check-ir-loads` |
 | Scan chains | at most 24, longest within 10% of average | 24, longest 0.7% over | `make check-floorplan`, `make check-scan-final` |
-| SLVT cells | at most 35% | 3.1% over the slice | `make check-cells` |
-| Hold buffers | under 10% of cell area | 2.0% over the slice | `make check-cells` |
-| Acceptance: scan shift through all 24 chains of the final netlists | pass | pass | `make check-scan-final` in the release run |
-| Acceptance: memory self-test on the final netlist, from three random register states and from all ones | pass | pass at both levels | sign-off's gate-level item `final/test=bist`, `signoff-p10` and `signoff-t10` |
-| Hand-off constraints read back alone, worst setup and hold of every mode at SS, TT and FF | project's figures; sign-off's within 20 ps | equal to the project's; sign-off's within 7.9 ps | `make handoff`, `make check-handoff-signoff`, `handoff-02`, `runs/handoff.rst` |
+| SLVT cells | at most 35% | 4.0% over the slice | `make check-cells` |
+| Hold buffers | under 10% of cell area | 2.5% over the slice | `make check-cells` |
+| Acceptance: scan shift through all 24 chains of the final netlists | pass | RELEASE11_SCANSHORT | `make check-scan-final` in the release run |
+| Acceptance: memory self-test on the final netlist, from three random register states and from all ones | pass | pass at both levels | sign-off's gate-level item `final/test=bist` |
+| Hand-off constraints read back alone, worst setup and hold of every mode at SS, TT and FF | project's figures; sign-off's within 20 ps | RELEASE11_HANDOFFSHORT | `make handoff`, `make check-handoff-signoff` |
 
 Power, drop and the timing of paths through the SRAMs rest on the SRAMs'
 typical-only model and are estimates.
@@ -86,72 +94,65 @@ typical-only model and are estimates.
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`, `doc/protocol.rst`),
-  the review table (`doc/design_review.rst`) and the integration notes
-  (`doc/integration.rst`).
+  the review table with R1 to R18 (`doc/design_review.rst`) and the
+  integration notes (`doc/integration.rst`).
 - The whole RTL at full size with W = 3, the reference model and its
   arithmetic vectors, the self-checking testbench (twelve runs, coverage and
-  mutant bars met at both levels) and the two protocol models.
-- RTL freeze, from commit `3c77b4f`, with the outline derived again when the
-  top's memories were stood upright (`doc/plan.rst`).
+  mutant bars met at both levels) and the two protocol models. The
+  testbench, the reference model, the macro models and the vectors are
+  locked as they stand at release 1.0.
+- Revision 1.1: 76 memory clock gates and 9 register bank gates in each
+  partition, enabled from registers or at most two levels of logic after one, opened by
+  `scan_en` in shift. The bench's twelve runs pass unchanged (3.998 cycles,
+  24 cycles, 2,682 cycles). Unit tests count every gate's clock pulses
+  against the accesses, shift and reset cycles, and each is seen to fail on a
+  gate tied open or shut; the reset unit test covers R15 (`tests/README.rst`).
+  The memory clock pins fell from 204.8 to 43.1 mW (`runs/clock-gating.rst`).
+- The clock checks of both levels count the memory clock pins in the
+  insertion delay and the skew, and fail on a pin the clock does not reach
+  (`runs/clock-check-memory-pins.rst`).
+- Flat timing passes every mode at SS and FF. The miss of release 1.0 came
+  from the router's joint-input model at a gate fed by one signal and its
+  complement; the partition's ECO stage rebuilds such gates
+  (`runs/flat-capture.rst`).
 - Synthesis, equivalence, floorplans, power grids, scan, placement, clock
-  trees, routing, extraction and GDS of both levels.
-- The hand-off views of the slice from one target, `make handoff`: merged
-  GDS, abstract, Liberty at SS, TT and FF, both netlists, both SPEFs, both
-  chain files, and constraints of each mode and corner that source nothing.
-  Read back alone, the constraints give the project's worst setup and hold in
-  all twelve cases, and sign-off's within 7.9 ps (`runs/handoff.rst`).
-  `doc/integration.rst` lists every view with its target and path, and gives
-  the clock, reset, power, scan and self-test rules for the chip.
-- The partition's full sign-off (SIGNOFF PASS) and the top's full sign-off
-  with every check passed but the static drop. The release run of `make
-  signoff` on a fresh clone of commit `24cc66e` with an empty build folder
-  took 96 minutes, ran every own check and the hand-off, and matched the
-  README (`runs/release-1.0.rst`).
-- The top's static drop within its share: the top's own drop is 15.53 mV on
-  VDD and 15.17 mV on VSS at 1.25 times the workload, against 17.5 mV, with
-  the slice placed on a VDD bump at its origin, a rule for the chip in
-  `doc/integration.rst`. The drop was read from its maps, four grid changes
-  were built and judged, and the bump position was analysed at 32 positions,
-  the worst of which misses 3% (`runs/reduce_slice-drop.rst`).
-- The test program holds `rst_n` high and `trst_n` low in scan shift and
-  capture (`doc/interface.rst`), and both modes are constrained to match
-  (`runs/test-mode-reset.rst`).
-- Blocks are placed on the routing tracks in the floorplan, the grid is built
-  once, and the clock tree, global route and ECO stages run one script each
-  for both levels (`runs/flow-steps.rst`).
+  trees, routing, extraction and GDS of both levels, and both levels' full
+  sign-off (SIGNOFF PASS).
+- The hand-off views of the slice from one target, `make handoff`
+  (`doc/integration.rst`, `runs/handoff.rst`).
 - The project's own checks, each seen to fail on a bad input: scan shift
   through all 24 chains and the four-state reset check on the final
-  netlists, flat timing of the slice in every mode at SS and FF, clock
-  figures of both levels, static drop at both loads with each level's share,
-  cell use, floorplan and scan targets. All pass but flat timing of capture.
+  netlists, flat timing, clock figures of both levels, static drop at both
+  loads with each level's share, cell use, floorplan and scan targets. All
+  pass but the top's drop share on VDD.
 
-Open (the first and third are rows in `signoff/pending`):
-- `reduce_slice:ir`: sign-off counts each memory at the Liberty energy of
-  its clock pins (5.4 mW a 1R1W memory, 210 mW for the 39), where the
-  specification takes 2 mW (76 mW), and its `power.macro_mw` only adds to
-  that. At its load of 269 mW the top drops 3.51% on VDD and 3.44% on VSS,
-  over the top's share of 2.0%. The own check `make check-ir-loads` stands in
-  at the specified loads, and passes both the top's share and the
-  requirement of 3% with both levels added.
-- Flat timing of capture at SS misses by 14.0 ps (`flat-t05`). With
-  `trst_n` held at 0 the flat timer adds 27.7 ps for two inputs switching at
-  once at one gate on each partition's path from `bist_address_q[0]` to a
-  reorder buffer memory, and it leaves this out in func. Sign-off times the
-  partition alone, without the top's case values, and passes the path at
-  +27.0 ps. Which estimate holds is open (`runs/test-mode-reset.rst`).
+Open (the second is the row in `signoff/pending`):
+- The own drop check at the specified loads (`make check-ir-loads`) misses
+  the top's share on VDD: 18.08 mV against 17.5 mV at 1.25 times the
+  workload, while VSS reads 12.10 mV. At release 1.0 the two rails read 15.53
+  and 15.17 mV. The grids of both layouts have the same straps and via counts
+  within 2%, and the loads differ by under 1%, yet VDD rose and VSS fell by
+  about 2.5 to 3 mV. The worst point is the terminal of `u_partition1`, whose
+  position moved 0.8 um with the partition's height, and each partition's
+  load enters the top's solution as one instance; this sensitivity was not
+  traced. The sum over both levels stays within 3% (2.96%, with 0.25 mV to
+  spare). Sign-off's own drop check of the top, at its load, passes at 1.55%.
 - `duplicate`: a duplicated flit that arrives after the second release of
   its tag is summed (`runs/tag-reuse-hold.rst`). The interface requires
   members never to answer a read twice.
-- Eight mutants survive (slice 28 of 30 and 17 of 20, partition 29 of 30
-  and 18 of 20, over the bars). None of them shows at a port, and
-  `tb/README.rst` gives the reason for each, so none has a test.
+- Mutants: sign-off's draw leaves survivors at both levels (slice 28 of 30
+  and 18 of 20, partition 29 of 30 and 18 of 20, over the bars). None shows
+  at a port, and `tb/README.rst` gives the reason for each and names the unit
+  test that now catches the ones that only change when a memory is clocked.
+- The top's register banks are not gated (`doc/plan.rst`, "Clock gating").
+- The top's hold slack at sign-off is +4.9 ps, less than the +13.6 ps of
+  release 1.0, and flat setup at SS is +6.52 ps, on the enable of a reorder
+  buffer memory's read clock gate.
 - The levels still differ in four settings of the shared clock tree, global
-  route and ECO scripts: the self-test select free in every repair at the
-  top only, its port buffers held, its rows legalized before the first
-  repair, and its smaller ECO setup margin. They were kept so that both
-  layouts came out as before. The stage scripts still open with the same
-  few lines each, and the reorder buffer writes out its eight memory
-  collars.
+  route and ECO scripts (self-test select free in every repair at the top
+  only, its port buffers held, its rows legalized before the first repair,
+  and its smaller ECO setup margin). The hand-off views were read back only
+  by this project's timer.
 
 ## Building and testing
 
