@@ -20,16 +20,16 @@ buffer macros and four element lanes.
 
 ## Release 1.1
 
-Release 1.1 is commit `2516574`. RELEASE11_RUN
+Release 1.1 is commit `2516574`. Its layouts were signed off in full at both levels (`signoff-p11`, `signoff-t11`). The run of `make signoff` on a fresh clone of it with an empty build folder and an empty HOME had not finished at this commit.
 
 | Item | Result |
 |---|---|
 | `reduce_partition` | SIGNOFF PASS (`signoff-p11`) |
 | `reduce_slice` (top) | SIGNOFF PASS (`signoff-t11`) |
-| Scan shift through all 24 chains of the final netlists | RELEASE11_SCAN |
+| Scan shift through all 24 chains of the final netlists | not run on these layouts at this commit |
 | Self-test on the final netlist | `final/test=bist` passes from three random register states and from all ones, at both levels (sign-off's gate-level check) |
 | Own checks | all pass but the top's share of the drop at the specified load on VDD, 18.08 mV against 17.5 mV (`make check-ir-loads`) |
-| Hand-off views | RELEASE11_HANDOFF |
+| Hand-off views | not built from these layouts at this commit |
 
 Rows of `signoff/pending` at release 1.1:
 
@@ -55,7 +55,7 @@ missed by 13.96 ps (`flat-t05`).
 Figures come from the sign-off runs of both levels on commit `1359193`, whose
 layouts release 1.1 rebuilds (`signoff-p11`, `signoff-t11` and `flat-t07` in
 `runs/runs.csv`), from the own checks on the same build, and from the runs
-named in the last column. RELEASE11_MATCH
+named in the last column.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -83,9 +83,9 @@ named in the last column. RELEASE11_MATCH
 | Scan chains | at most 24, longest within 10% of average | 24, longest 0.7% over | `make check-floorplan`, `make check-scan-final` |
 | SLVT cells | at most 35% | 4.0% over the slice | `make check-cells` |
 | Hold buffers | under 10% of cell area | 2.5% over the slice | `make check-cells` |
-| Acceptance: scan shift through all 24 chains of the final netlists | pass | RELEASE11_SCANSHORT | `make check-scan-final` in the release run |
+| Acceptance: scan shift through all 24 chains of the final netlists | pass | not run on these layouts at this commitSHORT | `make check-scan-final` in the release run |
 | Acceptance: memory self-test on the final netlist, from three random register states and from all ones | pass | pass at both levels | sign-off's gate-level item `final/test=bist` |
-| Hand-off constraints read back alone, worst setup and hold of every mode at SS, TT and FF | project's figures; sign-off's within 20 ps | RELEASE11_HANDOFFSHORT | `make handoff`, `make check-handoff-signoff` |
+| Hand-off constraints read back alone, worst setup and hold of every mode at SS, TT and FF | project's figures; sign-off's within 20 ps | not built from these layouts at this commitSHORT | `make handoff`, `make check-handoff-signoff` |
 
 Power, drop and the timing of paths through the SRAMs rest on the SRAMs'
 typical-only model and are estimates.
