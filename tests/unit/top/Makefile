@@ -24,15 +24,15 @@ $(BUILD)/smoke/Vtb_slice_smoke: tb_slice_smoke.sv $(SLICE_RTL)
 # a copy given in REPLACED stands in for the RTL file of its name
 RESET_BUILD ?= $(BUILD)/reset
 REPLACED ?=
-RESET_RTL = $(filter-out $(ROOT)/rtl/$(notdir $(REPLACED)),$(SLICE_RTL)) $(REPLACED)
+TEST_RTL = $(filter-out $(ROOT)/rtl/$(notdir $(REPLACED)),$(SLICE_RTL)) $(REPLACED)
 
 .PHONY: reset reset-must-fail reset-status-kept reset-allocator-kept
 reset: $(RESET_BUILD)/Vtb_slice_reset
 	$(RESET_BUILD)/Vtb_slice_reset
 
-$(RESET_BUILD)/Vtb_slice_reset: tb_slice_reset.sv ../gates/gate_monitor.sv $(RESET_RTL)
+$(RESET_BUILD)/Vtb_slice_reset: tb_slice_reset.sv ../gates/gate_monitor.sv $(TEST_RTL)
 	mkdir -p $(RESET_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_slice_reset -Mdir $(RESET_BUILD) -j 1 $(RESET_RTL) ../gates/gate_monitor.sv tb_slice_reset.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_slice_reset -Mdir $(RESET_BUILD) -j 1 $(TEST_RTL) ../gates/gate_monitor.sv tb_slice_reset.sv
 
 # Copies in which rst_n leaves the self-test result or the tag allocator's head alone, each of
 # which the test must fail.
@@ -53,3 +53,35 @@ reset-allocator-kept:
 	test "$$(diff $(ROOT)/rtl/tag_allocator.sv $(BUILD)/$@/tag_allocator.sv | grep -c '^>')" -eq 1
 	! $(MAKE) --no-print-directory reset RESET_BUILD=$(BUILD)/$@ REPLACED=$(BUILD)/$@/tag_allocator.sv > $(BUILD)/$@/make.log 2>&1
 	grep '^MISS .*\(allocations\|tags\)' $(BUILD)/$@/make.log
+
+TABLES_BUILD ?= $(BUILD)/tables
+
+.PHONY: tables tables-must-fail table-b-read-always table-a-read-always
+tables: $(TABLES_BUILD)/Vtb_table_clocks
+	$(TABLES_BUILD)/Vtb_table_clocks
+
+$(TABLES_BUILD)/Vtb_table_clocks: tb_table_clocks.sv ../gates/gate_monitor.sv $(TEST_RTL)
+	mkdir -p $(TABLES_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_table_clocks -Mdir $(TABLES_BUILD) -j 1 $(TEST_RTL) ../gates/gate_monitor.sv tb_table_clocks.sv
+
+# Sign-off's surviving mutant 102 and its twin for table A, each a read space term of the
+# lookup's table enables stuck at 1. The pin monitors must see no miss while the table clock
+# misses against the required accesses.
+tables-must-fail: table-b-read-always table-a-read-always
+
+# name, space, table name
+define read_always
+$(1):
+	rm -rf $$(BUILD)/$(1) && mkdir -p $$(BUILD)/$(1)
+	sed "s/packet\[52:51\] == 2'b$(2)/1'b1/" $$(ROOT)/rtl/request_lookup.sv > $$(BUILD)/$(1)/request_lookup.sv
+	test "$$$$(diff $$(ROOT)/rtl/request_lookup.sv $$(BUILD)/$(1)/request_lookup.sv | grep -c '^>')" -eq 1
+	diff $$(ROOT)/rtl/request_lookup.sv $$(BUILD)/$(1)/request_lookup.sv | grep '^>'
+	! $$(MAKE) --no-print-directory tables TABLES_BUILD=$$(BUILD)/$(1) REPLACED=$$(BUILD)/$(1)/request_lookup.sv > $$(BUILD)/$(1)/make.log 2>&1
+	grep -m 3 '^MISS $(3) clock in cycle' $$(BUILD)/$(1)/make.log
+	grep '^MISS $(3): clock against the required accesses' $$(BUILD)/$(1)/make.log
+	! grep '^miss ' $$(BUILD)/$(1)/make.log
+	grep 'table clocks: FAIL' $$(BUILD)/$(1)/make.log
+endef
+
+$(eval $(call read_always,table-b-read-always,01,u_group_table_b))
+$(eval $(call read_always,table-a-read-always,00,u_group_table_a))
