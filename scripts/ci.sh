@@ -41,6 +41,8 @@ unit_tests() {
     check unit_gates_must_fail make -C tests/unit/gates must-fail
     check unit_slice_reset make -C tests/unit/top reset
     check unit_slice_reset_must_fail make -C tests/unit/top reset-must-fail
+    check unit_table_clocks make -C tests/unit/top tables
+    check unit_table_clocks_must_fail make -C tests/unit/top tables-must-fail
 }
 
 # The two levels' function checks are independent and most of their time is the simulator's
