@@ -29,9 +29,9 @@ run: $(OUT)/Vtb_bist $(OUT)/cells/Vtb_sync_and_gate
 	$(OUT)/cells/Vtb_sync_and_gate
 	$(OUT)/Vtb_bist
 
-$(OUT)/Vtb_bist: $(SOURCES)
+$(OUT)/Vtb_bist: $(SOURCES) ../tap/tap_host.svh
 	mkdir -p $(OUT)
-	verilator --binary --timing --timescale 1ns/1ps --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style -I../tap \
 	  --top-module tb_bist -Mdir $(OUT) $(SOURCES)
 
 CELL_SOURCES := \

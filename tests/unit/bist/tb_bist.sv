@@ -2,20 +2,12 @@ module tb_bist;
   import reduce_pkg::*;
 
   logic clk = 1'b0;
-  logic tck = 1'b0;
   logic rst_n = 1'b0;
-  logic trst_n = 1'b0;
-  logic tms = 1'b1;
-  logic tdi = 1'b0;
-  logic tdo;
   logic idle = 1'b1;
 
   always #0.5 clk = ~clk;
 
-  initial begin
-    #3.3;
-    forever #10 tck = ~tck;
-  end
+  `include "tap_host.svh"
 
   // core reset
   logic reset;
@@ -256,51 +248,12 @@ module tb_bist;
     if (status[0] && !done_before) done_cycle = cycle;
   end
 
-  // host drives on the falling edge and samples on the rising edge
-  task automatic tick(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    @(negedge tck);
-    tms = tms_value;
-    tdi = tdi_value;
-    @(posedge tck);
-    tdo_value = tdo;
-  endtask
-
-  task automatic shift_ir(input logic [3:0] value);
-    logic bit_out;
-    tick(1'b1, 1'b0, bit_out);
-    tick(1'b1, 1'b0, bit_out);
-    tick(1'b0, 1'b0, bit_out);
-    tick(1'b0, 1'b0, bit_out);
-    for (int i = 0; i < 4; i++) tick(i == 3, value[i], bit_out);
-    tick(1'b1, 1'b0, bit_out);
-    tick(1'b0, 1'b0, bit_out);
-  endtask
-
-  task automatic shift_dr(input int length, input logic [39:0] value, output logic [39:0] captured);
-    logic bit_out;
-    captured = '0;
-    tick(1'b1, 1'b0, bit_out);
-    tick(1'b0, 1'b0, bit_out);
-    tick(1'b0, 1'b0, bit_out);
-    for (int i = 0; i < length; i++) begin
-      tick(i == length - 1, value[i], bit_out);
-      captured[i] = bit_out;
-    end
-    tick(1'b1, 1'b0, bit_out);
-    tick(1'b0, 1'b0, bit_out);
-  endtask
-
   task automatic request_start;
     logic [39:0] unused;
     shift_ir(INSTRUCTION_BIST_CONTROL);
     shift_dr(1, 40'h1, unused);
     // let the start cross before done is polled
     repeat (20) @(posedge clk);
-  endtask
-
-  task automatic read_status(output logic [39:0] value);
-    shift_ir(INSTRUCTION_BIST_STATUS);
-    shift_dr(40, 40'h0, value);
   endtask
 
   task automatic clear_counts;
