@@ -12,12 +12,13 @@ $(BUILD)/Vtb_top_units: tb_top_units.sv $(RTL)
 
 SLICE_RTL := $(ROOT)/rtl/reduce_pkg.sv $(ROOT)/rtl/partition_pkg.sv $(ROOT)/sim/macros/*.sv $(ROOT)/sim/cells/*.sv \
              $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
+SLICE_BENCH := slice_bench.svh ../tap/tap_host.svh
 
 .PHONY: smoke
 smoke: $(BUILD)/smoke/Vtb_slice_smoke
 	$(BUILD)/smoke/Vtb_slice_smoke
 
-$(BUILD)/smoke/Vtb_slice_smoke: tb_slice_smoke.sv $(SLICE_RTL)
+$(BUILD)/smoke/Vtb_slice_smoke: tb_slice_smoke.sv slice_bench.svh $(SLICE_RTL)
 	mkdir -p $(BUILD)/smoke
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_slice_smoke -Mdir $(BUILD)/smoke -j 1 $(SLICE_RTL) tb_slice_smoke.sv
 
@@ -30,9 +31,9 @@ TEST_RTL = $(filter-out $(ROOT)/rtl/$(notdir $(REPLACED)),$(SLICE_RTL)) $(REPLAC
 reset: $(RESET_BUILD)/Vtb_slice_reset
 	$(RESET_BUILD)/Vtb_slice_reset
 
-$(RESET_BUILD)/Vtb_slice_reset: tb_slice_reset.sv ../gates/gate_monitor.sv $(TEST_RTL)
+$(RESET_BUILD)/Vtb_slice_reset: tb_slice_reset.sv $(SLICE_BENCH) ../gates/gate_monitor.sv $(TEST_RTL)
 	mkdir -p $(RESET_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_slice_reset -Mdir $(RESET_BUILD) -j 1 $(TEST_RTL) ../gates/gate_monitor.sv tb_slice_reset.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -I../tap --top-module tb_slice_reset -Mdir $(RESET_BUILD) -j 1 $(TEST_RTL) ../gates/gate_monitor.sv tb_slice_reset.sv
 
 # Copies in which rst_n leaves the self-test result or the tag allocator's head alone, each of
 # which the test must fail.
@@ -60,9 +61,9 @@ TABLES_BUILD ?= $(BUILD)/tables
 tables: $(TABLES_BUILD)/Vtb_table_clocks
 	$(TABLES_BUILD)/Vtb_table_clocks
 
-$(TABLES_BUILD)/Vtb_table_clocks: tb_table_clocks.sv ../gates/gate_monitor.sv $(TEST_RTL)
+$(TABLES_BUILD)/Vtb_table_clocks: tb_table_clocks.sv $(SLICE_BENCH) ../gates/gate_monitor.sv $(TEST_RTL)
 	mkdir -p $(TABLES_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_table_clocks -Mdir $(TABLES_BUILD) -j 1 $(TEST_RTL) ../gates/gate_monitor.sv tb_table_clocks.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -I../tap --top-module tb_table_clocks -Mdir $(TABLES_BUILD) -j 1 $(TEST_RTL) ../gates/gate_monitor.sv tb_table_clocks.sv
 
 # Sign-off's surviving mutant 102 and its twin for table A, each a read space term of the
 # lookup's table enables stuck at 1. The pin monitors must see no miss while the table clock

@@ -12,26 +12,10 @@ module tb_table_clocks #(
   localparam logic [47:0] ADDRESS = 48'h0000_4400_1000;
   localparam string TABLE_NAME [2] = '{"u_group_table_a", "u_group_table_b"};
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic tck = 1'b0;
-  logic trst_n = 1'b0;
-  logic tms = 1'b1;
-  logic tdi = 1'b0;
   logic scan_en = 1'b0;
-  int   cycle = 0;
-  int   errors = 0;
 
-  always #0.5 clk = !clk;
-
-  initial begin
-    #3.3;
-    forever #10 tck = !tck;
-  end
-
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-  end
+  `include "tap_host.svh"
+  `include "slice_bench.svh"
 
   task automatic check(input string name, input logic [63:0] seen, input logic [63:0] expected);
     if (seen !== expected) begin
@@ -41,70 +25,6 @@ module tb_table_clocks #(
       $display("ok   %s: %0d", name, seen);
     end
   endtask
-
-  logic                        rsp_valid [2];
-  logic [7:0]                  rsp_tag [2];
-  logic [1:0]                  rsp_member [2];
-  logic [FLIT_BITS-1:0]        rsp_data [2];
-  logic                        rsp_credit [2];
-  logic                        rrq_valid [2];
-  logic [7:0]                  rrq_tag [2];
-  logic [1:0]                  rrq_member [2];
-  logic [DESTINATION_BITS-1:0] rrq_destination [2];
-  logic [ADDRESS_BITS-1:0]     rrq_address [2];
-  logic                        rrq_credit [2];
-  logic                        req_valid = 1'b0;
-  logic [63:0]                 req_data = '0;
-  logic                        req_credit;
-  logic                        res_valid;
-  logic [FLIT_BITS-1:0]        res_data;
-  logic [63:0]                 res_info;
-  logic                        res_credit = 1'b0;
-  logic                        tdo;
-  logic [SCAN_CHAINS-1:0]      scan_out;
-
-  reduce_slice dut (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .rsp0_valid       (rsp_valid[0]),
-    .rsp0_tag         (rsp_tag[0]),
-    .rsp0_member      (rsp_member[0]),
-    .rsp0_data        (rsp_data[0]),
-    .rsp0_credit      (rsp_credit[0]),
-    .rsp1_valid       (rsp_valid[1]),
-    .rsp1_tag         (rsp_tag[1]),
-    .rsp1_member      (rsp_member[1]),
-    .rsp1_data        (rsp_data[1]),
-    .rsp1_credit      (rsp_credit[1]),
-    .rrq0_valid       (rrq_valid[0]),
-    .rrq0_tag         (rrq_tag[0]),
-    .rrq0_member      (rrq_member[0]),
-    .rrq0_destination (rrq_destination[0]),
-    .rrq0_address     (rrq_address[0]),
-    .rrq0_credit      (rrq_credit[0]),
-    .rrq1_valid       (rrq_valid[1]),
-    .rrq1_tag         (rrq_tag[1]),
-    .rrq1_member      (rrq_member[1]),
-    .rrq1_destination (rrq_destination[1]),
-    .rrq1_address     (rrq_address[1]),
-    .rrq1_credit      (rrq_credit[1]),
-    .req_valid        (req_valid),
-    .req_data         (req_data),
-    .req_credit       (req_credit),
-    .res_valid        (res_valid),
-    .res_data         (res_data),
-    .res_info         (res_info),
-    .res_credit       (res_credit),
-    .tck              (tck),
-    .trst_n           (trst_n),
-    .tms              (tms),
-    .tdi              (tdi),
-    .tdo              (tdo),
-    .test_mode        (1'b0),
-    .scan_en          (scan_en),
-    .scan_in          ('0),
-    .scan_out         (scan_out)
-  );
 
   // pin monitors, which agree with any enable the lookup drives
   gate_monitor #(.NAME("u_group_table.u_group_table_a.u_gate")) u_pins_a (
@@ -188,45 +108,6 @@ module tb_table_clocks #(
     end
   end
 
-  // host drives on the falling edge of tck and samples on the rising edge
-  task automatic tick(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    @(negedge tck);
-    tms = tms_value;
-    tdi = tdi_value;
-    @(posedge tck);
-    tdo_value = tdo;
-  endtask
-
-  task automatic shift_ir(input logic [3:0] value);
-    logic bit_out;
-    tick(1'b1, 1'b0, bit_out);
-    tick(1'b1, 1'b0, bit_out);
-    tick(1'b0, 1'b0, bit_out);
-    tick(1'b0, 1'b0, bit_out);
-    for (int i = 0; i < 4; i++) tick(i == 3, value[i], bit_out);
-    tick(1'b1, 1'b0, bit_out);
-    tick(1'b0, 1'b0, bit_out);
-  endtask
-
-  task automatic shift_dr(input int length, input logic [39:0] value, output logic [39:0] captured);
-    logic bit_out;
-    captured = '0;
-    tick(1'b1, 1'b0, bit_out);
-    tick(1'b0, 1'b0, bit_out);
-    tick(1'b0, 1'b0, bit_out);
-    for (int i = 0; i < length; i++) begin
-      tick(i == length - 1, value[i], bit_out);
-      captured[i] = bit_out;
-    end
-    tick(1'b1, 1'b0, bit_out);
-    tick(1'b0, 1'b0, bit_out);
-  endtask
-
-  task automatic read_status(output logic [39:0] value);
-    shift_ir(INSTRUCTION_BIST_STATUS);
-    shift_dr(40, 40'h0, value);
-  endtask
-
   // link partners
   // The crossbar returns each read-request credit when the read is seen and answers every
   // read 20 cycles later. The port logic returns each result credit at once.
@@ -296,16 +177,6 @@ module tb_table_clocks #(
         res_credit = 1'b1;
         result_credits_owed--;
       end
-    end
-  end
-
-  initial begin
-    for (int channel = 0; channel < 2; channel++) begin
-      rsp_valid[channel] = 1'b0;
-      rsp_tag[channel] = '0;
-      rsp_member[channel] = '0;
-      rsp_data[channel] = '0;
-      rrq_credit[channel] = 1'b0;
     end
   end
 
