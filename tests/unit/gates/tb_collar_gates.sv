@@ -29,65 +29,63 @@ module tb_collar_gates;
   // the top registers this with the bus, so at the collar it arrives with the address
   assign table_access = (bist_write | bist_read) & (bist_address < 7'd32);
 
-  // reorder buffer collar
-  logic        write_enable_128 = 1'b0;
-  logic [6:0]  write_address_128 = '0;
-  logic [63:0] write_data_128 = '0;
-  logic        read_enable_128 = 1'b0;
-  logic [6:0]  read_address_128 = '0;
-  logic [63:0] read_data_128;
-  logic        fail_128;
+  // reorder buffer collar of 128 words and result FIFO collar of 64 words
+  localparam int    DEPTH [2] = '{128, 64};
+  localparam string COLLAR_NAME [2] = '{"u_collar_128", "u_collar_64"};
 
-  memory_collar_1r1w #(.DEPTH(128), .WIDTH(64)) u_collar_128 (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .write_enable  (write_enable_128),
-    .write_address (write_address_128),
-    .write_data    (write_data_128),
-    .read_enable   (read_enable_128),
-    .read_address  (read_address_128),
-    .read_data     (read_data_128),
-    .bist_select   (bist_select),
-    .bist_write    (bist_write),
-    .bist_read     (bist_read),
-    .bist_address  (bist_address),
-    .bist_invert   (bist_invert),
-    .bist_checker  (bist_checker),
-    .bist_clear    (bist_clear),
-    .bist_final    (bist_final),
-    .fail          (fail_128)
-  );
+  logic        write_enable [2] = '{1'b0, 1'b0};
+  logic [6:0]  write_address [2] = '{7'd0, 7'd0};
+  logic [63:0] write_data [2] = '{64'd0, 64'd0};
+  logic        read_enable [2] = '{1'b0, 1'b0};
+  logic [6:0]  read_address [2] = '{7'd0, 7'd0};
+  logic [63:0] read_data [2];
+  logic        collar_fail [2];
 
-  // result FIFO collar
-  logic        write_enable_64 = 1'b0;
-  logic [5:0]  write_address_64 = '0;
-  logic [63:0] write_data_64 = '0;
-  logic        read_enable_64 = 1'b0;
-  logic [5:0]  read_address_64 = '0;
-  logic [63:0] read_data_64;
-  logic        fail_64;
+  for (genvar index = 0; index < 2; index++) begin : g_collar
+    localparam int BITS = $clog2(DEPTH[index]);
 
-  memory_collar_1r1w #(.DEPTH(64), .WIDTH(64)) u_collar_64 (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .write_enable  (write_enable_64),
-    .write_address (write_address_64),
-    .write_data    (write_data_64),
-    .read_enable   (read_enable_64),
-    .read_address  (read_address_64),
-    .read_data     (read_data_64),
-    .bist_select   (bist_select),
-    .bist_write    (bist_write),
-    .bist_read     (bist_read),
-    .bist_address  (bist_address),
-    .bist_invert   (bist_invert),
-    .bist_checker  (bist_checker),
-    .bist_clear    (bist_clear),
-    .bist_final    (bist_final),
-    .fail          (fail_64)
-  );
+    memory_collar_1r1w #(.DEPTH(DEPTH[index]), .WIDTH(64)) u_collar (
+      .clk           (clk),
+      .reset         (reset),
+      .scan_en       (scan_en),
+      .write_enable  (write_enable[index]),
+      .write_address (write_address[index][BITS-1:0]),
+      .write_data    (write_data[index]),
+      .read_enable   (read_enable[index]),
+      .read_address  (read_address[index][BITS-1:0]),
+      .read_data     (read_data[index]),
+      .bist_select   (bist_select),
+      .bist_write    (bist_write),
+      .bist_read     (bist_read),
+      .bist_address  (bist_address),
+      .bist_invert   (bist_invert),
+      .bist_checker  (bist_checker),
+      .bist_clear    (bist_clear),
+      .bist_final    (bist_final),
+      .fail          (collar_fail[index])
+    );
+
+    gate_monitor #(.NAME({COLLAR_NAME[index], ".u_write_gate"})) u_write (
+      .clk (clk), .gated_clk (u_collar.u_write_gate.gated_clk),
+      .strobe (u_collar.g_macro.u_sram.u_macro.wen_in),
+      .scan_en (scan_en), .reset (reset), .bist_select (bist_select));
+    gate_monitor #(.NAME({COLLAR_NAME[index], ".u_read_gate"})) u_read (
+      .clk (clk), .gated_clk (u_collar.u_read_gate.gated_clk),
+      .strobe (u_collar.g_macro.u_sram.u_macro.ren_in),
+      .scan_en (scan_en), .reset (reset), .bist_select (bist_select));
+
+    // the self-test bus reaches the 64-word macro below address 64 only
+    always @(posedge clk) begin
+      if (u_collar.g_macro.u_sram.u_macro.wen_in !==
+          (bist_select ? bist_write && bist_address < DEPTH[index] : write_enable[index])) begin
+        fail($sformatf("%0d-word write enable pin", DEPTH[index]));
+      end
+      if (u_collar.g_macro.u_sram.u_macro.ren_in !==
+          (bist_select ? bist_read && bist_address < DEPTH[index] : read_enable[index])) begin
+        fail($sformatf("%0d-word read enable pin", DEPTH[index]));
+      end
+    end
+  end
 
   // group table collar
   logic        table_enable = 1'b0;
@@ -118,102 +116,63 @@ module tb_collar_gates;
     .fail         (table_fail)
   );
 
-  // gated clocks against the macro enable pins
-  gate_monitor #(.NAME("u_collar_128.u_write_gate")) u_write_128 (
-    .clk (clk), .gated_clk (u_collar_128.u_write_gate.gated_clk),
-    .strobe (u_collar_128.g_macro.u_sram.u_macro.wen_in),
-    .scan_en (scan_en), .reset (reset), .bist_select (bist_select));
-  gate_monitor #(.NAME("u_collar_128.u_read_gate")) u_read_128 (
-    .clk (clk), .gated_clk (u_collar_128.u_read_gate.gated_clk),
-    .strobe (u_collar_128.g_macro.u_sram.u_macro.ren_in),
-    .scan_en (scan_en), .reset (reset), .bist_select (bist_select));
-  gate_monitor #(.NAME("u_collar_64.u_write_gate")) u_write_64 (
-    .clk (clk), .gated_clk (u_collar_64.u_write_gate.gated_clk),
-    .strobe (u_collar_64.g_macro.u_sram.u_macro.wen_in),
-    .scan_en (scan_en), .reset (reset), .bist_select (bist_select));
-  gate_monitor #(.NAME("u_collar_64.u_read_gate")) u_read_64 (
-    .clk (clk), .gated_clk (u_collar_64.u_read_gate.gated_clk),
-    .strobe (u_collar_64.g_macro.u_sram.u_macro.ren_in),
-    .scan_en (scan_en), .reset (reset), .bist_select (bist_select));
   gate_monitor #(.NAME("u_collar_table.u_gate")) u_table_gate (
     .clk (clk), .gated_clk (u_collar_table.u_gate.gated_clk),
     .strobe (u_collar_table.u_sram.u_macro.ce_in),
     .scan_en (scan_en), .reset (reset), .bist_select (bist_select));
 
-  // the macro enable pins against the enables that the collars must present
   always @(posedge clk) begin
-    if (u_collar_128.g_macro.u_sram.u_macro.wen_in !== (bist_select ? bist_write : write_enable_128)) begin
-      fail("128-word write enable pin");
-    end
-    if (u_collar_128.g_macro.u_sram.u_macro.ren_in !== (bist_select ? bist_read : read_enable_128)) begin
-      fail("128-word read enable pin");
-    end
-    if (u_collar_64.g_macro.u_sram.u_macro.wen_in !== (bist_select ? bist_write && bist_address < 7'd64 : write_enable_64)) begin
-      fail("64-word write enable pin");
-    end
-    if (u_collar_64.g_macro.u_sram.u_macro.ren_in !== (bist_select ? bist_read && bist_address < 7'd64 : read_enable_64)) begin
-      fail("64-word read enable pin");
-    end
     if (u_collar_table.u_sram.u_macro.ce_in !== (bist_select ? (bist_write || bist_read) && bist_address < 7'd32 : table_enable)) begin
       fail("group table enable pin");
     end
   end
 
   // memory models for the functional reads
-  logic [63:0] memory_128 [128];
-  logic [63:0] memory_64 [64];
+  logic [63:0] memory [2][128];
   logic [45:0] memory_table [32];
-  bit          known_128 [128];
-  bit          known_64 [64];
+  bit          known [2][128];
   bit          known_table [32];
 
   task automatic forget_contents();
-    foreach (known_128[index]) known_128[index] = 1'b0;
-    foreach (known_64[index]) known_64[index] = 1'b0;
+    foreach (known[collar, address]) known[collar][address] = 1'b0;
     foreach (known_table[index]) known_table[index] = 1'b0;
   endtask
 
   // one cycle of functional accesses at a given rate in percent, with the read data checked
   // after the edge; a read of the address being written is moved to the next address
   task automatic functional_cycle(input int rate);
-    bit          check_128;
-    bit          check_64;
+    bit          check [2];
     bit          check_table;
-    logic [63:0] expected_128;
-    logic [63:0] expected_64;
+    logic [63:0] expected [2];
     logic [45:0] expected_table;
 
-    write_enable_128 = $urandom_range(99) < rate;
-    write_address_128 = 7'($urandom);
-    write_data_128 = {$urandom, $urandom};
-    read_enable_128 = $urandom_range(99) < rate;
-    read_address_128 = 7'($urandom);
-    if (write_enable_128 && read_address_128 == write_address_128) read_address_128++;
-    write_enable_64 = $urandom_range(99) < rate;
-    write_address_64 = 6'($urandom);
-    write_data_64 = {$urandom, $urandom};
-    read_enable_64 = $urandom_range(99) < rate;
-    read_address_64 = 6'($urandom);
-    if (write_enable_64 && read_address_64 == write_address_64) read_address_64++;
+    for (int collar = 0; collar < 2; collar++) begin
+      write_enable[collar] = $urandom_range(99) < rate;
+      write_address[collar] = 7'($urandom % DEPTH[collar]);
+      write_data[collar] = {$urandom, $urandom};
+      read_enable[collar] = $urandom_range(99) < rate;
+      read_address[collar] = 7'($urandom % DEPTH[collar]);
+      if (write_enable[collar] && read_address[collar] == write_address[collar]) begin
+        read_address[collar] = 7'((read_address[collar] + 1) % DEPTH[collar]);
+      end
+    end
     table_enable = $urandom_range(99) < rate;
     table_write = $urandom_range(1);
     table_address = 5'($urandom);
     table_write_data = {14'($urandom), $urandom};
 
-    check_128 = !bist_select && read_enable_128 && known_128[read_address_128];
-    expected_128 = memory_128[read_address_128];
-    check_64 = !bist_select && read_enable_64 && known_64[read_address_64];
-    expected_64 = memory_64[read_address_64];
+    for (int collar = 0; collar < 2; collar++) begin
+      check[collar] = !bist_select && read_enable[collar] && known[collar][read_address[collar]];
+      expected[collar] = memory[collar][read_address[collar]];
+    end
     check_table = !bist_select && table_enable && !table_write && known_table[table_address];
     expected_table = memory_table[table_address];
     if (!bist_select) begin
-      if (write_enable_128) begin
-        memory_128[write_address_128] = write_data_128;
-        known_128[write_address_128] = 1'b1;
-      end
-      if (write_enable_64) begin
-        memory_64[write_address_64] = write_data_64;
-        known_64[write_address_64] = 1'b1;
+      for (int collar = 0; collar < 2; collar++) begin
+        if (write_enable[collar]) begin
+          memory[collar][write_address[collar]] = write_data[collar];
+          known[collar][write_address[collar]] = 1'b1;
+        end
       end
       if (table_enable && table_write) begin
         memory_table[table_address] = table_write_data;
@@ -222,13 +181,13 @@ module tb_collar_gates;
     end
 
     @(negedge clk);
-    if (check_128) begin
-      reads_checked++;
-      if (read_data_128 !== expected_128) fail($sformatf("128-word read %h, expected %h", read_data_128, expected_128));
-    end
-    if (check_64) begin
-      reads_checked++;
-      if (read_data_64 !== expected_64) fail($sformatf("64-word read %h, expected %h", read_data_64, expected_64));
+    for (int collar = 0; collar < 2; collar++) begin
+      if (check[collar]) begin
+        reads_checked++;
+        if (read_data[collar] !== expected[collar]) begin
+          fail($sformatf("%0d-word read %h, expected %h", DEPTH[collar], read_data[collar], expected[collar]));
+        end
+      end
     end
     if (check_table) begin
       reads_checked++;
@@ -237,10 +196,8 @@ module tb_collar_gates;
   endtask
 
   task automatic quiet_cycle();
-    write_enable_128 = 1'b0;
-    read_enable_128 = 1'b0;
-    write_enable_64 = 1'b0;
-    read_enable_64 = 1'b0;
+    write_enable = '{1'b0, 1'b0};
+    read_enable = '{1'b0, 1'b0};
     table_enable = 1'b0;
     @(negedge clk);
   endtask
@@ -260,8 +217,8 @@ module tb_collar_gates;
   endtask
 
   task automatic check_fail_flags(input string name, input logic expected);
-    if (fail_128 !== expected || fail_64 !== expected || table_fail !== expected) begin
-      fail($sformatf("%s: fail flags %b%b%b", name, fail_128, fail_64, table_fail));
+    if (collar_fail[0] !== expected || collar_fail[1] !== expected || table_fail !== expected) begin
+      fail($sformatf("%s: fail flags %b%b%b", name, collar_fail[0], collar_fail[1], table_fail));
     end
   endtask
 
@@ -313,10 +270,10 @@ module tb_collar_gates;
     repeat (4) quiet_cycle();
 
     misses = errors;
-    misses += u_write_128.report(1'b1);
-    misses += u_read_128.report(1'b1);
-    misses += u_write_64.report(1'b1);
-    misses += u_read_64.report(1'b1);
+    misses += g_collar[0].u_write.report(1'b1);
+    misses += g_collar[0].u_read.report(1'b1);
+    misses += g_collar[1].u_write.report(1'b1);
+    misses += g_collar[1].u_read.report(1'b1);
     misses += u_table_gate.report(1'b1);
     $display("functional reads checked: %0d", reads_checked);
     if (reads_checked < 1000) begin
