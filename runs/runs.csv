@@ -78,3 +78,7 @@ slack-p02,reduce_partition,signoff,26.9,0,14.2,not run,not run,not run
 signoff-p11,reduce_partition,signoff,35.4,0,13.2,not run,0,5339
 signoff-t11,reduce_slice,signoff,48.5,0,4.9,not run,0,47173
 flat-t07,reduce_slice,flat,6.52,0,12.42,not run,not run,not run
+signoff-p12,reduce_partition,signoff,35.4,0,13.2,not run,0,5339
+signoff-t12,reduce_slice,signoff,48.5,0,4.9,not run,0,47173
+flat-t08,reduce_slice,flat,6.52,0,12.42,not run,not run,not run
+handoff-03,reduce_slice,handoff,39.1,not run,10.8,not run,not run,not run

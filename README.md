@@ -20,16 +20,16 @@ buffer macros and four element lanes.
 
 ## Release 1.1
 
-Release 1.1 is commit `2516574`. Its layouts were signed off in full at both levels (`signoff-p11`, `signoff-t11`). The run of `make signoff` on a fresh clone of it with an empty build folder and an empty HOME had not finished at this commit.
+Release 1.1 is commit `2516574`. `make signoff` ran once on a fresh clone of it with an empty build folder and an empty HOME, in 74 minutes, and every figure came out as in the table below (`runs/release-1.1.rst`). Its final DEFs are byte for byte those that `signoff-p11` and `signoff-t11` signed off.
 
 | Item | Result |
 |---|---|
-| `reduce_partition` | SIGNOFF PASS (`signoff-p11`) |
-| `reduce_slice` (top) | SIGNOFF PASS (`signoff-t11`) |
-| Scan shift through all 24 chains of the final netlists | not run on these layouts at this commit |
+| `reduce_partition` | SIGNOFF PASS (`signoff-p12`) |
+| `reduce_slice` (top) | SIGNOFF PASS (`signoff-t12`) |
+| Scan shift through all 24 chains of the final netlists | pass, 41,855 bits compared at `scan_out`, 0 errors (`make check-scan-final`) |
 | Self-test on the final netlist | `final/test=bist` passes from three random register states and from all ones, at both levels (sign-off's gate-level check) |
 | Own checks | all pass but the top's share of the drop at the specified load on VDD, 18.08 mV against 17.5 mV (`make check-ir-loads`) |
-| Hand-off views | not built from these layouts at this commit |
+| Hand-off views | 23 files from `make handoff`, listed in `doc/integration.rst`; constraints read back equal to the project's and within 9.8 ps of sign-off (`handoff-03`) |
 
 Rows of `signoff/pending` at release 1.1:
 
@@ -52,10 +52,12 @@ missed by 13.96 ps (`flat-t05`).
 
 ## Targets and results
 
-Figures come from the sign-off runs of both levels on commit `1359193`, whose
-layouts release 1.1 rebuilds (`signoff-p11`, `signoff-t11` and `flat-t07` in
-`runs/runs.csv`), from the own checks on the same build, and from the runs
-named in the last column.
+Figures come from the release run, `make signoff` on a fresh clone of commit
+`2516574` with an empty build folder (`signoff-p12`, `signoff-t12`,
+`flat-t08` and `handoff-03` in `runs/runs.csv`), and from the runs named in
+the last column. It gave the same figures as the sign-off runs of the same
+layouts on commit `1359193` (`signoff-p11`, `signoff-t11`, `flat-t07`).
+Later commits change tests and documents only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -83,9 +85,9 @@ named in the last column.
 | Scan chains | at most 24, longest within 10% of average | 24, longest 0.7% over | `make check-floorplan`, `make check-scan-final` |
 | SLVT cells | at most 35% | 4.0% over the slice | `make check-cells` |
 | Hold buffers | under 10% of cell area | 2.5% over the slice | `make check-cells` |
-| Acceptance: scan shift through all 24 chains of the final netlists | pass | not run on these layouts at this commitSHORT | `make check-scan-final` in the release run |
+| Acceptance: scan shift through all 24 chains of the final netlists | pass | pass, 41,855 bits | `make check-scan-final` in the release run |
 | Acceptance: memory self-test on the final netlist, from three random register states and from all ones | pass | pass at both levels | sign-off's gate-level item `final/test=bist` |
-| Hand-off constraints read back alone, worst setup and hold of every mode at SS, TT and FF | project's figures; sign-off's within 20 ps | not built from these layouts at this commitSHORT | `make handoff`, `make check-handoff-signoff` |
+| Hand-off constraints read back alone, worst setup and hold of every mode at SS, TT and FF | project's figures; sign-off's within 20 ps | equal to the project's; sign-off's within 9.8 ps (setup) and 5.9 ps (hold) | `make handoff`, `make check-handoff-signoff` |
 
 Power, drop and the timing of paths through the SRAMs rest on the SRAMs'
 typical-only model and are estimates.
@@ -117,7 +119,9 @@ Closed:
   (`runs/flat-capture.rst`).
 - Synthesis, equivalence, floorplans, power grids, scan, placement, clock
   trees, routing, extraction and GDS of both levels, and both levels' full
-  sign-off (SIGNOFF PASS).
+  sign-off (SIGNOFF PASS). The release run of `make signoff` on a fresh clone
+  of commit `2516574` took 74 minutes, ran every own check and the hand-off,
+  and matched the README (`runs/release-1.1.rst`).
 - The hand-off views of the slice from one target, `make handoff`
   (`doc/integration.rst`, `runs/handoff.rst`).
 - The project's own checks, each seen to fail on a bad input: scan shift
@@ -148,6 +152,13 @@ Open (the second is the row in `signoff/pending`):
 - The top's hold slack at sign-off is +4.9 ps, less than the +13.6 ps of
   release 1.0, and flat setup at SS is +6.52 ps, on the enable of a reorder
   buffer memory's read clock gate.
+- Weaknesses that the unit tests showed and that were left as they are: the
+  group tables' self-test access in range comes from the top's bus register
+  and no RTL assertion compares it with the collar's own range check (the
+  slice's table clock and reset tests do); the valid and credit outputs clear
+  at the first `clk` edge of an asynchronous `rst_n`, not at its fall; the
+  gated hold and result registers keep stale data after a reset until their
+  next load.
 - The levels still differ in four settings of the shared clock tree, global
   route and ECO scripts (self-test select free in every repair at the top
   only, its port buffers held, its rows legalized before the first repair,
@@ -162,10 +173,10 @@ levels, the partition's flow through global placement with its equivalence
 check, the floorplan check and the early sign-off of both levels, and ends
 with a line `ci: N passed, N failed`. The function checks of the two levels
 run side by side with six jobs each, beside the unit tests and the layout
-checks. On a fresh clone of commit `50b0c09` with an empty HOME it passed
-all 15 checks in 16 minutes 50 seconds (19 minutes 24 seconds at commit
-`1d03284`, which first ran them side by side), against 49 minutes with the
-function checks one after the other.
+checks. On a fresh clone of commit `8d2e158` with an empty HOME it passed
+all 21 checks in 14 minutes 49 seconds, while the release run's top sign-off
+shared the machine (17 minutes 10 seconds for 19 checks at commit `1359193`'s
+tree, beside a partition sign-off).
 
 | Target | What it does |
 |---|---|
