@@ -163,7 +163,8 @@ Open (the second is the row in `signoff/pending`):
   route and ECO scripts (self-test select free in every repair at the top
   only, its port buffers held, its rows legalized before the first repair,
   and its smaller ECO setup margin). The hand-off views were read back only
-  by this project's timer.
+  by this project's timer. The slice's reset and table clock unit tests still
+  repeat their link-partner model and request task.
 
 ## Building and testing
 
