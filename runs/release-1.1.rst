@@ -78,15 +78,16 @@ at TT and FF).
 Open at the release
 -------------------
 
-The one row of ``signoff/pending``, ``duplicate``, is the listed testbench
+At the run, the one row of ``signoff/pending``, ``duplicate``, was the listed testbench
 miss: a copy of a flit that arrives after the second release of its tag is
 summed, and the interface requires members never to answer a read twice.
 
-Outside the pending list: the project's drop check at the specified loads
-misses the top's share on VDD (18.08 mV against 17.5 mV at 1.25 times the
-workload), while its sum over both levels stays within 3% (2.96%). Mutants
-survive at both levels over the bars (``tb/README.rst``). The top's register
-banks are not gated.
+The project's drop check at the specified loads misses the top's share on
+VDD (18.08 mV against 17.5 mV at 1.25 times the workload), while its sum over
+both levels stays within 3% (2.96%). It is a row of ``signoff/pending``,
+``check-ir-loads``, added after this run, since every miss of a project's
+own check stands there with its figure. Mutants survive at both levels over
+the bars (``tb/README.rst``). The top's register banks are not gated.
 
 Not run
 -------

@@ -35,6 +35,7 @@ Rows of `signoff/pending` at release 1.1:
 
 | Row | Figure | Cause |
 |---|---|---|
+| `check-ir-loads` (added after the release run) | `make check-ir-loads` fails: the top's own VDD drop is 18.08 mV against its 17.5 mV share at 1.25 times the workload, the sum over both levels 2.96% | not yet traced (see Status) |
 | `duplicate` | `+test=duplicate` fails (outside the twelve signed-off runs) | a copy of a flit that arrives after the second release of its tag is summed; the hold that closes it lowers the rate below one result in four cycles, and the interface requires members never to answer a read twice |
 
 The row `reduce_slice:ir` of release 1.0 is gone: the top's drop now meets its
@@ -130,8 +131,8 @@ Closed:
   loads with each level's share, cell use, floorplan and scan targets. All
   pass but the top's drop share on VDD.
 
-Open (the second is the row in `signoff/pending`):
-- The own drop check at the specified loads (`make check-ir-loads`) misses
+Open (the first two are the rows of `signoff/pending`):
+- `check-ir-loads`: the own drop check at the specified loads (`make check-ir-loads`) misses
   the top's share on VDD: 18.08 mV against 17.5 mV at 1.25 times the
   workload, while VSS reads 12.10 mV. At release 1.0 the two rails read 15.53
   and 15.17 mV. The grids of both layouts have the same straps and via counts
