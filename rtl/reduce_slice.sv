@@ -130,6 +130,7 @@ module reduce_slice
   request_input u_request_input (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .req_valid      (req_valid),
     .req_data       (req_data),
     .req_credit     (req_credit),
@@ -186,6 +187,7 @@ module reduce_slice
   request_lookup u_lookup (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .packet_valid       (packet_valid),
     .packet             (packet),
     .lookup_ready       (lookup_ready),
@@ -350,6 +352,7 @@ module reduce_slice
   tag_tracker u_tag_tracker (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .rsp0_valid        (rsp0_valid),
     .rsp0_tag          (rsp0_tag),
     .rsp0_member       (rsp0_member),
@@ -594,6 +597,7 @@ module reduce_slice
   result_output u_result_output (
     .clk                   (clk),
     .reset                 (reset),
+    .scan_en               (scan_en),
     .reply_push            (reply_push),
     .reply_info            (reply_info),
     .reply_data            (reply_data),

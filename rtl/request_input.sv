@@ -3,6 +3,7 @@ module request_input
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // request pins
   input  logic        req_valid,
@@ -69,9 +70,18 @@ module request_input
   // request FIFO, kept from overflowing by the request credits
   assign dequeue = count != '0 && !quiet && !hold_requests && lookup_ready;
 
-  always_ff @(posedge clk) begin
-    if (input_valid) begin
-      entries[write_pointer] <= input_data;
+  for (genvar entry = 0; entry < REQUEST_CREDITS; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entries_gate (
+      .clk       (clk),
+      .enable    (input_valid && write_pointer == POINTER_BITS'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= input_data;
     end
   end
 

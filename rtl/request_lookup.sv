@@ -3,6 +3,7 @@ module request_lookup
 (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        scan_en,
 
   // from the request FIFO
   input  logic                        packet_valid,
@@ -148,10 +149,17 @@ module request_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (command_valid) begin
-      access_packet <= command_packet;
-    end
+  logic access_packet_clk;
+
+  clock_gate u_access_packet_gate (
+    .clk       (clk),
+    .enable    (command_valid),
+    .scan_en   (scan_en),
+    .gated_clk (access_packet_clk)
+  );
+
+  always_ff @(posedge access_packet_clk) begin
+    access_packet <= command_packet;
   end
 
   assign access_opcode = access_packet[63:62];
@@ -208,9 +216,18 @@ module request_lookup
   end
 
   // hold buffer
-  always_ff @(posedge clk) begin
-    if (access_valid) begin
-      hold[hold_write_pointer] <= '{access_kind, access_packet[61:0], access_mask, access_payload};
+  for (genvar entry = 0; entry < HOLD_DEPTH; entry++) begin : g_hold
+    logic hold_clk;
+
+    clock_gate u_hold_gate (
+      .clk       (clk),
+      .enable    (access_valid && hold_write_pointer == 2'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold[entry] <= '{access_kind, access_packet[61:0], access_mask, access_payload};
     end
   end
 

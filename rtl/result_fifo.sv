@@ -55,11 +55,18 @@ module result_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int partition = 0; partition < PARTITION_COUNT; partition++) begin
-      if (result_valid[partition]) begin
-        input_data[partition] <= result_data[SLICE_BITS*partition +: SLICE_BITS];
-      end
+  for (genvar partition = 0; partition < PARTITION_COUNT; partition++) begin : g_input
+    logic input_clk;
+
+    clock_gate u_input_data_gate (
+      .clk       (clk),
+      .enable    (result_valid[partition]),
+      .scan_en   (scan_en),
+      .gated_clk (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      input_data[partition] <= result_data[SLICE_BITS*partition +: SLICE_BITS];
     end
   end
 
@@ -67,9 +74,23 @@ module result_fifo
   assign data_write = input_valid[0];
 
   // tag queue in pick order, which is also result order
-  always_ff @(posedge clk) begin
-    if (pick_valid) begin
-      tags[tag_write_pointer] <= pick_tag;
+  // two entries to a gate, since a tag holds only seven bits
+  for (genvar pair = 0; pair < RESULT_FIFO_DEPTH / 2; pair++) begin : g_tag_pair
+    logic tag_clk;
+
+    clock_gate u_tags_gate (
+      .clk       (clk),
+      .enable    (pick_valid && tag_write_pointer[RESULT_FIFO_BITS-1:1] == (RESULT_FIFO_BITS-1)'(pair)),
+      .scan_en   (scan_en),
+      .gated_clk (tag_clk)
+    );
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      always_ff @(posedge tag_clk) begin
+        if (tag_write_pointer[0] == 1'(slot)) begin
+          tags[2 * pair + slot] <= pick_tag;
+        end
+      end
     end
   end
 

@@ -3,6 +3,7 @@ module result_output
 (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
 
   // replies from the lookup, in request order
   input  logic                 reply_push,
@@ -219,24 +220,37 @@ module result_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      release_tag <= stage_tag;
-      case (stage_source)
-        2'(SOURCE_RESULT): begin
-          res_data <= result_data;
-          res_info <= metadata_data;
-        end
-        2'(SOURCE_ERROR): begin
-          res_data <= '0;
-          res_info <= metadata_data;
-        end
-        default: begin
-          res_data <= {{(FLIT_BITS - 47){1'b0}}, reply_datas[reply_read_pointer]};
-          res_info <= reply_infos[reply_read_pointer];
-        end
-      endcase
-    end
+  logic res_data_clk;
+  logic res_info_clk;
+
+  clock_gate u_res_data_gate (
+    .clk       (clk),
+    .enable    (stage_valid),
+    .scan_en   (scan_en),
+    .gated_clk (res_data_clk)
+  );
+
+  clock_gate u_res_info_gate (
+    .clk       (clk),
+    .enable    (stage_valid),
+    .scan_en   (scan_en),
+    .gated_clk (res_info_clk)
+  );
+
+  always_ff @(posedge res_data_clk) begin
+    case (stage_source)
+      2'(SOURCE_RESULT): res_data <= result_data;
+      2'(SOURCE_ERROR): res_data <= '0;
+      default: res_data <= {{(FLIT_BITS - 47){1'b0}}, reply_datas[reply_read_pointer]};
+    endcase
+  end
+
+  always_ff @(posedge res_info_clk) begin
+    release_tag <= stage_tag;
+    case (stage_source)
+      2'(SOURCE_RESULT), 2'(SOURCE_ERROR): res_info <= metadata_data;
+      default: res_info <= reply_infos[reply_read_pointer];
+    endcase
   end
 
   assign empty = reply_count == '0 && error_count == '0 && !stage_valid;

@@ -3,6 +3,7 @@ module tag_allocator
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   input  logic                take,
   output logic                ready,
@@ -64,9 +65,23 @@ module tag_allocator
   // released tags behind the head, written on every offered release because
   // the slot at the write pointer is always empty. Only push moves the
   // pointer, which keeps the release checks out of the 128 entry enables.
-  always_ff @(posedge clk) begin
-    if (offer) begin
-      entry[write_pointer] <= give_tag;
+  // two entries to a gate, since an entry holds only seven bits
+  for (genvar pair = 0; pair < TAG_COUNT / 2; pair++) begin : g_entry_pair
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (offer && write_pointer[TAG_BITS-1:1] == (TAG_BITS-1)'(pair)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      always_ff @(posedge entry_clk) begin
+        if (write_pointer[0] == 1'(slot)) begin
+          entry[2 * pair + slot] <= give_tag;
+        end
+      end
     end
   end
 

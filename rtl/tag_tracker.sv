@@ -3,6 +3,7 @@ module tag_tracker
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
 
   // response headers from the pins
   input  logic                    rsp0_valid,
@@ -176,6 +177,7 @@ module tag_tracker
   tag_allocator u_allocator (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .take            (alloc_take),
     .ready           (alloc_ready),
     .tag             (alloc_tag),

@@ -1,6 +1,6 @@
 ROOT := ../../..
 BUILD := $(ROOT)/build/top/unit
-RTL := $(addprefix $(ROOT)/rtl/,reduce_pkg.sv credit_return.sv credit_counter.sv request_input.sv result_output.sv)
+RTL := $(ROOT)/sim/cells/ICGx1_ASAP7_75t_R.sv $(addprefix $(ROOT)/rtl/,reduce_pkg.sv clock_gate.sv credit_return.sv credit_counter.sv request_input.sv result_output.sv)
 
 .PHONY: test
 test: $(BUILD)/Vtb_top_units

@@ -41,6 +41,7 @@ module tb_top_units;
   request_input u_request_input (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (1'b0),
     .req_valid      (req_valid),
     .req_data       (req_data),
     .req_credit     (req_credit),
@@ -92,6 +93,7 @@ module tb_top_units;
   result_output u_result_output (
     .clk                   (clk),
     .reset                 (reset),
+    .scan_en               (1'b0),
     .reply_push            (reply_push),
     .reply_info            (reply_info),
     .reply_data            (reply_data),

@@ -4,6 +4,8 @@ SEED ?= 1
 
 SOURCES := \
 	$(ROOT)/rtl/reduce_pkg.sv \
+	$(ROOT)/sim/cells/ICGx1_ASAP7_75t_R.sv \
+	$(ROOT)/rtl/clock_gate.sv \
 	$(ROOT)/rtl/tag_first.sv \
 	$(ROOT)/rtl/tag_picker.sv \
 	$(ROOT)/rtl/tag_allocator.sv \

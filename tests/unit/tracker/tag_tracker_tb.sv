@@ -12,6 +12,7 @@ module tag_tracker_tb;
 
   logic                    clk = 1'b0;
   logic                    reset = 1'b1;
+  logic                    scan_en = 1'b0;
   logic                    rsp0_valid = 1'b0;
   logic [7:0]              rsp0_tag = '0;
   logic [1:0]              rsp0_member = '0;
