@@ -172,8 +172,9 @@ The last column names the testbench run (``+test=`` argument of
      - serious
      - A bank's gate is enabled by its load enable or its reset, so a bank
        that is reset is clocked in every reset cycle. No bank with a reset is
-       gated in this revision. The gated banks (the lanes' hold registers and
-       the partition's result register) have no reset.
+       gated. The gated banks (the lanes' hold registers, the partition's
+       result register and the top's banks of ``plan.rst``, section "Clock
+       gating") have no reset.
      - Unit test ``unit/top reset`` (done cleared and all 39 fail flags set
        after ``rst_n``, 128 distinct tags after a reset in traffic), the
        gate counts of ``unit/gates``, ``make check-x-reset-placed``

@@ -369,12 +369,54 @@ clock power in the release 1.0 power table is at least 0.15 mW. In each
 partition these are the four lanes' first and second hold registers (32 bits
 each, loaded once a result), and the 64-bit result register is gated with
 them, which gives nine gates of 32 to 64 registers. The member masks and every
-bank on the one-cycle pick loop stay ungated (R17). The top's one candidate,
-its 320 result output registers (0.4 mW, loaded once a result), stays ungated
-in this revision, since the top's tree is built tap by tap and gives a gated
-net no tree of its own unless the net is listed, which was not tried. Every ``clk`` register resets synchronously, so a gated bank that is
-reset must be clocked in every reset cycle (R15); none of the gated banks has a
-reset.
+bank on the one-cycle pick loop stay ungated (R17).
+
+The top gates the banks below, chosen from sign-off's power instance table of
+release 1.1 (``signoff-t11``, internal power of the top's own registers at TT
+on the sustained workload). Rows that are written separately take a gate each,
+and a gate clocks at least eight registers, so the two tag queues, whose
+entries hold seven bits, take one gate for each pair of entries. A gated
+register has no load multiplexer, because its gate alone decides when it
+loads.
+
+==========================================  =========  =====  ==============================================  =========
+Bank                                        Registers  Gates  Enable                                          Clock, mW
+==========================================  =========  =====  ==============================================  =========
+Tag allocator free list                     896        64     release offered, write pointer at the pair      0.997
+Lookup hold buffer                          456        3      table access, write pointer at the entry        0.528
+Result FIFO tag queue                       448        32     pick, tag write pointer at the pair             0.498
+Result output register and release tag      327        2      stage valid                                     0.406
+Result FIFO input registers                 256        4      the partition's result valid                    0.316
+Request FIFO                                256        4      input valid, write pointer at the entry         0.293
+Lookup access packet                        64         1      command valid                                   0.079
+Total                                       2703       110                                                    3.117
+==========================================  =========  =====  ==============================================  =========
+
+Each enable leaves a register or one AND of a register and a pointer decode.
+The partitions' result valid outputs come straight from their result
+registers. Synthesis of the top gives at least 414 ps of slack at every gate's
+enable pin (commit 23f6b33).
+
+The remaining candidates of the table stay ungated:
+
+==========================================  =========  ======================================================
+Bank                                        Registers  Reason
+==========================================  =========  ======================================================
+Member masks, expected and missing          2048       on the pick loop (R17)
+Tag states, picked, busy and generation     384        on the pick loop (R17)
+Read issue queues, address, destinations    352        pushed by the lookup's dispatch, several levels deep
+Read request output registers               136        loaded in nearly every cycle, eight reads a result
+Reply queue                                 222        pushed by the dispatch, through the head select
+Metadata write register                     71         loaded by the dispatch, several levels deep
+Command register                            114        loaded by the dequeue, behind the lookup's occupancy
+Request input register                      64         enabled by the request pin, not by a register
+==========================================  =========  ======================================================
+
+The top's tree stage builds its trees on the trunk tap nets that it lists, and
+the nets behind the 110 bank gates, with 14 to 256 registers each, have not
+yet been through it. Every ``clk`` register resets synchronously, so a gated
+bank that is reset must be clocked in every reset cycle (R15). None of the
+gated banks has a reset.
 
 Each memory gate stands beside its macro's clock pin and replaces the leaf
 buffer that drove that pin, so it is fed from a net of the tree chosen to bring

@@ -149,7 +149,11 @@ Open (the first two are the rows of `signoff/pending`):
   and 18 of 20, partition 29 of 30 and 18 of 20, over the bars). None shows
   at a port, and `tb/README.rst` gives the reason for each and names the unit
   test that now catches the ones that only change when a memory is clocked.
-- The top's register banks are not gated (`doc/plan.rst`, "Clock gating").
+- Revision 1.2: 110 gates on the top's register banks (2,703 registers) are
+  in the RTL (`doc/plan.rst`, "Clock gating"). The bench's twelve runs pass
+  unchanged. The top's tree stage has not yet built trees behind them, the
+  power they save is not yet measured, and unit tests that count their
+  pulses are still to be written.
 - The top's hold slack at sign-off is +4.9 ps, less than the +13.6 ps of
   release 1.0, and flat setup at SS is +6.52 ps, on the enable of a reorder
   buffer memory's read clock gate.
