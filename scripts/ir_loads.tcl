@@ -80,6 +80,49 @@ if {$step eq "power"} {
 } else {
     read_liberty $lib_dir/fakeram_64x20.lib
 }
+
+proc read_draw {file} {
+    if {![file exists $file]} {
+        fail "no $file"
+    }
+    set channel [open $file]
+    set points {}
+    while {[gets $channel line] >= 0} {
+        if {[llength $line] != 4 || ![string is double [lindex $line 3]]} {
+            fail "line not understood in $file: $line"
+        }
+        lappend points $line
+    }
+    close $channel
+    if {$points eq {}} {
+        fail "no draw points in $file"
+    }
+    return $points
+}
+
+# Loads that stand for a partition's draw on its supply pins, one master a net, read before the
+# layout, since the timer keeps no cell of a master made later.
+if {$level eq "reduce_slice" && $step eq "drop"} {
+    set load_lef $run_dir/drop/$level/loads.lef
+    file mkdir [file dirname $load_lef]
+    set channel [open $load_lef w]
+    puts $channel "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+    foreach net {VDD VSS} {
+        set draw_points($net) [read_draw $run_dir/drop/reduce_partition/$net.draw]
+        set layers [lsort -unique [lmap point $draw_points($net) {lindex $point 0}]]
+        if {[llength $layers] != 1} {
+            fail "draw points of $net on layers $layers"
+        }
+        puts $channel "MACRO ir_load_$net\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 0.024 BY 0.024 ;"
+        puts $channel "  PIN $net\n    DIRECTION INOUT ;\n    USE [expr {$net eq "VDD" ? "POWER" : "GROUND"}] ;"
+        puts $channel "    PORT\n      LAYER $layers ;\n        RECT 0 0 0.024 0.024 ;\n    END\n  END $net"
+        puts $channel "END ir_load_$net"
+        set draw_layer($net) $layers
+    }
+    puts $channel "END LIBRARY"
+    close $channel
+    read_lef $load_lef
+}
 read_def $inputs/$level.def
 set block [ord::get_db_block]
 
@@ -277,10 +320,13 @@ set channel [open $instance_file]
 set instance_w [dict create {*}[read $channel]]
 close $channel
 set load_sum 0.0
+set partition_w {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] getName] eq "reduce_partition"} {
         set watts [total_w [dict get $partition_power $name]]
+        dict set partition_w $name [expr {$load_factor * $load_scale * $watts}]
+        set watts 0.0
     } elseif {[dict exists $instance_w $name]} {
         set watts [dict get $instance_w $name]
     } else {
@@ -292,6 +338,57 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $instance_w] != [llength [$block getInsts]]} {
     fail "$instance_file gives [dict size $instance_w] instances of the layout's [llength [$block getInsts]]"
+}
+
+# The solver puts a block's whole current into one node that it ties to each pin shape at the
+# height of the block's terminal (write_pg_spice shows it), which at the top crowds each
+# partition's current into one row of its supply straps. Each partition's power goes instead
+# to small loads on its straps, at the points and in the shares that the partition's own
+# solution draws from them.
+if {$level eq "reduce_slice"} {
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    foreach net {VDD VSS} {
+        set points $draw_points($net)
+        set master [[ord::get_db] findMaster ir_load_$net]
+        set half [expr {[$master getWidth] / 2}]
+        set total_a 0.0
+        foreach point $points {
+            set total_a [expr {$total_a + [lindex $point 3]}]
+        }
+        set partition_figures [read_figures $run_dir/drop/reduce_partition/drops.txt]
+        if {![dict exists $partition_figures draw_a $net]} {
+            fail "no $net draw current in the partition's figures"
+        }
+        set solved_a [dict get $partition_figures draw_a $net]
+        if {abs($total_a - $solved_a) > 0.005 * $solved_a} {
+            fail [format "draw points of %s give %.3f mA, the partition's solution %.3f mA" $net \
+                [expr {1e3 * $total_a}] [expr {1e3 * $solved_a}]]
+        }
+        set supply_net [$block findNet $net]
+        foreach partition $partitions {
+            set inst [$block findInst $partition]
+            if {[$inst getOrient] ne "R0"} {
+                fail "$partition is placed [$inst getOrient], and its draw points are taken unturned"
+            }
+            lassign [$inst getOrigin] origin_x origin_y
+            set index 0
+            foreach point $points {
+                lassign $point - x y amps
+                set load [odb::dbInst_create $block $master ir_load_${partition}_${net}_$index]
+                $load setOrigin [expr {$origin_x + round($x * $dbu) - $half}] [expr {$origin_y + round($y * $dbu) - $half}]
+                $load setPlacementStatus FIRM
+                [$load findITerm $net] connect $supply_net
+                set_pdnsim_inst_power -inst [$load getName] \
+                    -power [expr {[dict get $partition_w $partition] * $amps / $total_a}]
+                incr index
+            }
+        }
+        puts [format "ir-loads: each partition's %s load on %d points of its %s straps, %.2f mA drawn in its own solution" \
+            $net [llength $points] $draw_layer($net) [expr {1e3 * $total_a}]]
+    }
+    dict for {partition watts} $partition_w {
+        set load_sum [expr {$load_sum + $watts}]
+    }
 }
 puts [format "ir-loads: %s load on the grid %.2f mW" $level [expr {1e3 * $load_sum}]]
 
@@ -337,13 +434,73 @@ if {$level eq "reduce_slice"} {
     }
 }
 
+# The current that the partition draws at each point of its supply pins is the sum over the wire
+# pieces that leave the pins' layer there, from the solver's list of wire currents.
+proc write_draw {net drop_dir expected_a} {
+    set block [ord::get_db_block]
+    set layers {}
+    foreach bpin [[$block findBTerm $net] getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend layers [[$box getTechLayer] getName]
+        }
+    }
+    set layers [lsort -unique $layers]
+    if {[llength $layers] != 1} {
+        fail "$net pins on layers $layers"
+    }
+    set file $drop_dir/$net.currents.csv
+    if {![file exists $file]} {
+        fail "the solver wrote no currents of $net"
+    }
+    set channel [open $file]
+    gets $channel
+    array set draw {}
+    while {[gets $channel line] >= 0} {
+        set fields [split $line ,]
+        if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 6]]} {
+            fail "line not understood in $file: $line"
+        }
+        lassign $fields layer0 x0 y0 layer1 x1 y1 amps
+        if {($layer0 eq $layers) == ($layer1 eq $layers)} {
+            continue
+        }
+        set point [expr {$layer0 eq $layers ? "$x0 $y0" : "$x1 $y1"}]
+        if {![info exists draw($point)]} {
+            set draw($point) 0.0
+        }
+        set draw($point) [expr {$draw($point) + $amps}]
+    }
+    close $channel
+    set total_a 0.0
+    set channel [open $drop_dir/$net.draw.new w]
+    foreach point [lsort [array names draw]] {
+        set amps $draw($point)
+        puts $channel [list $layers {*}$point $amps]
+        set total_a [expr {$total_a + $amps}]
+    }
+    close $channel
+    if {abs($total_a - $expected_a) > 0.005 * $expected_a} {
+        fail [format "%s draw points give %.3f mA of the partition's %.3f mA" $net [expr {1e3 * $total_a}] \
+            [expr {1e3 * $expected_a}]]
+    }
+    file rename -force $drop_dir/$net.draw.new $drop_dir/$net.draw
+    puts [format "ir-loads: reduce_partition %s draws %.2f mA at %d points of its %s pins" $net \
+        [expr {1e3 * $total_a}] [array size draw] $layers]
+    return $total_a
+}
+
 set drops {}
 foreach net {VDD VSS} {
     if {$level eq "reduce_slice"} {
         set source_args [list -vsrc $drop_dir/$net.sources]
     }
     file delete $drop_dir/$net.voltage.csv
-    analyze_power_grid -net $net {*}$source_args -voltage_file $drop_dir/$net.voltage.csv \
+    set current_args {}
+    if {$level eq "reduce_partition"} {
+        set current_args [list -enable_em -em_outfile $drop_dir/$net.currents.csv]
+        file delete $drop_dir/$net.currents.csv
+    }
+    analyze_power_grid -net $net {*}$source_args {*}$current_args -voltage_file $drop_dir/$net.voltage.csv \
         -error_file $drop_dir/$net.errors.rpt
     if {![file exists $drop_dir/$net.voltage.csv]} {
         fail "the solver wrote no voltages of $net"
@@ -374,6 +531,7 @@ foreach net {VDD VSS} {
     set own_worst_at {}
     set points 0
     set partition_drop {}
+    set partition_drop_at {}
     while {[gets $voltages line] >= 0} {
         set fields [split $line ,]
         if {[llength $fields] != 6} {
@@ -385,9 +543,12 @@ foreach net {VDD VSS} {
             set worst $drop
             set worst_at [list $inst $x $y]
         }
+        # a partition's loads stand for its pins
+        regexp "^ir_load_(\\w+)_${net}_\\d+\$" $inst - inst
         if {$inst in $partitions} {
             if {![dict exists $partition_drop $inst] || $drop > [dict get $partition_drop $inst]} {
                 dict set partition_drop $inst $drop
+                dict set partition_drop_at $inst [list $x $y]
             }
         } elseif {$drop > $own_worst} {
             set own_worst $drop
@@ -399,7 +560,16 @@ foreach net {VDD VSS} {
     if {$points == 0} {
         fail "no voltages of $net in $drop_dir/$net.voltage.csv"
     }
+    if {$level eq "reduce_slice"} {
+        dict for {partition at} $partition_drop_at {
+            puts [format "ir-loads: reduce_slice %s worst drop at %s's pins %.2f mV at %s" $net $partition \
+                [expr {1e3 * [dict get $partition_drop $partition]}] $at]
+        }
+    }
     dict set drops $net [dict create worst $worst at $worst_at partitions $partition_drop]
+    if {$level eq "reduce_partition"} {
+        dict set draw_a $net [write_draw $net $drop_dir [expr {$load_sum / $supply}]]
+    }
     puts [format "ir-loads: %s %s worst drop %.2f mV (%.2f%%) at %s" $level $net [expr {1e3 * $worst}] \
         [expr {100 * $worst / $supply}] $worst_at]
     if {$level eq "reduce_slice"} {
@@ -407,7 +577,11 @@ foreach net {VDD VSS} {
             [expr {1e3 * $own_worst}] $own_worst_at]
     }
 }
-write_figures $drop_dir/drops.txt [dict create load $worse scope $scope load_w [dict get $load_w $worse] drops $drops]
+set figures [dict create load $worse scope $scope load_w [dict get $load_w $worse] drops $drops]
+if {$level eq "reduce_partition"} {
+    dict set figures draw_a $draw_a
+}
+write_figures $drop_dir/drops.txt $figures
 if {$level eq "reduce_partition"} {
     exit 0
 }

@@ -65,8 +65,8 @@ $(IR_LOADS_DIR)/drop/reduce_partition/drops.txt: $(IR_LOADS_POWER)
 $(IR_LOADS_DIR)/drop/reduce_slice/drops.txt: $(IR_LOADS_DIR)/drop/reduce_partition/drops.txt
 	$(call ir_loads_step,$(IR_LOADS_DIR),reduce_slice,drop,,$(@D)/drop.log,1)
 
-# On the last run's inputs and activity, each must fail: the layouts at four times the load, and
-# a top activity that lacks one net of the layout.
+# On the last run's inputs and activity, each must fail: the layouts at four times the load, a
+# top activity that lacks one net of the layout, and a partition draw without its largest point.
 IR_LOADS_BAD_DIR = $(CHECKS_DIR)/ir_loads_bad
 check-ir-loads-bad:
 	rm -rf $(IR_LOADS_BAD_DIR) && mkdir -p $(IR_LOADS_BAD_DIR)/activity/workload
@@ -81,6 +81,13 @@ check-ir-loads-bad:
 	$(call ir_loads_step,$(IR_LOADS_BAD_DIR),reduce_partition,drop,,$(IR_LOADS_BAD_DIR)/drop/reduce_partition/drop.log,4)
 	! ( $(call ir_loads_step,$(IR_LOADS_BAD_DIR),reduce_slice,drop,,$(IR_LOADS_BAD_DIR)/drop/reduce_slice/drop.log,4) )
 	grep 'ir-loads: FAIL VDD worst drop' $(IR_LOADS_BAD_DIR)/drop/reduce_slice/drop.log
+	rm -rf $(IR_LOADS_BAD_DIR)/draw && mkdir -p $(IR_LOADS_BAD_DIR)/draw/drop/reduce_partition
+	ln -s $(abspath $(IR_LOADS_BAD_DIR))/inputs $(abspath $(IR_LOADS_BAD_DIR))/power $(IR_LOADS_BAD_DIR)/draw/
+	cp $(IR_LOADS_DIR)/drop/reduce_partition/drops.txt $(IR_LOADS_DIR)/drop/reduce_partition/VSS.draw \
+		$(IR_LOADS_BAD_DIR)/draw/drop/reduce_partition/
+	sort -g -r -k 4 $(IR_LOADS_DIR)/drop/reduce_partition/VDD.draw | tail -n +2 > $(IR_LOADS_BAD_DIR)/draw/drop/reduce_partition/VDD.draw
+	! ( $(call ir_loads_step,$(IR_LOADS_BAD_DIR)/draw,reduce_slice,drop,,$(IR_LOADS_BAD_DIR)/draw/drop/reduce_slice/drop.log,1) )
+	grep 'ir-loads: FAIL draw points of VDD give' $(IR_LOADS_BAD_DIR)/draw/drop/reduce_slice/drop.log
 
 # The top's drop with the chip's bump grid at other positions against the slice, on the inputs,
 # power and partition drop of the last check-ir-loads run. An origin X_Y places a VDD bump X um
