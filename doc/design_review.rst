@@ -7,7 +7,8 @@ shown with a concrete failing case and checked against the plan, which was then
 corrected. A second reading of the corrected plan added the cases S1 to S4, and the
 protocol models (``protocol.rst``) added M1. The gated clocks of revision 1.1
 (``plan.rst``, section "Clock gating") were read the same way and gave R15 to
-R18.
+R18. R19 and R20 came from tracing a change of the project's drop check
+between releases 1.0 and 1.1 (``runs/ir-partition-draw.rst``).
 The last column names the testbench run (``+test=`` argument of
 ``tb/tb_reduce_slice.sv``) or the flow run that covers each one.
 
@@ -202,3 +203,24 @@ The last column names the testbench run (``+test=`` argument of
        hold at every sink of ``clk``, memory clock pins included.
      - ``make check-clock-partition`` and ``check-clock-top``, which report
        the memory clock pins with the registers (``runs/clock-check-memory-pins.rst``)
+   * - R19
+     - The top's drop check handed each partition's current to the solver as
+       one load, which the solver ties to each supply pin at the height of the
+       partition's terminal. Each pin took 2.7 mA at one point, and the drop
+       at the partitions moved by 2.5 to 3 mV when the partition's height
+       changed by 1.6 um. The plan read that crowding as the place where the
+       partitions draw their current.
+     - serious
+     - The partition's current enters the top's solution at the points of its
+       pins, and in the shares, that its own solution draws from them.
+     - ``make check-ir-loads`` and ``check-ir-loads-bad``
+   * - R20
+     - A partition's M5 strap that falls in a macro's keep-out meets no row,
+       so the rows that end at the keep-out were fed over up to 4 um of M2
+       rail. Clock gates and repair buffers placed at such row ends raised
+       the partition's drop from 2.33 to 2.67 mV.
+     - minor
+     - The partition's M5 straps of each rail stand 2.16 um apart, so every
+       row end lies within 2.16 um of a strap of each rail wherever the macros
+       stand.
+     - ``make check-ir-loads`` (the partition's share)

@@ -529,10 +529,15 @@ wider straps need 0.5 to 1.0 um of spacing. Each bump is modeled across its
 16 um pad on the straps of its rail rather than as a point
 (``scripts/bump_sources.py``). The drop was estimated on the first floorplan
 (``runs/ir-estimate.rst``) and is judged on the final layouts
-(``runs/reduce_slice-drop.rst``). The drop peaks where the partitions draw
-their current, along the middle of their supply straps, so the slice is
-placed with a VDD bump on its origin, which puts a row of bumps of both rails
-along that line (``doc/integration.rst``).
+(``runs/reduce_slice-drop.rst``). Each partition's current enters the top's
+solution at the points of its M5 pins, and in the shares, that the
+partition's own solution draws from them (R19, ``runs/ir-partition-draw.rst``).
+Sign-off's drop check of the top reads its worst at the partitions'
+terminals, in the middle of their supply straps, so the slice is placed with a
+VDD bump on its origin, which puts a row of bumps of both rails along that
+line (``doc/integration.rst``). Inside a partition the M5 straps of each rail
+stand 2.16 um apart, so that every row end beside a macro's keep-out lies
+within 2.16 um of a strap of each rail (R20).
 
 Cell use limits
 ---------------

@@ -57,32 +57,13 @@ proc core_area_at {core_width} {
 
 # core width: two pairs of macros whose pin edges face each other at least, and wide enough that the
 # 2:1 slice around four partitions leaves its north and south strips the height they need
-# A VDD strap that runs in the keep-out beside a macro meets no row there and loses its vias down
-# to the rails, so the core also widens until the keep-outs that face the east pair's channel and
-# the column west of it hold no VDD strap.
 set pair_width [expr {2 * $macro_width + $rob_channel}]
-proc vdd_strap_between {left right} {
-    global core_margin strap_offset strap_pitch strap_width
-    set margin [expr {$strap_width / 2 + 0.05}]
-    # the grid puts VSS at the offset and VDD half a pitch further
-    set origin [expr {$core_margin + $strap_offset + $strap_pitch / 2}]
-    set strap [expr {$origin + ceil(($left - $margin - $origin) / $strap_pitch) * $strap_pitch}]
-    expr {$strap <= $right + $margin}
-}
-proc east_pair_clear {core_width} {
-    global core_margin pair_width macro_width rob_channel site_width halo_x
-    set west_x [snap_down [expr {$core_margin + $core_width - $pair_width}] $site_width]
-    set east_x [snap_up [expr {$west_x + $macro_width + $rob_channel}] $site_width]
-    expr {![vdd_strap_between [expr {$west_x - $halo_x}] $west_x]
-        && ![vdd_strap_between [expr {$west_x + $macro_width}] [expr {$west_x + $macro_width + $halo_x}]]
-        && ![vdd_strap_between [expr {$east_x - $halo_x}] $east_x]}
-}
 set core_width [snap_up [expr {2 * $pair_width + 2 * $halo_x}] $site_width]
 while 1 {
     set die_width [expr {$core_width + 2 * $core_margin}]
     set die_height [expr {[core_area_at $core_width] / $core_width + 2 * $core_margin}]
     set slice_width [expr {4 * $die_width + 5 * $slice_channel_limit + 2 * $slice_margin}]
-    if {$slice_width / 2 - 2 * $slice_margin - $die_height >= $slice_strips && [east_pair_clear $core_width]} {
+    if {$slice_width / 2 - 2 * $slice_margin - $die_height >= $slice_strips} {
         break
     }
     set core_width [expr {$core_width + $site_width}]

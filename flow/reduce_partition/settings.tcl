@@ -21,7 +21,7 @@ set tap_distance 25
 
 # power grid
 set strap_width 0.12
-set strap_pitch 4.32
+set strap_pitch 2.16
 set strap_offset 1.08
 
 # placement
