@@ -82,9 +82,18 @@ dict for {name count} $tap_loads {
 }
 
 # The tree below each tap is balanced against the partition's insertion delay from its view,
-# and the trees against each other. The test clock gets a tree of its own.
+# and the trees against each other. The test clock gets a tree of its own, and so does each
+# bank's gated clock, which the builder leaves unbuffered unless it is listed.
 set tree_nets [lmap net $taps {$net getName}]
 lappend tree_nets [[[$block findBTerm tck] getNet] getName]
+set bank_gates 0
+foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && ![is_memory_gate $inst]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        incr bank_gates
+    }
+}
+puts "cts: $bank_gates bank clock gates get trees of their own"
 clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx12f_ASAP7_75t_L -max_skew 20 -max_slew 60
