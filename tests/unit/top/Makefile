@@ -12,7 +12,7 @@ $(BUILD)/Vtb_top_units: tb_top_units.sv $(RTL)
 
 SLICE_RTL := $(ROOT)/rtl/reduce_pkg.sv $(ROOT)/rtl/partition_pkg.sv $(ROOT)/sim/macros/*.sv $(ROOT)/sim/cells/*.sv \
              $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
-SLICE_BENCH := slice_bench.svh ../tap/tap_host.svh
+SLICE_BENCH := slice_bench.svh link_partners.svh ../tap/tap_host.svh
 
 .PHONY: smoke
 smoke: $(BUILD)/smoke/Vtb_slice_smoke

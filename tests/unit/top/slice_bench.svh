@@ -82,3 +82,11 @@
       rrq_credit[channel] = 1'b0;
     end
   end
+
+  // rst_n is asserted between edges, as an asynchronous source would
+  task automatic pulse_reset(input int cycles);
+    @(negedge clk);
+    #0.2 rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #0.3 rst_n = 1'b1;
+  endtask

@@ -54,34 +54,7 @@ module tb_slice_reset;
     end
   end
 
-  // rst_n is asserted between edges, as an asynchronous source would
-  task automatic pulse_reset(input int cycles);
-    @(negedge clk);
-    #0.2 rst_n = 1'b0;
-    repeat (cycles) @(posedge clk);
-    #0.3 rst_n = 1'b1;
-  endtask
-
-  // link partners, reset with the slice
-  // The crossbar returns each read-request credit a few cycles after the read and answers the
-  // reads while answer_reads is set. The port logic returns each result credit at once.
-  typedef struct {
-    logic [7:0] tag;
-    logic [1:0] member;
-    int         due;
-  } read_t;
-
-  read_t      pending_reads [2][$];
-  int         request_credits = 0;
-  int         response_credits [2] = '{0, 0};
-  int         read_credits_owed [2] = '{0, 0};
-  int         result_credits_owed = 0;
-  int         grant_cycle = -1;
-  bit         answer_reads = 1'b0;
-  int         reads_seen = 0;
-  int         flits_sent = 0;
-  int         results_seen = 0;
-  int         replies_seen = 0;
+  `include "link_partners.svh"
 
   // outputs are registers, so they are low from the first edge that sees rst_n low
   logic reset_before = 1'b0;
@@ -97,30 +70,6 @@ module tb_slice_reset;
         $display("cycle %0d, rst_n just fallen: res %b rrq %b%b req_credit %b rsp_credit %b%b", cycle, res_valid,
                  rrq_valid[0], rrq_valid[1], req_credit, rsp_credit[0], rsp_credit[1]);
       end
-      request_credits <= 0;
-      response_credits <= '{0, 0};
-      read_credits_owed <= '{0, 0};
-      result_credits_owed <= 0;
-      pending_reads[0].delete();
-      pending_reads[1].delete();
-      grant_cycle <= cycle + 12;
-    end else begin
-      if (req_credit) request_credits <= request_credits + 1;
-      for (int channel = 0; channel < 2; channel++) begin
-        if (rsp_credit[channel]) response_credits[channel] <= response_credits[channel] + 1;
-        if (rrq_valid[channel]) begin
-          automatic read_t entry;
-          entry.tag = rrq_tag[channel];
-          entry.member = rrq_member[channel];
-          entry.due = cycle + 20;
-          pending_reads[channel].push_back(entry);
-          reads_seen++;
-        end
-      end
-      if (res_valid) begin
-        if (res_info[63:62] == KIND_RESULT) results_seen++;
-        if (res_info[63:62] == KIND_REPLY) replies_seen++;
-      end
     end
   end
 
@@ -130,53 +79,6 @@ module tb_slice_reset;
                cycle, res_valid, rrq_valid[0], rrq_valid[1], req_credit, rsp_credit[0], rsp_credit[1]);
       errors++;
     end
-  endtask
-
-  // partners drive between edges
-  always @(negedge clk) begin
-    for (int channel = 0; channel < 2; channel++) begin
-      rrq_credit[channel] = 1'b0;
-      rsp_valid[channel] = 1'b0;
-    end
-    res_credit = 1'b0;
-    if (rst_n) begin
-      if (cycle == grant_cycle) begin
-        read_credits_owed = '{16, 16};
-        result_credits_owed = 16;
-      end
-      for (int channel = 0; channel < 2; channel++) begin
-        if (rrq_valid[channel]) read_credits_owed[channel]++;
-        if (read_credits_owed[channel] > 0 && cycle >= grant_cycle) begin
-          rrq_credit[channel] = 1'b1;
-          read_credits_owed[channel]--;
-        end
-        if (answer_reads && pending_reads[channel].size() > 0 && pending_reads[channel][0].due <= cycle
-            && response_credits[channel] > 0) begin
-          automatic read_t entry = pending_reads[channel].pop_front();
-          rsp_valid[channel] = 1'b1;
-          rsp_tag[channel] = entry.tag;
-          rsp_member[channel] = entry.member;
-          rsp_data[channel] = {16{16'h3F80}};
-          response_credits[channel]--;
-          flits_sent++;
-        end
-      end
-      if (res_valid) result_credits_owed++;
-      if (result_credits_owed > 0 && cycle >= grant_cycle) begin
-        res_credit = 1'b1;
-        result_credits_owed--;
-      end
-    end
-  end
-
-  task automatic send_request(input logic [63:0] data);
-    wait (request_credits > 0);
-    @(negedge clk);
-    request_credits--;
-    req_valid = 1'b1;
-    req_data = data;
-    @(negedge clk);
-    req_valid = 1'b0;
   endtask
 
   task automatic write_group();
@@ -215,6 +117,8 @@ module tb_slice_reset;
   logic        bit_out;
 
   initial begin
+    answer_reads = 1'b0;
+
     // both resets, then the TAP out of Test-Logic-Reset
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
@@ -245,12 +149,12 @@ module tb_slice_reset;
     // traffic with every read answered
     answer_reads = 1'b1;
     write_group();
-    for (int request = 0; request < 400 && results_seen < 40; request++) begin
+    for (int request = 0; request < 400 && answers[KIND_RESULT] < 40; request++) begin
       send_request({OPCODE_LOAD_REDUCE, 9'(request), GROUP, ADDRESS});
     end
     in_flight = reads_seen - flits_sent;
-    $display("before the reset: %0d reads, %0d flits, %0d results", reads_seen, flits_sent, results_seen);
-    check("reset in traffic: results out", 64'(results_seen >= 40), 64'h1);
+    $display("before the reset: %0d reads, %0d flits, %0d results", reads_seen, flits_sent, answers[KIND_RESULT]);
+    check("reset in traffic: results out", 64'(answers[KIND_RESULT] >= 40), 64'h1);
     check("reset in traffic: reads in flight", 64'(in_flight > 0), 64'h1);
 
     // rst_n in traffic, then 128 load-reduce requests that are never answered

@@ -108,95 +108,18 @@ module tb_table_clocks #(
     end
   end
 
-  // link partners
-  // The crossbar returns each read-request credit when the read is seen and answers every
-  // read 20 cycles later. The port logic returns each result credit at once.
-  typedef struct {
-    logic [7:0] tag;
-    logic [1:0] member;
-    int         due;
-  } read_t;
+  `include "link_partners.svh"
 
-  read_t pending_reads [2][$];
-  int    request_credits = 0;
-  int    response_credits [2] = '{0, 0};
-  int    read_credits_owed [2] = '{0, 0};
-  int    result_credits_owed = 0;
-  int    grant_cycle = -1;
-  int    answers [4] = '{0, 0, 0, 0};
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      grant_cycle <= cycle + 12;
-    end else begin
-      if (req_credit) request_credits <= request_credits + 1;
-      for (int channel = 0; channel < 2; channel++) begin
-        if (rsp_credit[channel]) response_credits[channel] <= response_credits[channel] + 1;
-        if (rrq_valid[channel]) begin
-          automatic read_t entry;
-          entry.tag = rrq_tag[channel];
-          entry.member = rrq_member[channel];
-          entry.due = cycle + 20;
-          pending_reads[channel].push_back(entry);
-        end
-      end
-      if (res_valid) answers[res_info[63:62]]++;
-    end
-  end
-
-  // partners drive between edges
-  always @(negedge clk) begin
-    for (int channel = 0; channel < 2; channel++) begin
-      rrq_credit[channel] = 1'b0;
-      rsp_valid[channel] = 1'b0;
-    end
-    res_credit = 1'b0;
-    if (rst_n) begin
-      if (cycle == grant_cycle) begin
-        read_credits_owed = '{16, 16};
-        result_credits_owed = 16;
-      end
-      for (int channel = 0; channel < 2; channel++) begin
-        if (rrq_valid[channel]) read_credits_owed[channel]++;
-        if (read_credits_owed[channel] > 0 && cycle >= grant_cycle) begin
-          rrq_credit[channel] = 1'b1;
-          read_credits_owed[channel]--;
-        end
-        if (pending_reads[channel].size() > 0 && pending_reads[channel][0].due <= cycle
-            && response_credits[channel] > 0) begin
-          automatic read_t entry = pending_reads[channel].pop_front();
-          rsp_valid[channel] = 1'b1;
-          rsp_tag[channel] = entry.tag;
-          rsp_member[channel] = entry.member;
-          rsp_data[channel] = {16{16'h3F80}};
-          response_credits[channel]--;
-        end
-      end
-      if (res_valid) result_credits_owed++;
-      if (result_credits_owed > 0 && cycle >= grant_cycle) begin
-        res_credit = 1'b1;
-        result_credits_owed--;
-      end
-    end
-  end
-
-  // the edge after this falling edge samples the request
   int sent = 0;
 
-  task automatic send_request(input string name, input logic [63:0] data);
+  task automatic send_named_request(input string name, input logic [63:0] data);
     automatic logic [1:0] tables = tables_required(data);
-    wait (request_credits > 0);
-    @(negedge clk);
-    request_credits--;
-    req_valid = 1'b1;
-    req_data = data;
-    request_name[cycle] = $sformatf("%s %h sent at %0d", name, data, cycle);
+    send_request(data);
+    request_name[request_cycle] = $sformatf("%s %h sent at %0d", name, data, request_cycle);
     for (int memory = 0; memory < 2; memory++) begin
-      if (tables[memory]) required[memory][cycle + ACCESS_DELAY] = 1'b1;
+      if (tables[memory]) required[memory][request_cycle + ACCESS_DELAY] = 1'b1;
     end
     sent++;
-    @(negedge clk);
-    req_valid = 1'b0;
   endtask
 
   function automatic logic [43:0] member_fields(input int group);
@@ -244,16 +167,16 @@ module tb_table_clocks #(
       automatic logic [8:0] identifier = 9'(request);
       automatic int group = (request / 10) % 16;
       case (request % 10)
-        0: send_request("load-reduce", {OPCODE_LOAD_REDUCE, identifier, 5'(group), ADDRESS});
-        1: send_request("write of table A", {OPCODE_TABLE_WRITE, identifier, 1'b0, 5'(group), 3'b0, member_fields(group)});
-        2: send_request("read of table A", {OPCODE_READ, identifier, 2'b00, 5'(group), 46'h0});
-        3: send_request("read of table B", {OPCODE_READ, identifier, 2'b01, 5'(group), 46'h0});
-        4: send_request("write of table B", {OPCODE_TABLE_WRITE, identifier, 1'b1, 5'(group), 3'b0, member_fields(group + 16)});
-        5: send_request("read of status", {OPCODE_READ, identifier, 2'b10, 5'(group % 3), 46'h0});
-        6: send_request("read of a missing status register", {OPCODE_READ, identifier, 2'b10, 5'(3 + group), 46'h0});
-        7: send_request("read of space 11", {OPCODE_READ, identifier, 2'b11, 5'(group), 46'h0});
-        8: send_request("load-reduce of an unwritten group", {OPCODE_LOAD_REDUCE, identifier, 5'(16 + group), ADDRESS});
-        default: send_request("opcode 00", {2'b00, identifier, 53'(group)});
+        0: send_named_request("load-reduce", {OPCODE_LOAD_REDUCE, identifier, 5'(group), ADDRESS});
+        1: send_named_request("write of table A", {OPCODE_TABLE_WRITE, identifier, 1'b0, 5'(group), 3'b0, member_fields(group)});
+        2: send_named_request("read of table A", {OPCODE_READ, identifier, 2'b00, 5'(group), 46'h0});
+        3: send_named_request("read of table B", {OPCODE_READ, identifier, 2'b01, 5'(group), 46'h0});
+        4: send_named_request("write of table B", {OPCODE_TABLE_WRITE, identifier, 1'b1, 5'(group), 3'b0, member_fields(group + 16)});
+        5: send_named_request("read of status", {OPCODE_READ, identifier, 2'b10, 5'(group % 3), 46'h0});
+        6: send_named_request("read of a missing status register", {OPCODE_READ, identifier, 2'b10, 5'(3 + group), 46'h0});
+        7: send_named_request("read of space 11", {OPCODE_READ, identifier, 2'b11, 5'(group), 46'h0});
+        8: send_named_request("load-reduce of an unwritten group", {OPCODE_LOAD_REDUCE, identifier, 5'(16 + group), ADDRESS});
+        default: send_named_request("opcode 00", {2'b00, identifier, 53'(group)});
       endcase
       repeat (1 + request % 4) @(negedge clk);
     end
