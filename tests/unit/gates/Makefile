@@ -10,6 +10,11 @@ PARTITION_TOP ?= $(ROOT)/rtl/reduce_partition.sv
 READ_SEQUENCER ?= $(ROOT)/rtl/partition_read_sequencer.sv
 REORDER_BUFFER ?= $(ROOT)/rtl/reorder_buffer.sv
 PARTITION_EXTRA ?=
+REQUEST_INPUT ?= $(ROOT)/rtl/request_input.sv
+REQUEST_LOOKUP ?= $(ROOT)/rtl/request_lookup.sv
+RESULT_FIFO ?= $(ROOT)/rtl/result_fifo.sv
+RESULT_OUTPUT ?= $(ROOT)/rtl/result_output.sv
+TAG_ALLOCATOR ?= $(ROOT)/rtl/tag_allocator.sv
 
 COLLAR_SOURCES = $(CELLS) \
   $(ROOT)/sim/macros/macro_fault_pkg.sv \
@@ -33,16 +38,31 @@ PARTITION_SOURCES = $(ROOT)/rtl/reduce_pkg.sv $(ROOT)/rtl/partition_pkg.sv $(CEL
   $(READ_SEQUENCER) $(REORDER_BUFFER) $(ELEMENT_LANE) $(PARTITION_TOP) \
   gate_monitor.sv tb_partition_gates.sv
 
-.PHONY: run collar partition must-fail open-write open-read open-table open-first-hold open-second-hold \
-	open-result shut-read read-absent-member read-member-always background-swapped
+# the whole slice, with the five files that hold the top's gated banks replaceable
+TOP_GATED = request_input.sv request_lookup.sv result_fifo.sv result_output.sv tag_allocator.sv
+TOP_SOURCES = $(ROOT)/rtl/reduce_pkg.sv $(ROOT)/rtl/partition_pkg.sv \
+  $(wildcard $(ROOT)/sim/macros/*.sv) $(wildcard $(ROOT)/sim/cells/*.sv) \
+  $(filter-out %_pkg.sv $(addprefix $(ROOT)/rtl/,$(TOP_GATED)),$(wildcard $(ROOT)/rtl/*.sv)) \
+  $(REQUEST_INPUT) $(REQUEST_LOOKUP) $(RESULT_FIFO) $(RESULT_OUTPUT) $(TAG_ALLOCATOR) \
+  gate_monitor.sv tb_top_gates.sv
+TOP_INCLUDES = $(ROOT)/tests/unit/top/slice_bench.svh $(ROOT)/tests/unit/top/link_partners.svh \
+  $(ROOT)/tests/unit/tap/tap_host.svh
 
-run: collar partition
+.PHONY: run collar partition top must-fail open-write open-read open-table open-first-hold open-second-hold \
+	open-result shut-read read-absent-member read-member-always write-member-swapped background-swapped \
+	open-request-entry open-access-packet open-hold open-free-list open-tag-queue open-result-input \
+	open-res-data open-res-info
+
+run: collar partition top
 
 collar: $(OUT)/collar/Vtb_collar_gates
 	$(OUT)/collar/Vtb_collar_gates
 
 partition: $(OUT)/partition/Vtb_partition_gates
 	$(OUT)/partition/Vtb_partition_gates
+
+top: $(OUT)/top/Vtb_top_gates
+	$(OUT)/top/Vtb_top_gates
 
 $(OUT)/collar/Vtb_collar_gates: $(COLLAR_SOURCES)
 	mkdir -p $(@D)
@@ -52,10 +72,16 @@ $(OUT)/partition/Vtb_partition_gates: $(PARTITION_SOURCES)
 	mkdir -p $(@D)
 	$(VERILATE) --top-module tb_partition_gates -Mdir $(@D) $(PARTITION_SOURCES)
 
+$(OUT)/top/Vtb_top_gates: $(TOP_SOURCES) $(TOP_INCLUDES)
+	mkdir -p $(@D)
+	$(VERILATE) -I$(ROOT)/tests/unit/top -I$(ROOT)/tests/unit/tap --top-module tb_top_gates -Mdir $(@D) $(TOP_SOURCES)
+
 # One gate's enable in a copy of the RTL is tied to a constant, the copy must differ from rtl/ in
 # exactly one line, and the test must then report misses on that gate.
 must-fail: open-write open-read open-table open-first-hold open-second-hold open-result shut-read \
-	read-absent-member read-member-always write-member-swapped background-swapped
+	read-absent-member read-member-always write-member-swapped background-swapped \
+	open-request-entry open-access-packet open-hold open-free-list open-tag-queue open-result-input \
+	open-res-data open-res-info
 
 # name, test, file, variable, instance, enable value
 define tied_gate
@@ -76,6 +102,14 @@ $(eval $(call tied_gate,open-first-hold,partition,element_lane.sv,ELEMENT_LANE,u
 $(eval $(call tied_gate,open-second-hold,partition,element_lane.sv,ELEMENT_LANE,u_second_hold_gate,1'b1))
 $(eval $(call tied_gate,open-result,partition,reduce_partition.sv,PARTITION_TOP,u_result_gate,1'b1))
 $(eval $(call tied_gate,shut-read,collar,memory_collar_1r1w.sv,COLLAR_1R1W,u_read_gate,1'b0))
+$(eval $(call tied_gate,open-request-entry,top,request_input.sv,REQUEST_INPUT,u_entries_gate,1'b1))
+$(eval $(call tied_gate,open-access-packet,top,request_lookup.sv,REQUEST_LOOKUP,u_access_packet_gate,1'b1))
+$(eval $(call tied_gate,open-hold,top,request_lookup.sv,REQUEST_LOOKUP,u_hold_gate,1'b1))
+$(eval $(call tied_gate,open-free-list,top,tag_allocator.sv,TAG_ALLOCATOR,u_entry_gate,1'b1))
+$(eval $(call tied_gate,open-tag-queue,top,result_fifo.sv,RESULT_FIFO,u_tags_gate,1'b1))
+$(eval $(call tied_gate,open-result-input,top,result_fifo.sv,RESULT_FIFO,u_input_data_gate,1'b1))
+$(eval $(call tied_gate,open-res-data,top,result_output.sv,RESULT_OUTPUT,u_res_data_gate,1'b1))
+$(eval $(call tied_gate,open-res-info,top,result_output.sv,RESULT_OUTPUT,u_res_info_gate,1'b1))
 
 # The partition's surviving mutants, and a swapped write decode for the write schedule, each
 # applied to a copy of the RTL. The macro enable pins follow the change, so the pin monitors

@@ -1,5 +1,6 @@
 module gate_monitor #(
-  parameter string NAME = "gate"
+  parameter string NAME = "gate",
+  parameter int    LAG = 0
 ) (
   input logic clk,
   input logic gated_clk,
@@ -40,13 +41,50 @@ module gate_monitor #(
     bist_at_edge = bist_select;
   end
 
+  // A strobe that can only be seen LAG edges after its load is compared with the pulses, scan_en
+  // and reset of LAG cycles before.
+  int   seen_history [LAG+1];
+  logic sampled_history [LAG+1];
+  logic scan_history [LAG+1];
+  logic reset_history [LAG+1];
+  int   edge_history [LAG+1];
+
+  initial begin
+    for (int index = 0; index <= LAG; index++) begin
+      seen_history[index] = 0;
+      sampled_history[index] = 1'b0;
+    end
+  end
+
   // every pulse of the cycle has been seen by the falling edge
   always @(negedge clk) begin
-    automatic int seen = pulses - checked_pulses;
-    automatic int expected = sampled && (strobe_at_edge || scan_at_edge) ? 1 : 0;
+    automatic int   seen;
+    automatic logic load_sampled;
+    automatic logic load_scan;
+    automatic logic load_reset;
+    automatic int   expected;
+
+    for (int index = LAG; index > 0; index--) begin
+      seen_history[index] = seen_history[index - 1];
+      sampled_history[index] = sampled_history[index - 1];
+      scan_history[index] = scan_history[index - 1];
+      reset_history[index] = reset_history[index - 1];
+      edge_history[index] = edge_history[index - 1];
+    end
+    seen_history[0] = pulses - checked_pulses;
+    sampled_history[0] = sampled;
+    scan_history[0] = scan_at_edge;
+    reset_history[0] = reset_at_edge;
+    edge_history[0] = cycle;
     checked_pulses = pulses;
-    if (sampled) begin
-      if (scan_at_edge) begin
+
+    seen = seen_history[LAG];
+    load_sampled = sampled_history[LAG] && sampled;
+    load_scan = scan_history[LAG];
+    load_reset = reset_history[LAG];
+    expected = load_sampled && (strobe_at_edge || load_scan) ? 1 : 0;
+    if (load_sampled) begin
+      if (load_scan) begin
         shift_cycles++;
       end else if (strobe_at_edge) begin
         access_cycles++;
@@ -56,18 +94,18 @@ module gate_monitor #(
       end else begin
         idle_cycles++;
       end
-      if (reset_at_edge) begin
+      if (load_reset) begin
         reset_cycles++;
-        if (!strobe_at_edge && !scan_at_edge) begin
+        if (!strobe_at_edge && !load_scan) begin
           reset_quiet_cycles++;
         end
       end
     end
-    if (seen != expected) begin
+    if (seen != expected && (load_sampled || LAG == 0)) begin
       misses++;
       if (misses <= 3) begin
         $display("miss %s in cycle %0d: %0d pulses, expected %0d (strobe %b, scan_en %b, reset %b)",
-                 NAME, cycle, seen, expected, strobe_at_edge, scan_at_edge, reset_at_edge);
+                 NAME, edge_history[LAG], seen, expected, strobe_at_edge, load_scan, load_reset);
       end
     end
   end
