@@ -151,9 +151,11 @@ Open (the first two are the rows of `signoff/pending`):
   test that now catches the ones that only change when a memory is clocked.
 - Revision 1.2: 110 gates on the top's register banks (2,703 registers) are
   in the RTL (`doc/plan.rst`, "Clock gating"). The bench's twelve runs pass
-  unchanged. The top's tree stage has not yet built trees behind them, the
-  power they save is not yet measured, and unit tests that count their
-  pulses are still to be written.
+  unchanged. The top's tree stage has not yet built trees behind them and
+  the power they save is not yet measured. The unit test `unit/gates top`
+  counts every one of their pulses against the loads of its unit, in shift
+  and in reset cycles, and fails with each kind of gate tied open
+  (`tests/README.rst`).
 - The top's hold slack at sign-off is +4.9 ps, less than the +13.6 ps of
   release 1.0, and flat setup at SS is +6.52 ps, on the enable of a reorder
   buffer memory's read clock gate.
@@ -168,8 +170,7 @@ Open (the first two are the rows of `signoff/pending`):
   route and ECO scripts (self-test select free in every repair at the top
   only, its port buffers held, its rows legalized before the first repair,
   and its smaller ECO setup margin). The hand-off views were read back only
-  by this project's timer. The slice's reset and table clock unit tests still
-  repeat their link-partner model and request task.
+  by this project's timer.
 
 ## Building and testing
 
