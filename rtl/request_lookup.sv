@@ -216,18 +216,11 @@ module request_lookup
   end
 
   // hold buffer
-  for (genvar entry = 0; entry < HOLD_DEPTH; entry++) begin : g_hold
-    logic hold_clk;
-
-    clock_gate u_hold_gate (
-      .clk       (clk),
-      .enable    (access_valid && hold_write_pointer == 2'(entry)),
-      .scan_en   (scan_en),
-      .gated_clk (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-      hold[entry] <= '{access_kind, access_packet[61:0], access_mask, access_payload};
+  // Its registers are placed in both strips, so one gate's tree would span the die; the bank
+  // stays ungated.
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      hold[hold_write_pointer] <= '{access_kind, access_packet[61:0], access_mask, access_payload};
     end
   end
 

@@ -220,15 +220,7 @@ module result_output
     end
   end
 
-  logic res_data_clk;
   logic res_info_clk;
-
-  clock_gate u_res_data_gate (
-    .clk       (clk),
-    .enable    (stage_valid),
-    .scan_en   (scan_en),
-    .gated_clk (res_data_clk)
-  );
 
   clock_gate u_res_info_gate (
     .clk       (clk),
@@ -237,12 +229,30 @@ module result_output
     .gated_clk (res_info_clk)
   );
 
-  always_ff @(posedge res_data_clk) begin
+  // one gate for each partition's slice of the flit, since each slice's pins lie below its partition
+  logic [FLIT_BITS-1:0] res_data_next;
+
+  always_comb begin
     case (stage_source)
-      2'(SOURCE_RESULT): res_data <= result_data;
-      2'(SOURCE_ERROR): res_data <= '0;
-      default: res_data <= {{(FLIT_BITS - 47){1'b0}}, reply_datas[reply_read_pointer]};
+      2'(SOURCE_RESULT): res_data_next = result_data;
+      2'(SOURCE_ERROR): res_data_next = '0;
+      default: res_data_next = {{(FLIT_BITS - 47){1'b0}}, reply_datas[reply_read_pointer]};
     endcase
+  end
+
+  for (genvar slice = 0; slice < PARTITION_COUNT; slice++) begin : g_res_data
+    logic res_data_clk;
+
+    clock_gate u_res_data_gate (
+      .clk       (clk),
+      .enable    (stage_valid),
+      .scan_en   (scan_en),
+      .gated_clk (res_data_clk)
+    );
+
+    always_ff @(posedge res_data_clk) begin
+      res_data[slice * SLICE_BITS +: SLICE_BITS] <= res_data_next[slice * SLICE_BITS +: SLICE_BITS];
+    end
   end
 
   always_ff @(posedge res_info_clk) begin
