@@ -50,7 +50,7 @@ TOP_INCLUDES = $(ROOT)/tests/unit/top/slice_bench.svh $(ROOT)/tests/unit/top/lin
 
 .PHONY: run collar partition top must-fail open-write open-read open-table open-first-hold open-second-hold \
 	open-result shut-read read-absent-member read-member-always write-member-swapped background-swapped \
-	open-request-entry open-access-packet open-hold open-free-list open-tag-queue open-result-input \
+	open-request-entry open-access-packet open-free-list open-tag-queue open-result-input \
 	open-res-data open-res-info
 
 run: collar partition top
@@ -77,10 +77,10 @@ $(OUT)/top/Vtb_top_gates: $(TOP_SOURCES) $(TOP_INCLUDES)
 	$(VERILATE) -I$(ROOT)/tests/unit/top -I$(ROOT)/tests/unit/tap --top-module tb_top_gates -Mdir $(@D) $(TOP_SOURCES)
 
 # One gate's enable in a copy of the RTL is tied to a constant, the copy must differ from rtl/ in
-# exactly one line, and the test must then report misses on that gate.
+# exactly one line, and the test must then report misses on every instance of that gate.
 must-fail: open-write open-read open-table open-first-hold open-second-hold open-result shut-read \
 	read-absent-member read-member-always write-member-swapped background-swapped \
-	open-request-entry open-access-packet open-hold open-free-list open-tag-queue open-result-input \
+	open-request-entry open-access-packet open-free-list open-tag-queue open-result-input \
 	open-res-data open-res-info
 
 # name, test, file, variable, instance, enable value
@@ -92,6 +92,8 @@ $(1):
 	grep -n "enable *($(6))" $(OUT)/$(1)/$(3)
 	! $(MAKE) --no-print-directory $(2) OUT=$(OUT)/$(1) $(4)=$(OUT)/$(1)/$(3) > $(OUT)/$(1)/make.log 2>&1
 	grep -m 3 '^miss .*$(5)' $(OUT)/$(1)/make.log
+	grep -c '^gate .*$(5):' $(OUT)/$(1)/make.log
+	! grep '^gate .*$(5):.*, 0 misses' $(OUT)/$(1)/make.log
 	grep 'gates: FAIL' $(OUT)/$(1)/make.log
 endef
 
@@ -104,7 +106,6 @@ $(eval $(call tied_gate,open-result,partition,reduce_partition.sv,PARTITION_TOP,
 $(eval $(call tied_gate,shut-read,collar,memory_collar_1r1w.sv,COLLAR_1R1W,u_read_gate,1'b0))
 $(eval $(call tied_gate,open-request-entry,top,request_input.sv,REQUEST_INPUT,u_entries_gate,1'b1))
 $(eval $(call tied_gate,open-access-packet,top,request_lookup.sv,REQUEST_LOOKUP,u_access_packet_gate,1'b1))
-$(eval $(call tied_gate,open-hold,top,request_lookup.sv,REQUEST_LOOKUP,u_hold_gate,1'b1))
 $(eval $(call tied_gate,open-free-list,top,tag_allocator.sv,TAG_ALLOCATOR,u_entry_gate,1'b1))
 $(eval $(call tied_gate,open-tag-queue,top,result_fifo.sv,RESULT_FIFO,u_tags_gate,1'b1))
 $(eval $(call tied_gate,open-result-input,top,result_fifo.sv,RESULT_FIFO,u_input_data_gate,1'b1))

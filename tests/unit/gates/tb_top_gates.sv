@@ -3,7 +3,6 @@ module tb_top_gates;
 
   localparam logic [47:0] ADDRESS = 48'h0000_4400_1000;
   localparam int          WRITTEN_GROUPS = 4;
-  localparam int          HOLD_ENTRIES = 3;
 
   logic scan_en = 1'b0;
 
@@ -62,21 +61,13 @@ module tb_top_gates;
   end
 
   // lookup
-  // An accepted packet is held in the command register, read from the tables in the next cycle
-  // with the access packet loaded beside the table data, and written into the hold buffer at its
-  // tail one cycle later. A stage loaded under reset holds nothing. The dispatched head is
-  // compared with the oldest accepted packet.
+  // An accepted packet is held in the command register and read from the tables in the next
+  // cycle, with the access packet loaded beside the table data. A stage loaded under reset holds
+  // nothing. The dispatched head is compared with the oldest accepted packet.
   logic        command_held = 1'b0;
-  logic        access_held = 1'b0;
-  int          hold_tail = 0;
   logic [63:0] lookup_queue [$];
   logic [63:0] metadata_expected;
   bit          metadata_due = 1'b0;
-  logic [HOLD_ENTRIES-1:0] hold_load;
-
-  for (genvar entry = 0; entry < HOLD_ENTRIES; entry++) begin : g_hold_load
-    assign hold_load[entry] = access_held && hold_tail == entry;
-  end
 
   always @(posedge clk) begin
     automatic bit dispatch = dut.u_lookup.alloc_valid || dut.u_lookup.reply_push;
@@ -103,9 +94,6 @@ module tb_top_gates;
     if (reset) lookup_queue.delete();
 
     command_held <= !reset && dut.u_lookup.packet_valid;
-    access_held <= !reset && command_held;
-    if (reset) hold_tail <= 0;
-    else if (access_held) hold_tail <= (hold_tail + 1) % HOLD_ENTRIES;
   end
 
   // free list
@@ -234,17 +222,6 @@ module tb_top_gates;
     .clk (clk), .gated_clk (dut.u_lookup.u_access_packet_gate.gated_clk),
     .strobe (command_held), .scan_en (scan_en), .reset (reset), .bist_select (1'b0));
 
-  for (genvar entry = 0; entry < HOLD_ENTRIES; entry++) begin : g_hold_monitor
-    gate_monitor #(.NAME($sformatf("u_lookup.g_hold[%0d].u_hold_gate", entry))) u_monitor (
-      .clk (clk), .gated_clk (dut.u_lookup.g_hold[entry].u_hold_gate.gated_clk),
-      .strobe (hold_load[entry]), .scan_en (scan_en), .reset (reset), .bist_select (1'b0));
-    initial begin
-      wait (reporting);
-      gate_misses += u_monitor.report(1'b0);
-      reported++;
-    end
-  end
-
   for (genvar pair = 0; pair < TAG_COUNT / 2; pair++) begin : g_list_monitor
     gate_monitor #(.NAME($sformatf("u_tag_tracker.u_allocator.g_entry_pair[%0d].u_entry_gate", pair))) u_monitor (
       .clk (clk), .gated_clk (dut.u_tag_tracker.u_allocator.g_entry_pair[pair].u_entry_gate.gated_clk),
@@ -278,24 +255,31 @@ module tb_top_gates;
     end
   end
 
-  gate_monitor #(.NAME("u_result_output.u_res_data_gate"), .LAG(1)) u_res_data_monitor (
-    .clk (clk), .gated_clk (dut.u_result_output.u_res_data_gate.gated_clk),
-    .strobe (output_loaded), .scan_en (scan_en), .reset (reset), .bist_select (1'b0));
+  for (genvar slice = 0; slice < PARTITION_COUNT; slice++) begin : g_res_data_monitor
+    gate_monitor #(.NAME($sformatf("u_result_output.g_res_data[%0d].u_res_data_gate", slice)), .LAG(1)) u_monitor (
+      .clk (clk), .gated_clk (dut.u_result_output.g_res_data[slice].u_res_data_gate.gated_clk),
+      .strobe (output_loaded), .scan_en (scan_en), .reset (reset), .bist_select (1'b0));
+    initial begin
+      wait (reporting);
+      gate_misses += u_monitor.report(1'b0);
+      reported++;
+    end
+  end
 
   gate_monitor #(.NAME("u_result_output.u_res_info_gate"), .LAG(1)) u_res_info_monitor (
     .clk (clk), .gated_clk (dut.u_result_output.u_res_info_gate.gated_clk),
     .strobe (output_loaded), .scan_en (scan_en), .reset (reset), .bist_select (1'b0));
 
   // loads that an edge under reset still takes, by kind of bank
-  localparam int KINDS = 7;
-  localparam string KIND_NAME [KINDS] = '{"request FIFO", "access packet", "hold buffer", "free list",
-                                          "tag queue", "result input", "result output"};
+  localparam int KINDS = 6;
+  localparam string KIND_NAME [KINDS] = '{"request FIFO", "access packet", "free list", "tag queue",
+                                          "result input", "result output"};
 
   logic [KINDS-1:0] load_pending;
-  int               reset_loads [KINDS] = '{0, 0, 0, 0, 0, 0, 0};
+  int               reset_loads [KINDS] = '{0, 0, 0, 0, 0, 0};
 
   assign load_pending = {dut.u_result_output.stage_valid, |dut.result_valid, |tag_load, |list_load,
-                         |hold_load, command_held, |request_load};
+                         command_held, |request_load};
 
   always @(posedge clk) begin
     if (reset) begin
@@ -401,10 +385,10 @@ module tb_top_gates;
     end
     misses += u_access_packet_monitor.report(1'b0);
     reporting = 1'b1;
-    wait (reported == REQUEST_CREDITS + HOLD_ENTRIES + TAG_COUNT / 2 + RESULT_FIFO_DEPTH / 2 + PARTITION_COUNT);
+    wait (reported == REQUEST_CREDITS + TAG_COUNT / 2 + RESULT_FIFO_DEPTH / 2 + 2 * PARTITION_COUNT);
     misses += gate_misses;
-    misses += u_res_data_monitor.report(1'b0);
     misses += u_res_info_monitor.report(1'b0);
+    $display("%0d gates monitored", reported + 2);
     if (misses == 0) begin
       $display("top gates: PASS");
     end else begin
