@@ -154,8 +154,9 @@ Open (the first two are the rows of `signoff/pending`):
   unchanged. The top's tree stage has not yet built trees behind them and
   the power they save is not yet measured. The unit test `unit/gates top`
   counts every one of their pulses against the loads of its unit, in shift
-  and in reset cycles, and fails with each kind of gate tied open
-  (`tests/README.rst`).
+  and in reset cycles. Its seven tied-open demonstrations, one for each of the
+  six kinds of bank and a second for the output register's info gate, each
+  make it fail (`tests/README.rst`). The lookup's hold buffer is not gated.
 - The top's hold slack at sign-off is +4.9 ps, less than the +13.6 ps of
   release 1.0, and flat setup at SS is +6.52 ps, on the enable of a reorder
   buffer memory's read clock gate.
