@@ -152,12 +152,115 @@ proc mean_register_arrival {} {
     expr {$total / $count}
 }
 
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# a buffer between a net and some of its loads, and its removal
+proc insert_clock_buffer {net loads master name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set box [[lindex $loads 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc remove_clock_buffer {buffer} {
+    set net [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+# buffers ahead of some loads while they bring the measured arrival closer to a target
+proc delay_towards {net loads target measure name} {
+    set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+    estimate_parasitics -placement
+    set arrival [{*}$measure]
+    set count 0
+    while {$count < 6} {
+        set buffer [insert_clock_buffer $net $loads $master ${name}_$count]
+        estimate_parasitics -placement
+        set delayed [{*}$measure]
+        if {abs($target - $delayed) >= abs($target - $arrival)} {
+            remove_clock_buffer $buffer
+            break
+        }
+        set net [[$buffer findITerm Y] getNet]
+        set arrival $delayed
+        incr count
+    }
+    estimate_parasitics -placement
+    list $count $arrival
+}
+
 # After the tree, each memory gate is fed from the leaf buffer nearest to it, from the leaf's own
-# net, the net that feeds the leaf or the one above. Each bank's gate may also move up to two nets
-# above its own. The choice brings the memory pin or the mean of the bank's registers closest to
-# the mean arrival of all registers, among the feeds that keep the slew at every load of the feed
-# net within 55 ps at the slow corner, about 47 ps at the typical one where the limit is 60 ps.
+# net or one of the bank_feed_levels - 1 nets above it, and each bank's gate from its own net or
+# one of as many nets above it, but not above a trunk tap. The choice brings the memory pin or
+# the mean of the bank's registers closest to the mean arrival of all registers, among the feeds
+# that keep the slew at every load of the feed net within 55 ps at the slow corner, about 47 ps
+# at the typical one where the limit is 60 ps, or within bank_feed_slew for a bank.
 set gate_feed_slew 55.0
+set bank_feed_buffers 0
+
+# the worst slew at the loads of some nets
+proc load_slew {nets} {
+    set slew 0.0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set slew [expr {max($slew, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+            }
+        }
+    }
+    return $slew
+}
+
+# mean arrival at the sinks, and the worst slew at the loads of the feed net and of any net given
+proc feed_figures {sinks limit feed args} {
+    estimate_parasitics -placement
+    set arrival 0.0
+    foreach sink $sinks {
+        set arrival [expr {$arrival + [get_property $sink arrival_max_rise] / [llength $sinks]}]
+    }
+    set slew [load_slew [concat $feed $args]]
+    list $arrival [expr {$slew <= $limit}] $slew
+}
+
+# the better of two feeds {net arrival fits slew ...}: a feed that would slow its net's edges past
+# the limit loses to any that does not
+proc better_feed {best candidate target} {
+    if {$best eq ""} {
+        return $candidate
+    }
+    lassign $best - best_arrival best_fits best_slew
+    lassign $candidate - arrival fits slew
+    if {($fits && !$best_fits) || ($fits == $best_fits && ($fits ? \
+            abs($arrival - $target) < abs($best_arrival - $target) : $slew < $best_slew))} {
+        return $candidate
+    }
+    return $best
+}
+
 proc attach_clock_gates {gates leaves} {
     set block [ord::get_db_block]
     set_propagated_clock [all_clocks]
@@ -169,7 +272,8 @@ proc attach_clock_gates {gates leaves} {
             lappend banks $inst
         }
     }
-    foreach gate [concat $gates $banks] {
+    # banks first, since their feeds move the arrivals on the nets above them; memory pins last
+    foreach gate [concat $banks $gates] {
         set clock_pin [$gate findITerm CLK]
         set candidates {}
         set distance 0
@@ -181,47 +285,92 @@ proc attach_clock_gates {gates leaves} {
         } else {
             set net [$clock_pin getNet]
         }
-        foreach level {1 2 3} {
+        set levels $::bank_feed_levels
+        for {set level 0} {$level < $levels} {incr level} {
             if {$net eq "NULL"} {
                 break
             }
             lappend candidates $net
             set driver [clock_driver $net]
-            if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+            if {$driver eq "NULL" || [llength [$net getBTerms]] > 0 || [string match clock_trunk_* [$net getName]]} {
                 break
             }
             set net [input_net $driver]
         }
         set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+        set limit [expr {$gate in $gates ? $::gate_feed_slew : $::bank_feed_slew}]
         set best ""
         foreach feed $candidates {
             if {[$clock_pin getNet] ne "NULL"} {
                 $clock_pin disconnect
             }
             $clock_pin connect $feed
-            estimate_parasitics -placement
-            set arrival 0.0
-            foreach sink $sinks {
-                set arrival [expr {$arrival + [get_property $sink arrival_max_rise] / [llength $sinks]}]
-            }
-            set slew 0.0
-            foreach iterm [$feed getITerms] {
-                if {[$iterm isInputSignal]} {
-                    set slew [expr {max($slew, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
-                }
-            }
-            # a feed that would slow its net's edges past the limit loses to any that does not
-            set fits [expr {$slew <= $::gate_feed_slew}]
-            if {$best eq "" || ($fits && ![lindex $best 2]) || ($fits == [lindex $best 2] && ($fits ? \
-                    abs($arrival - $target) < abs([lindex $best 1] - $target) : $slew < [lindex $best 3]))} {
-                set best [list $feed $arrival $fits $slew]
-            }
+            set best [better_feed $best [list $feed {*}[feed_figures $sinks $limit $feed]] $target]
         }
         lassign $best feed arrival fits slew
         $clock_pin disconnect
         $clock_pin connect $feed
-        puts [format "cts: %s fed from %s, %d sinks at %.1f ps against the registers' %.1f ps, feed slew %.1f ps" \
-            [$gate getName] [$feed getName] [llength $sinks] $arrival $target $slew]
+
+        # A bank that still lands far from the mean, or only on a net that its wire slows too
+        # much, may take a feed higher up through a buffer beside that net's driver, which then
+        # drives the long wire in place of the tree's buffer, and buffers in series bring it to
+        # the mean: of the nets above, the one that lands latest within the tolerance past it.
+        set buffered ""
+        set delays 0
+        if {$::bank_feed_buffer && ($gate in $gates || [llength $sinks] > $::bank_tree_sinks)
+                && (!$fits || abs($arrival - $target) > $::bank_feed_tolerance)} {
+            set buffer_master [[ord::get_db] findMaster $::bank_feed_buffer_master]
+            set name bank_feed_buffer_[incr ::bank_feed_buffers]
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            # the net takes its own name, since Verilog keeps one namespace for cells and wires
+            set buffer_net [odb::dbNet_create $block ${name}_net]
+            $buffer_net setSigType CLOCK
+            [$buffer findITerm Y] connect $buffer_net
+            $clock_pin disconnect
+            $clock_pin connect $buffer_net
+            set input [$buffer findITerm A]
+            foreach higher [lrange $candidates 1 end] {
+                set driver [clock_driver $higher]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                $buffer setLocation {*}[$driver getLocation]
+                $buffer setPlacementStatus PLACED
+                if {[$input getNet] ne "NULL"} {
+                    $input disconnect
+                }
+                $input connect $higher
+                lassign [feed_figures $sinks $limit $higher $buffer_net] higher_arrival higher_fits higher_slew
+                if {$higher_fits && $higher_arrival <= $target + $::bank_feed_tolerance
+                        && ($buffered eq "" || $higher_arrival > [lindex $buffered 1])} {
+                    set buffered [list $higher $higher_arrival $higher_fits $higher_slew [$buffer getLocation]]
+                }
+            }
+            if {$buffered ne ""} {
+                lassign $buffered higher - - - location
+                $input disconnect
+                $input connect $higher
+                $buffer setLocation {*}$location
+                lassign [delay_towards $buffer_net [list $clock_pin] $target [list mean_arrival $sinks] \
+                    bank_delay_$::bank_feed_buffers] delays delayed
+                lset buffered 1 $delayed
+            }
+            if {$buffered ne "" && (!$fits || abs([lindex $buffered 1] - $target) < abs($arrival - $target))} {
+                lassign $buffered feed arrival fits slew
+            } else {
+                for {set delay [expr {$delays - 1}]} {$delay >= 0} {incr delay -1} {
+                    remove_clock_buffer [$block findInst bank_delay_${::bank_feed_buffers}_$delay]
+                }
+                set buffered ""
+                $clock_pin disconnect
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $buffer_net
+                $clock_pin connect $feed
+            }
+        }
+        puts [format "cts: %s fed from %s%s, %d sinks at %.1f ps against the registers' %.1f ps, feed slew %.1f ps" \
+            [$gate getName] [$feed getName] [expr {$buffered eq "" ? "" : " through [expr {$delays + 1}] buffers"}] \
+            [llength $sinks] $arrival $target $slew]
     }
     estimate_parasitics -placement
 }

@@ -41,6 +41,10 @@ set select_pins {u_reorder_buffer.bist_select_q*/QN}
 # clock tree and global route
 # The select stays at 1 in these repairs; the ECO frees it, as the capture mode does.
 set free_select 0
+# a gate's feed may move up to two nets above its own, and no gate takes a buffer ahead of it
+set bank_feed_levels 3
+set bank_feed_buffer 0
+set bank_feed_slew 55.0
 set hold_port_buffers 0
 set legalize_tree 0
 # scan_en reaches the scan enables without a port buffer

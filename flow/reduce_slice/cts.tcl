@@ -83,17 +83,23 @@ dict for {name count} $tap_loads {
 
 # The tree below each tap is balanced against the partition's insertion delay from its view,
 # and the trees against each other. The test clock gets a tree of its own, and so does each
-# bank's gated clock, which the builder leaves unbuffered unless it is listed.
+# larger bank's gated clock, which the builder leaves unbuffered unless it is listed. A gate of
+# a few registers drives them itself.
 set tree_nets [lmap net $taps {$net getName}]
 lappend tree_nets [[[$block findBTerm tck] getNet] getName]
+set bank_trees 0
 set bank_gates 0
 foreach inst [$block getInsts] {
     if {[is_clock_gate $inst] && ![is_memory_gate $inst]} {
-        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        set gated [[$inst findITerm GCLK] getNet]
+        if {[llength [$gated getITerms]] - 1 > $bank_tree_sinks} {
+            lappend tree_nets [$gated getName]
+            incr bank_trees
+        }
         incr bank_gates
     }
 }
-puts "cts: $bank_gates bank clock gates get trees of their own"
+puts "cts: $bank_trees of $bank_gates bank clock gates get trees of their own"
 clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx12f_ASAP7_75t_L -max_skew 20 -max_slew 60
@@ -127,67 +133,6 @@ proc tap_register_pins {} {
         }
     }
     return $pins
-}
-
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    expr {$total / [llength $pins]}
-}
-
-# a buffer between a net and some of its loads, and its removal
-proc insert_clock_buffer {net loads master name} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    set box [[lindex $loads 0] getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    return $buffer
-}
-
-proc remove_clock_buffer {buffer} {
-    set net [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-}
-
-# buffers ahead of some loads while they bring the measured arrival closer to a target
-proc delay_towards {net loads target measure name} {
-    set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-    estimate_parasitics -placement
-    set arrival [{*}$measure]
-    set count 0
-    while {$count < 6} {
-        set buffer [insert_clock_buffer $net $loads $master ${name}_$count]
-        estimate_parasitics -placement
-        set delayed [{*}$measure]
-        if {abs($target - $delayed) >= abs($target - $arrival)} {
-            remove_clock_buffer $buffer
-            break
-        }
-        set net [[$buffer findITerm Y] getNet]
-        set arrival $delayed
-        incr count
-    }
-    estimate_parasitics -placement
-    list $count $arrival
 }
 
 set_propagated_clock [all_clocks]

@@ -57,6 +57,20 @@ set select_pins {bus_select*/QN}
 set free_select 1
 # the repairs take out a port buffer that they find idle, as at trst_n, unless it is held
 set hold_port_buffers 1
+# The top's banks hold up to 256 registers behind their gates, whose own trees need their gates
+# fed well above the leaves, up to the trunk tap. Where that wire is too long for the clock slew
+# limit, or the bank still lands more than 20 ps from the mean, a buffer beside the higher net's
+# driver takes the wire, and buffers in series bring the bank to the mean.
+set bank_feed_levels 8
+# a gate of up to 16 registers drives them without a tree, and takes no buffer ahead of it, since
+# the 96 such gates would load the upper nets of the tree
+set bank_tree_sinks 16
+set bank_feed_buffer 1
+set bank_feed_tolerance 20.0
+# The tree itself leaves upper nets near 60 ps at the slow corner. 65 ps there is about 56 ps at
+# the typical corner, where the limit of 60 ps is judged.
+set bank_feed_slew 65.0
+set bank_feed_buffer_master BUFx12f_ASAP7_75t_L
 set legalize_tree 1
 set port_register_pins {D SI}
 
