@@ -38,7 +38,7 @@ unit_tests() {
     check unit_slice_smoke make -C tests/unit/top smoke
     check unit_partition make -C tests/unit/partition
     check unit_gates make -C tests/unit/gates run
-    check unit_gates_must_fail make -C tests/unit/gates must-fail
+    check unit_gates_must_fail make -C tests/unit/gates -j 2 must-fail
     check unit_slice_reset make -C tests/unit/top reset
     check unit_slice_reset_must_fail make -C tests/unit/top reset-must-fail
     check unit_table_clocks make -C tests/unit/top tables
