@@ -356,13 +356,14 @@ if {$level eq "reduce_slice"} {
             set total_a [expr {$total_a + [lindex $point 3]}]
         }
         set partition_figures [read_figures $run_dir/drop/reduce_partition/drops.txt]
-        if {![dict exists $partition_figures draw_a $net]} {
-            fail "no $net draw current in the partition's figures"
+        if {![dict exists $partition_figures draw_a $net] || ![dict exists $partition_figures draw_points $net]} {
+            fail "no $net draw in the partition's figures"
         }
         set solved_a [dict get $partition_figures draw_a $net]
-        if {abs($total_a - $solved_a) > 0.005 * $solved_a} {
-            fail [format "draw points of %s give %.3f mA, the partition's solution %.3f mA" $net \
-                [expr {1e3 * $total_a}] [expr {1e3 * $solved_a}]]
+        set solved_points [dict get $partition_figures draw_points $net]
+        if {[llength $points] != $solved_points || abs($total_a - $solved_a) > 1e-6 * $solved_a} {
+            fail [format "draw points of %s give %.3f mA at %d points, the partition's solution %.3f mA at %d" \
+                $net [expr {1e3 * $total_a}] [llength $points] [expr {1e3 * $solved_a}] $solved_points]
         }
         set supply_net [$block findNet $net]
         foreach partition $partitions {
@@ -486,7 +487,7 @@ proc write_draw {net drop_dir expected_a} {
     file rename -force $drop_dir/$net.draw.new $drop_dir/$net.draw
     puts [format "ir-loads: reduce_partition %s draws %.2f mA at %d points of its %s pins" $net \
         [expr {1e3 * $total_a}] [array size draw] $layers]
-    return $total_a
+    return [list $total_a [array size draw]]
 }
 
 set drops {}
@@ -568,7 +569,9 @@ foreach net {VDD VSS} {
     }
     dict set drops $net [dict create worst $worst at $worst_at partitions $partition_drop]
     if {$level eq "reduce_partition"} {
-        dict set draw_a $net [write_draw $net $drop_dir [expr {$load_sum / $supply}]]
+        lassign [write_draw $net $drop_dir [expr {$load_sum / $supply}]] amps count
+        dict set draw_a $net $amps
+        dict set draw_count $net $count
     }
     puts [format "ir-loads: %s %s worst drop %.2f mV (%.2f%%) at %s" $level $net [expr {1e3 * $worst}] \
         [expr {100 * $worst / $supply}] $worst_at]
@@ -580,6 +583,7 @@ foreach net {VDD VSS} {
 set figures [dict create load $worse scope $scope load_w [dict get $load_w $worse] drops $drops]
 if {$level eq "reduce_partition"} {
     dict set figures draw_a $draw_a
+    dict set figures draw_points $draw_count
 }
 write_figures $drop_dir/drops.txt $figures
 if {$level eq "reduce_partition"} {
