@@ -80,9 +80,13 @@ module request_input
       .gated_clk (entry_clk)
     );
 
+    logic [63:0] entry_q;
+
     always_ff @(posedge entry_clk) begin
-      entries[entry] <= input_data;
+      entry_q <= input_data;
     end
+
+    assign entries[entry] = entry_q;
   end
 
   always_ff @(posedge clk) begin

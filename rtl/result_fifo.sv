@@ -65,9 +65,13 @@ module result_fifo
       .gated_clk (input_clk)
     );
 
+    logic [SLICE_BITS-1:0] input_q;
+
     always_ff @(posedge input_clk) begin
-      input_data[partition] <= result_data[SLICE_BITS*partition +: SLICE_BITS];
+      input_q <= result_data[SLICE_BITS*partition +: SLICE_BITS];
     end
+
+    assign input_data[partition] = input_q;
   end
 
   // the partitions run in lockstep, and partition 0 paces the shared pointer
@@ -86,11 +90,15 @@ module result_fifo
     );
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic [TAG_BITS-1:0] tag_q;
+
       always_ff @(posedge tag_clk) begin
         if (tag_write_pointer[0] == 1'(slot)) begin
-          tags[2 * pair + slot] <= pick_tag;
+          tag_q <= pick_tag;
         end
       end
+
+      assign tags[2 * pair + slot] = tag_q;
     end
   end
 

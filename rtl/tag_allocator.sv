@@ -77,11 +77,15 @@ module tag_allocator
     );
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic [TAG_BITS-1:0] entry_q;
+
       always_ff @(posedge entry_clk) begin
         if (write_pointer[0] == 1'(slot)) begin
-          entry[2 * pair + slot] <= give_tag;
+          entry_q <= give_tag;
         end
       end
+
+      assign entry[2 * pair + slot] = entry_q;
     end
   end
 
