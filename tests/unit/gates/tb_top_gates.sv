@@ -299,14 +299,6 @@ module tb_top_gates;
   endtask
 
   // traffic
-  function automatic logic [43:0] member_fields(input int group);
-    logic [43:0] fields;
-    for (int field = 0; field < 4; field++) begin
-      fields[11 * field +: 11] = {1'b1, 10'(group * 4 + field)};
-    end
-    return fields;
-  endfunction
-
   task automatic write_groups();
     for (int group = 0; group < WRITTEN_GROUPS; group++) begin
       send_request({OPCODE_TABLE_WRITE, 9'(group), 1'b0, 5'(group), 3'b0, member_fields(group)});

@@ -90,3 +90,12 @@
     repeat (cycles) @(posedge clk);
     #0.3 rst_n = 1'b1;
   endtask
+
+  // a group's four member fields, each valid, with members numbered from group * 4
+  function automatic logic [43:0] member_fields(input int group);
+    logic [43:0] fields;
+    for (int field = 0; field < 4; field++) begin
+      fields[11 * field +: 11] = {1'b1, 10'(group * 4 + field)};
+    end
+    return fields;
+  endfunction

@@ -122,14 +122,6 @@ module tb_table_clocks #(
     sent++;
   endtask
 
-  function automatic logic [43:0] member_fields(input int group);
-    logic [43:0] fields;
-    for (int field = 0; field < 4; field++) begin
-      fields[11 * field +: 11] = {1'b1, 10'(group * 4 + field)};
-    end
-    return fields;
-  endfunction
-
   logic [39:0] status;
   int          polls;
   int          misses;
