@@ -81,16 +81,16 @@ spine lands. The slice's tree balances the top's registers, its seven
 memories and the registers of the four partitions (measured through their
 timing views). Every memory clock pin is driven by its own clock gate, and the
 figures count the memory pins with the registers. They are from ``make
-check-clock-top`` on the final layout of revision 1.1.
+check-clock-top`` on the final layout of revision 1.2.
 
 =========================================  =============  =============  ======
 Figure                                     SS             FF             Limit
 =========================================  =============  =============  ======
-Insertion delay from ``clk`` to the        467.8 ps       292.6 ps       595 ps
+Insertion delay from ``clk`` to the        514.6 ps       324.6 ps       595 ps
 latest register, partitions included
-Mean arrival at the top's registers        403.4 ps       250.9 ps
-Skew over every register and memory        50.2 ps        37.5 ps        100 ps
-Port register furthest from the mean       14.4 ps        10.5 ps        35 ps
+Mean arrival at the top's registers        435.8 ps       272.9 ps
+Skew over every register and memory        79.4 ps        54.1 ps        100 ps
+Port register furthest from the mean       25.3 ps        17.8 ps        35 ps
 =========================================  =============  =============  ======
 
 Neighbouring slices can share one spine tap without balancing between them.
@@ -138,20 +138,27 @@ mirrored or rotated slice keeps the rule in its own coordinates.
 The power of the two specified loads, before the factor of 1.25, is from
 ``make check-ir-loads`` at the typical corner, with every memory at its
 specified power (2 mW a 1R1W, 1 mW a single-port memory), on the layouts of
-revision 1.1:
+revision 1.2:
 
 ========================================  ============  ============  ==========
 Load                                      Partition     Top           Slice
 ========================================  ============  ============  ==========
-Sustained eight-member reduction          27.22 mW      28.91 mW      137.79 mW
-Memory self-test on all 39 macros         22.77 mW      26.79 mW      117.89 mW
+Sustained eight-member reduction          27.13 mW      26.63 mW      135.12 mW
+Memory self-test on all 39 macros         22.79 mW      23.09 mW      114.27 mW
 ========================================  ============  ============  ==========
 
 The static drop was solved at 1.25 times the worse load (the reduction) with
-the bump grid of the rule above. The top's own drop is 18.08 mV on VDD and
-12.10 mV on VSS, so VDD misses the top's share of 17.5 mV by 0.58 mV. With the
-partition's own drop added the sum is 2.96% of the supply on VDD and 2.07% on
-VSS, against a limit of 3%.
+the bump grid of the rule above, each partition's current entering the top's
+grid at the points of its M5 pins where the partition's own solution draws it
+(``runs/ir-partition-draw.rst``). The top's own drop is 9.72 mV on VDD and
+9.51 mV on VSS, against its share of 17.5 mV, and the partition's 1.08 and
+1.32 mV against 3.5 mV. With the partition's own drop added at each partition
+the worst of the slice is 9.72 mV (1.39% of the supply) on VDD and 9.51 mV
+(1.36%) on VSS, against a limit of 3%.
+
+The partition's M5 supply pins are straps 0.12 um wide, 2.16 um apart on each
+rail, with the rails alternating every 1.08 um, and the top joins each of them
+from every M8 strap of its rail that crosses it, every 2.4 um.
 
 Sign-off's power model counts each memory at the Liberty energy of its clock
 pins, which with the gated clocks comes to 105.2 mW for the slice's workload.
@@ -183,7 +190,7 @@ Chains                 Level            Flops
 17 to 23               top              844
 =====================  ===============  =====
 
-Each partition holds 3 lockup latches and the top 16. Registers behind a clock
+Each partition holds 2 lockup latches and the top 15. Registers behind a clock
 gate share their chain with the others without a latch, since one tree
 balances both. A lockup latch (``DLLx1``, open while its clock is low) stands wherever a
 chain passes from one branch of the clock tree to another, so that shift is

@@ -383,13 +383,12 @@ loads.
 Bank                                        Registers  Gates  Enable                                          Clock, mW
 ==========================================  =========  =====  ==============================================  =========
 Tag allocator free list                     896        64     release offered, write pointer at the pair      0.997
-Lookup hold buffer                          456        3      table access, write pointer at the entry        0.528
 Result FIFO tag queue                       448        32     pick, tag write pointer at the pair             0.498
-Result output register and release tag      327        2      stage valid                                     0.406
+Result output register and release tag      327        5      stage valid                                     0.406
 Result FIFO input registers                 256        4      the partition's result valid                    0.316
 Request FIFO                                256        4      input valid, write pointer at the entry         0.293
 Lookup access packet                        64         1      command valid                                   0.079
-Total                                       2703       110                                                    3.117
+Total                                       2247       110                                                    2.589
 ==========================================  =========  =====  ==============================================  =========
 
 Each enable leaves a register or one AND of a register and a pointer decode.
@@ -403,6 +402,7 @@ The remaining candidates of the table stay ungated:
 Bank                                        Registers  Reason
 ==========================================  =========  ======================================================
 Member masks, expected and missing          2048       on the pick loop (R17)
+Lookup hold buffer                          456        placed in both strips, so one gate's tree spans the die
 Tag states, picked, busy and generation     384        on the pick loop (R17)
 Read issue queues, address, destinations    352        pushed by the lookup's dispatch, several levels deep
 Read request output registers               136        loaded in nearly every cycle, eight reads a result
@@ -412,9 +412,16 @@ Command register                            114        loaded by the dequeue, be
 Request input register                      64         enabled by the request pin, not by a register
 ==========================================  =========  ======================================================
 
-The top's tree stage builds its trees on the trunk tap nets that it lists, and
-the nets behind the 110 bank gates, with 14 to 256 registers each, have not
-yet been through it. Every ``clk`` register resets synchronously, so a gated
+The result output register takes one gate for each partition's slice of the
+flit, whose pins lie below that partition, and one for its information and
+release tag. The lookup's hold buffer was gated at first, but its registers
+were placed in both strips, from 17 to 185 um, and the bank's tree reached its
+registers 140 ps after the slice's mean. The top's tree stage gives each gate
+of more than 16 registers a tree of its own, and a smaller gate drives its
+registers directly. After the tree each bank's gate is fed from the net that
+brings its registers nearest the mean, up to seven nets above its own. A large
+bank that still lands more than 20 ps from the mean is fed through a buffer
+beside the driver of a higher net, with buffers in series after it. Every ``clk`` register resets synchronously, so a gated
 bank that is reset must be clocked in every reset cycle (R15). None of the
 gated banks has a reset.
 

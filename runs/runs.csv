@@ -82,3 +82,6 @@ signoff-p12,reduce_partition,signoff,35.4,0,13.2,not run,0,5339
 signoff-t12,reduce_slice,signoff,48.5,0,4.9,not run,0,47173
 flat-t08,reduce_slice,flat,6.52,0,12.42,not run,not run,not run
 handoff-03,reduce_slice,handoff,39.1,not run,10.8,not run,not run,not run
+signoff-p13,reduce_partition,signoff,27.2,0,9.2,not run,0,5322
+signoff-t13,reduce_slice,signoff,29.3,0,11.1,not run,0,46967
+record-t14,reduce_slice,signoff,6.2,0,13.1,not run,not run,46955
