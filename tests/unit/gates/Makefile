@@ -51,7 +51,7 @@ TOP_INCLUDES = $(ROOT)/tests/unit/top/slice_bench.svh $(ROOT)/tests/unit/top/lin
 .PHONY: run collar partition top must-fail open-write open-read open-table open-first-hold open-second-hold \
 	open-result shut-read read-absent-member read-member-always write-member-swapped background-swapped \
 	open-request-entry open-access-packet open-free-list open-tag-queue open-result-input \
-	open-res-data open-res-info
+	open-res-data open-res-info free-list-bit-stuck
 
 run: collar partition top
 
@@ -81,7 +81,7 @@ $(OUT)/top/Vtb_top_gates: $(TOP_SOURCES) $(TOP_INCLUDES)
 must-fail: open-write open-read open-table open-first-hold open-second-hold open-result shut-read \
 	read-absent-member read-member-always write-member-swapped background-swapped \
 	open-request-entry open-access-packet open-free-list open-tag-queue open-result-input \
-	open-res-data open-res-info
+	open-res-data open-res-info free-list-bit-stuck
 
 # name, test, file, variable, instance, enable value
 define tied_gate
@@ -156,3 +156,14 @@ read-member-always:
 	! grep '^miss .* in cycle' $(OUT)/$@/make.log | grep -v 'u_rob_member2 read schedule'
 	grep '^miss u_rob_member2.u_read_gate: not every kind' $(OUT)/$@/make.log
 	grep 'gates: FAIL' $(OUT)/$@/make.log
+
+# The slice's surviving mutant of release 1.2: bit 6 of free list entry 11 stuck at 1. The test's
+# model of the free list must see the wrong head.
+free-list-bit-stuck:
+	rm -rf $(OUT)/$@ && mkdir -p $(OUT)/$@
+	sed "s/          entry_q <= give_tag;/          entry_q <= (pair == 5 \&\& slot == 1) ? give_tag | 7'h40 : give_tag;/" \
+	  $(ROOT)/rtl/tag_allocator.sv > $(OUT)/$@/tag_allocator.sv
+	test "$$(diff $(ROOT)/rtl/tag_allocator.sv $(OUT)/$@/tag_allocator.sv | grep -c '^>')" -eq 1
+	diff $(ROOT)/rtl/tag_allocator.sv $(OUT)/$@/tag_allocator.sv | grep '^>'
+	! $(MAKE) --no-print-directory top OUT=$(OUT)/$@ TAG_ALLOCATOR=$(OUT)/$@/tag_allocator.sv > $(OUT)/$@/make.log 2>&1
+	grep -m 3 '^miss model .*free list head' $(OUT)/$@/make.log
