@@ -143,17 +143,17 @@ revision 1.2:
 ========================================  ============  ============  ==========
 Load                                      Partition     Top           Slice
 ========================================  ============  ============  ==========
-Sustained eight-member reduction          27.13 mW      26.63 mW      135.12 mW
-Memory self-test on all 39 macros         22.79 mW      23.09 mW      114.27 mW
+Sustained eight-member reduction          27.13 mW      26.52 mW      135.02 mW
+Memory self-test on all 39 macros         22.79 mW      22.72 mW      113.90 mW
 ========================================  ============  ============  ==========
 
 The static drop was solved at 1.25 times the worse load (the reduction) with
 the bump grid of the rule above, each partition's current entering the top's
 grid at the points of its M5 pins where the partition's own solution draws it
-(``runs/ir-partition-draw.rst``). The top's own drop is 9.72 mV on VDD and
-9.51 mV on VSS, against its share of 17.5 mV, and the partition's 1.08 and
+(``runs/ir-partition-draw.rst``). The top's own drop is 9.74 mV on VDD and
+9.54 mV on VSS, against its share of 17.5 mV, and the partition's 1.08 and
 1.32 mV against 3.5 mV. With the partition's own drop added at each partition
-the worst of the slice is 9.72 mV (1.39% of the supply) on VDD and 9.51 mV
+the worst of the slice is 9.74 mV (1.39% of the supply) on VDD and 9.54 mV
 (1.36%) on VSS, against a limit of 3%.
 
 The partition's M5 supply pins are straps 0.12 um wide, 2.16 um apart on each
@@ -161,9 +161,9 @@ rail, with the rails alternating every 1.08 um, and the top joins each of them
 from every M8 strap of its rail that crosses it, every 2.4 um.
 
 Sign-off's power model counts each memory at the Liberty energy of its clock
-pins, which with the gated clocks comes to 105.2 mW for the slice's workload.
-At that load the top drops 1.55% on VDD and 1.04% on VSS, within its share of
-2.0% (``runs/clock-gating.rst``).
+pins, which with the gated clocks comes to 102.3 mW for the slice's workload.
+At that load the top drops 1.08% on VDD and 0.75% on VSS, within its share of 2.0% (release run of
+revision 1.2).
 
 Positions within 12.5 um of the rule in x or y were checked on the layouts of
 release 1.0 and stayed within the top's share of the drop there. At the worst

@@ -152,21 +152,20 @@ left, and both meet every limit with margin.
 
 The top needs no change of its grid. With the partitions' current where they
 draw it, the check on the final layouts of revision 1.2 reads (mV, 1.25 times
-the workload):
+the workload, release run of ``f13ee6d``):
 
 ============================  ======  ======  ======  =====================
 Figure                        VDD     VSS     Limit   Target with 1 mV spare
 ============================  ======  ======  ======  =====================
-Top's own share               9.72    9.51    17.5    16.5
+Top's own share               9.74    9.54    17.5    16.5
 Partition's own share         1.08    1.32    3.5     2.5
-Both levels                   9.72    9.51    21.0    20.0
-Top at the partitions' pins   7.65    7.34
+Both levels                   9.74    9.54    21.0    20.0
+Top at the partitions' pins   7.65    7.30
 ============================  ======  ======  ======  =====================
 
 The worst point of the top is the group table A macro in the north strip's
 west end, and the worst sum with a partition is 8.73 mV on VDD at
-``u_partition2``. These figures are from the layouts that ``signoff-p13`` and
-``signoff-t13`` signed off. A move of the partition's pins by a
+``u_partition2``. The release run's layouts are those of ``signoff-p15`` and ``signoff-t15``. A move of the partition's pins by a
 fraction of a micron now shifts where 3,602 small loads sit along each pin
 relative to the via stacks every 2.4 um, which averages out, where before it
 moved the one row that took all 48.6 mA.

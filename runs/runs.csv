@@ -85,3 +85,7 @@ handoff-03,reduce_slice,handoff,39.1,not run,10.8,not run,not run,not run
 signoff-p13,reduce_partition,signoff,27.2,0,9.2,not run,0,5322
 signoff-t13,reduce_slice,signoff,29.3,0,11.1,not run,0,46967
 record-t14,reduce_slice,signoff,6.2,0,13.1,not run,not run,46955
+signoff-p15,reduce_partition,signoff,27.2,0,9.2,not run,0,5322
+signoff-t15,reduce_slice,signoff,6.2,0,13.1,not run,0,46955
+flat-t09,reduce_slice,flat,-18.50,-261.53,12.90,not run,not run,not run
+handoff-04,reduce_slice,handoff,0.4,not run,13.5,not run,not run,not run

@@ -1,14 +1,15 @@
 # Reduction slice
 
 `reduce_slice` is the multicast-pull reduction slice of an AI scale-up switch,
-built in ASAP7 for 1.0 GHz at the slow corner. Revision 1.2 (see Release 1.2
-below) signs off both levels: the hardened partition `reduce_partition` and
-the top `reduce_slice` each end SIGNOFF PASS. Every memory port, the
+built in ASAP7 for 1.0 GHz at the slow corner. In release 1.2 (see below) the
+hardened partition `reduce_partition` and the top `reduce_slice` each end
+SIGNOFF PASS, and every own check passes but flat timing, which misses by
+18.5 ps on one input port budget at SS. Every memory port, the
 partitions' hold and result registers and the top's register banks are
 clocked through clock gates. The project's own drop check now puts each
 partition's current where the partition draws it, and both levels meet their
-shares of the drop at the specified load with margin. One listed testbench
-miss stays open (see Status).
+shares of the drop at the specified load with margin. The flat timing miss
+and one listed testbench miss stay open (see Status).
 
 A load-reduce request reads up to eight members of a group through the
 crossbar, and the slice sums their 256-bit response flits element by element
@@ -17,6 +18,28 @@ seven SRAM macros and four copies of the partition, each with eight reorder
 buffer macros and four element lanes.
 
 ![Routed slice: four partitions in a row, north and south strips](doc/images/reduce_slice_final.png)
+
+## Release 1.2
+
+Release 1.2 is commit `f13ee6d`. `make signoff` ran once on a fresh clone of it with an empty build folder and an empty HOME, in 92 minutes, and every figure came out as in the table below (`runs/release-1.2.rst`).
+
+| Item | Result |
+|---|---|
+| `reduce_partition` | SIGNOFF PASS (`signoff-p15`) |
+| `reduce_slice` (top) | SIGNOFF PASS (`signoff-t15`) |
+| Scan shift through all 24 chains of the final netlists | pass, 41,855 bits compared at `scan_out`, 0 errors (`make check-scan-final`) |
+| Self-test on the final netlist | `final/test=bist` passes from three random register states and from all ones, at both levels (sign-off's gate-level check) |
+| Own checks | all pass but flat timing at SS in func, capture and bist: setup -18.50 ps on one input port budget (`make check-timing-flat`, row `check-timing-flat`) |
+| Static drop at 1.25 times the worse specified load (`make check-ir-loads`) | pass: top's own share 9.74 mV VDD, 9.54 mV VSS (17.5 mV), partition's 1.08 and 1.32 mV (3.5 mV), both levels 1.39% and 1.36% (3%) |
+| Hand-off views | 23 files from `make handoff`, listed in `doc/integration.rst`; constraints read back equal to the project's and within 5.8 ps of sign-off (`handoff-04`) |
+
+Rows of `signoff/pending` at release 1.2:
+
+| Row | Figure | Cause |
+|---|---|---|
+| `check-ir-loads` (removed after the release run, which passed the check) | `make check-ir-loads` passes: 9.74 mV against 17.5 mV on the top's VDD | the miss of release 1.1 came from the check's model (`runs/ir-partition-draw.rst`) |
+| `check-timing-flat` (added after the release run) | flat setup -18.50 ps at SS in func, capture and bist, `rsp1_tag[6]` through 12 hold buffers to `u_tag_tracker.header_tag[14]` | the flat analysis counts the port budget from a partition register's clock at 484.8 ps, the top's sign-off from a top register at 466.8 ps (+6.2 ps) |
+| `duplicate` | `+test=duplicate` fails (outside the twelve signed-off runs) | a copy of a flit that arrives after the second release of its tag is summed; the hold that closes it lowers the rate below one result in four cycles, and the interface requires members never to answer a read twice |
 
 ## Release 1.1
 
@@ -53,12 +76,12 @@ missed by 13.96 ps (`flat-t05`).
 
 ## Targets and results
 
-Figures come from the release run, `make signoff` on a fresh clone of commit
-`2516574` with an empty build folder (`signoff-p12`, `signoff-t12`,
-`flat-t08` and `handoff-03` in `runs/runs.csv`), and from the runs named in
-the last column. It gave the same figures as the sign-off runs of the same
-layouts on commit `1359193` (`signoff-p11`, `signoff-t11`, `flat-t07`).
-Later commits change tests and documents only.
+Figures come from the release run of revision 1.2, `make signoff` on a fresh
+clone of commit `f13ee6d` with an empty build folder (`signoff-p15`,
+`signoff-t15`, `flat-t09` and `handoff-04` in `runs/runs.csv`), and from the
+runs named in the last column. Its layouts are byte for byte those of
+`signoff-p13` and `record-t14`. Later commits change tests and documents
+only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -66,29 +89,29 @@ Later commits change tests and documents only.
 | Last member's flit to result, no contention | 30 cycles | 24 cycles | testbench `+test=uncontended` |
 | Memory self-test of all 39 macros | 20,000 cycles | 2,682 cycles | testbench `+test=bist` |
 | Partition size (plan 26,000 cells) | 78,000 cells synthesized | 19,211 cells | partition sign-off |
-| Top's own size (plan 16,000 cells) | 48,000 cells synthesized | 28,285 cells | top sign-off |
-| Cells of the final layouts, fill, tap and decap cells apart (statement about 120,000) | estimate | partition 21,666, top 41,066, slice 127,730 | `make check-cells` |
+| Top's own size (plan 16,000 cells) | 48,000 cells synthesized | 27,492 cells | top sign-off |
+| Cells of the final layouts, fill, tap and decap cells apart (statement about 120,000) | estimate | partition 21,487, top 41,450, slice 127,398 | `make check-cells` |
 | Partition setup and hold slack, all modes, SS and FF | 0 | +27.2 ps, +9.2 ps | partition sign-off, `runs/signoff.csv` |
-| Top setup and hold slack, all modes, SS and FF | 0 | +48.5 ps, +4.9 ps | top sign-off, `runs/signoff.csv` |
-| Flat setup and hold slack across the hierarchy | 0 | +6.52 ps (every mode at SS), +12.42 ps (FF) | `make check-timing-flat`, `flat-t07`, `runs/flat-capture.rst` |
-| Insertion delay, slice, registers and memory clock pins | 595 ps | 467.8 ps at SS | `make check-clock-top` on the final layout |
-| Skew, slice, registers and memory clock pins | 100 ps | 50.2 ps at SS | `make check-clock-top` on the final layout |
+| Top setup and hold slack, all modes, SS and FF | 0 | +6.2 ps, +13.1 ps | top sign-off, `runs/signoff.csv`, `runs/top-bank-gates.rst` |
+| Flat setup and hold slack across the hierarchy | 0 | -18.50 ps (func, capture and bist at SS, miss), +12.90 ps (FF) | `make check-timing-flat`, `flat-t09` |
+| Insertion delay, slice, registers and memory clock pins | 595 ps | 514.6 ps at SS | `make check-clock-top` on the final layout |
+| Skew, slice, registers and memory clock pins | 100 ps | 79.4 ps at SS | `make check-clock-top` on the final layout |
 | Skew, partition, registers and memory clock pins | 80 ps | 45.1 ps at SS | `make check-clock-partition` on the final layout |
-| Port registers from the mean arrival | 35 ps planned, 50 ps sign-off | partition 22.2 ps, top 14.4 ps | `check-clock-partition`, `check-clock-top` |
+| Port registers from the mean arrival | 35 ps planned, 50 ps sign-off | partition 18.5 ps, top 25.3 ps (33.9 ps at the tree stage) | `check-clock-partition`, `check-clock-top` |
 | Partition utilization | 54% | 54.6% placed, within 2 points | `make check-floorplan` |
 | Top outline | 2:1, channels at most 12 um | 380.27 x 190.13 um, channels 11.77 um | `doc/plan.rst`, `runs/reduce_slice-second-pass.rst` |
-| Power of the slice on the workload, sign-off's load | none | 105.2 mW (268.9 mW at release 1.0) | top sign-off, `runs/clock-gating.rst` |
-| Static drop, top, at sign-off's load | 2.0% | 1.55% VDD, 1.04% VSS | top sign-off, `runs/clock-gating.rst` |
+| Power of the slice on the workload, sign-off's load | none | 102.3 mW (105.2 mW at release 1.1, 268.9 mW at release 1.0) | top sign-off, `runs/top-bank-gates.rst` |
+| Static drop, top, at sign-off's load | 2.0% | 1.08% VDD, 0.75% VSS | top sign-off |
 | Static drop, partition, at sign-off's load | 0.4% | 0.13% | partition sign-off |
-| Static drop, top's own share, 1.25 times the worse specified load | 17.5 mV (2.0% at the load) | 9.72 mV VDD, 9.51 mV VSS | `make check-ir-loads`, `runs/ir-partition-draw.rst` |
+| Static drop, top's own share, 1.25 times the worse specified load | 17.5 mV (2.0% at the load) | 9.74 mV VDD, 9.54 mV VSS | `make check-ir-loads`, `runs/ir-partition-draw.rst` |
 | Static drop, partition's own share, 1.25 times the worse specified load | 3.5 mV (0.4% at the load) | 1.08 mV VDD, 1.32 mV VSS | `make check-ir-loads` |
 | Static drop, both levels, 1.25 times the worse specified load | 3% | 1.39% VDD, 1.36% VSS | `make check-ir-loads` |
 | Scan chains | at most 24, longest within 10% of average | 24, longest 0.7% over | `make check-floorplan`, `make check-scan-final` |
-| SLVT cells | at most 35% | 4.0% over the slice | `make check-cells` |
-| Hold buffers | under 10% of cell area | 2.5% over the slice | `make check-cells` |
+| SLVT cells | at most 35% | 4.1% over the slice | `make check-cells` |
+| Hold buffers | under 10% of cell area | 3.0% over the slice | `make check-cells` |
 | Acceptance: scan shift through all 24 chains of the final netlists | pass | pass, 41,855 bits | `make check-scan-final` in the release run |
 | Acceptance: memory self-test on the final netlist, from three random register states and from all ones | pass | pass at both levels | sign-off's gate-level item `final/test=bist` |
-| Hand-off constraints read back alone, worst setup and hold of every mode at SS, TT and FF | project's figures; sign-off's within 20 ps | equal to the project's; sign-off's within 9.8 ps (setup) and 5.9 ps (hold) | `make handoff`, `make check-handoff-signoff` |
+| Hand-off constraints read back alone, worst setup and hold of every mode at SS, TT and FF | project's figures; sign-off's within 20 ps | equal to the project's; sign-off's within 5.8 ps (setup) and 0.6 ps (hold) | `make handoff`, `make check-handoff-signoff` |
 
 Power, drop and the timing of paths through the SRAMs rest on the SRAMs'
 typical-only model and are estimates.
@@ -131,22 +154,23 @@ Closed:
 - Synthesis, equivalence, floorplans, power grids, scan, placement, clock
   trees, routing, extraction and GDS of both levels, and both levels' full
   sign-off (SIGNOFF PASS). The release run of `make signoff` on a fresh clone
-  of commit `2516574` took 74 minutes, ran every own check and the hand-off,
-  and matched the README (`runs/release-1.1.rst`).
+  of commit `f13ee6d` took 92 minutes, ran every own check and the hand-off
+  (`runs/release-1.2.rst`).
 - The hand-off views of the slice from one target, `make handoff`
   (`doc/integration.rst`, `runs/handoff.rst`).
 - The project's own checks, each seen to fail on a bad input: scan shift
   through all 24 chains and the four-state reset check on the final
   netlists, flat timing, clock figures of both levels, static drop at both
-  loads with each level's share, cell use, floorplan and scan targets.
+  loads with each level's share, cell use, floorplan and scan targets. All
+  pass in the release run but flat timing at SS.
 
 Open (the first two are the rows of `signoff/pending`):
-- `check-ir-loads`: the row stays until a `make signoff` run passes the own
-  drop check. The check now passes on the layouts of revision 1.2: the top's
-  own share reads 9.72 mV on VDD and 9.51 mV on VSS against 17.5 mV, the
-  partition's 1.08 and 1.32 mV against 3.5 mV (`runs/ir-partition-draw.rst`).
-  The miss of release 1.1 came from the check's model, which let the solver
-  put each partition's current into one row of its supply straps.
+- `check-timing-flat`: flat timing misses setup by 18.50 ps at SS in func,
+  capture and bist, on the input port `rsp1_tag[6]` through 12 hold buffers
+  to `u_tag_tracker.header_tag[14]`. The flat analysis counts the port budget
+  from a register of `u_partition1` whose clock arrives at 484.8 ps, the
+  top's sign-off from `u_lookup.command_packet[54]` at 466.8 ps, where it
+  reads +6.2 ps. Release 1.1 passed flat timing at +6.52 ps.
 - `duplicate`: a duplicated flit that arrives after the second release of
   its tag is summed (`runs/tag-reuse-hold.rst`). The interface requires
   members never to answer a read twice.
@@ -154,13 +178,15 @@ Open (the first two are the rows of `signoff/pending`):
   None shows at a port, and `tb/README.rst` gives the reason for each and
   names the unit test that now catches the ones that only change when a
   memory is clocked.
-- Revision 1.2 gates 2,247 of the top's registers with 110 gates. The
-  lookup's hold buffer stays ungated, since its registers are placed in both
-  strips (`runs/top-bank-gates.rst`). The top's skew at SS is 79.4 ps
+- The lookup's hold buffer stays ungated, since its registers are placed in
+  both strips (`runs/top-bank-gates.rst`). The top's skew at SS is 79.4 ps
   against 50.2 ps in release 1.1, and its port registers lie up to 33.9 ps
   from the mean at the tree stage, against a limit of 35 ps.
-- The top's setup slack at sign-off is +6.2 ps, on the input port budgets
-  into the tag tracker's header registers.
+- The top's setup slack at sign-off is +6.2 ps, on the same input port
+  budgets into the tag tracker's header registers.
+- The slice's mutant survivor 10 (bit 6 of free list entry 11 stuck at 1),
+  new in this revision, shows at no port of the bench, and why was not
+  traced; the gate unit test catches it (`tb/README.rst`).
 - Weaknesses that the unit tests showed and that were left as they are: the
   group tables' self-test access in range comes from the top's bus register
   and no RTL assertion compares it with the collar's own range check (the
@@ -181,10 +207,9 @@ levels, the partition's flow through global placement with its equivalence
 check, the floorplan check and the early sign-off of both levels, and ends
 with a line `ci: N passed, N failed`. The function checks of the two levels
 run side by side with six jobs each, beside the unit tests and the layout
-checks. On a fresh clone of commit `8d2e158` with an empty HOME it passed
-all 21 checks in 14 minutes 49 seconds, while the release run's top sign-off
-shared the machine (17 minutes 10 seconds for 19 checks at commit `1359193`'s
-tree, beside a partition sign-off).
+checks. On a fresh clone of commit `f13ee6d` with an empty HOME it passed
+all 21 checks in 18 minutes 50 seconds, while the release run of revision
+1.2 shared the machine.
 
 | Target | What it does |
 |---|---|
