@@ -3,6 +3,8 @@ RUN_SYNTH = gatesyn
 RUN_LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 RUN_SIMULATION = poppy sim
 RUN_EQCHECK = eqcheck
+# sourced where the layout estimates wires that should read as extracted
+ESTIMATE_HOOK = tools/estimate.tcl
 
 # synthesis settings
 SYNTH_VT ?= RVT LVT SLVT
