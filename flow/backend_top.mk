@@ -10,7 +10,8 @@ route-top: $(SLICE_DIR)/route/reduce_slice.odb
 finish-top: $(SLICE_DIR)/final/reduce_slice.gds doc/images/reduce_slice_final.png
 
 # top, after placement
-$(SLICE_DIR)/cts/reduce_slice.odb: $(SLICE_DIR)/place/reduce_slice.odb $(SLICE_VIEWS) $(wildcard constraints/reduce_slice/*.sdc) \
+$(SLICE_DIR)/cts/reduce_slice.odb: $(SLICE_DIR)/place/reduce_slice.odb $(SLICE_VIEWS) \
+		$(PARTITION_DIR)/views/reduce_partition_SS.clock $(wildcard constraints/reduce_slice/*.sdc) \
 		flow/cts.tcl flow/reduce_slice/cts.tcl flow/reduce_slice/settings.tcl
 	$(call run_stage,$(SLICE_ENV),flow/cts.tcl,$(@D)/cts.log)
 
@@ -60,14 +61,15 @@ doc/images/reduce_slice_final.png: $(SLICE_DIR)/final/reduce_slice.odb flow/redu
 check-clock-top: $(SLICE_DIR)/cts/reduce_slice.odb $(SLICE_DIR)/final/reduce_slice.odb
 	for corner in SS FF; do \
 		DEF=$(SLICE_DIR)/cts/reduce_slice.def CORNER=$$corner PARTITION_VIEWS=$(PARTITION_DIR)/views \
-			$(RUN_OPENROAD) flow/reduce_slice/check_clock_top.tcl || exit 1; \
+			ESTIMATE_HOOK=$(ESTIMATE_HOOK) $(RUN_LAYOUT) flow/reduce_slice/check_clock_top.tcl || exit 1; \
 		DEF=$(SLICE_DIR)/final/reduce_slice.def SPEF=$(SLICE_DIR)/final/reduce_slice.spef CORNER=$$corner \
-			PARTITION_VIEWS=$(PARTITION_DIR)/views $(RUN_OPENROAD) flow/reduce_slice/check_clock_top.tcl || exit 1; \
+			PARTITION_VIEWS=$(PARTITION_DIR)/views $(RUN_LAYOUT) flow/reduce_slice/check_clock_top.tcl || exit 1; \
 	done
 
 # the same check on a tree whose tap below the east partition is a delay cell, and on the two
 # memory clock pin edits of the partition's broken target
-TOP_CLOCK_CHECK = CORNER=SS PARTITION_VIEWS=$(PARTITION_DIR)/views $(RUN_OPENROAD) flow/reduce_slice/check_clock_top.tcl
+TOP_CLOCK_CHECK = CORNER=SS PARTITION_VIEWS=$(PARTITION_DIR)/views ESTIMATE_HOOK=$(ESTIMATE_HOOK) $(RUN_LAYOUT) \
+	flow/reduce_slice/check_clock_top.tcl
 TOP_EDIT = PARTITION_LEF=$(PARTITION_DIR)/views/reduce_partition.lef
 check-clock-top-broken: $(SLICE_DIR)/cts/reduce_slice.odb scripts/edit_clock_pins.tcl
 	sed -E '/^ *- clock_trunk_south3 BUFx12f_ASAP7_75t_L / s/BUFx12f_ASAP7_75t_L/HB4xp67_ASAP7_75t_L/' \

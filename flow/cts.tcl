@@ -261,11 +261,13 @@ proc better_feed {best candidate target} {
     return $best
 }
 
-proc attach_clock_gates {gates leaves} {
+proc attach_clock_gates {gates leaves {target ""}} {
     set block [ord::get_db_block]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    set target [mean_register_arrival]
+    if {$target eq ""} {
+        set target [mean_register_arrival]
+    }
     set banks {}
     foreach inst [$block getInsts] {
         if {[is_clock_gate $inst] && [[$inst findITerm CLK] getNet] ne "NULL"} {
@@ -317,7 +319,17 @@ proc attach_clock_gates {gates leaves} {
         # the mean: of the nets above, the one that lands latest within the tolerance past it.
         set buffered ""
         set delays 0
-        if {$::bank_feed_buffer && ($gate in $gates || [llength $sinks] > $::bank_tree_sinks)
+        if {[info exists ::small_bank_delay] && $::small_bank_delay && $gate ni $gates
+                && [llength $sinks] <= $::bank_tree_sinks && $target - $arrival > $::bank_feed_tolerance} {
+            # a small bank that lands early takes buffers in series from its own feed, which then
+            # carries no more load than before
+            lassign [delay_towards $feed [list $clock_pin] $target [list mean_arrival $sinks] \
+                bank_delay_[incr ::bank_feed_buffers]] delays arrival
+            if {$delays > 0} {
+                set buffered [list $feed $arrival $fits $slew {}]
+                incr delays -1
+            }
+        } elseif {$::bank_feed_buffer && ($gate in $gates || [llength $sinks] > $::bank_tree_sinks)
                 && (!$fits || abs($arrival - $target) > $::bank_feed_tolerance)} {
             set buffer_master [[ord::get_db] findMaster $::bank_feed_buffer_master]
             set name bank_feed_buffer_[incr ::bank_feed_buffers]

@@ -12,7 +12,7 @@ MACRO_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 PARTITION_ENV = BUILD_DIR=$(PARTITION_DIR) THREADS=$(THREADS) DESIGN=reduce_partition \
 	NETLIST=$(PARTITION_NETLIST) SDC=$(PARTITION_SDC)
 SLICE_ENV = BUILD_DIR=$(SLICE_DIR) THREADS=$(THREADS) DESIGN=reduce_slice \
-	NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC)
+	NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC) ESTIMATE_HOOK=$(ESTIMATE_HOOK)
 
 # a stage writes its log beside its database and shows the tail when it fails
 define run_stage
@@ -44,6 +44,9 @@ PARTITION_VIEW_STAGE ?= place
 $(PARTITION_DIR)/views/reduce_partition_%.lib: $(PARTITION_DIR)/$(PARTITION_VIEW_STAGE)/reduce_partition.odb \
 		flow/reduce_partition/views.tcl flow/view_sdc.tcl
 	$(call run_stage,CORNER=$* VIEW_STAGE=$(PARTITION_VIEW_STAGE) $(PARTITION_ENV),flow/reduce_partition/views.tcl,$(@D)/views_$*.log)
+
+$(foreach corner,$(CORNERS),$(PARTITION_DIR)/views/reduce_partition_$(corner).clock): \
+		$(PARTITION_DIR)/views/reduce_partition_%.clock: $(PARTITION_DIR)/views/reduce_partition_%.lib
 
 $(PARTITION_DIR)/views/reduce_partition.lef: $(PARTITION_DIR)/views/reduce_partition_SS.lib
 

@@ -24,6 +24,32 @@ if {$final} {
 }
 write_timing_model -library_name reduce_partition_$corner $build_dir/views/reduce_partition_$corner.lib
 
+# The view gives only the earliest and latest register, so the top balances its own registers
+# against the mean of these, late and midway between early and late.
+set late 0.0
+set middle 0.0
+set registers 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+    }
+    set early_arrival [get_property $pin arrival_min_rise]
+    set late_arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early_arrival] || ![string is double -strict $late_arrival]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    set late [expr {$late + $late_arrival}]
+    set middle [expr {$middle + ($early_arrival + $late_arrival) / 2}]
+    incr registers
+}
+if {!$registers} {
+    error "no register of clk"
+}
+set clock_file [open $build_dir/views/reduce_partition_$corner.clock w]
+puts $clock_file [format "registers %d late %.2f middle %.2f" $registers [expr {$late / $registers}] \
+    [expr {$middle / $registers}]]
+close $clock_file
+
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/views/reduce_partition.lef
 }

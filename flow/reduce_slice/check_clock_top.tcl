@@ -7,8 +7,9 @@ set partition_lib $::env(PARTITION_VIEWS)/reduce_partition_$corner.lib
 
 # limits in ps
 set latency_limit 595
-set skew_limit 100
-set port_limit 35
+set skew_limit 60
+set port_limit 30
+set mean_limit 5
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
@@ -39,6 +40,9 @@ if {[info exists ::env(SPEF)]} {
 } else {
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
+    if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} {
+        source $::env(ESTIMATE_HOOK)
+    }
     estimate_parasitics -placement
 }
 
@@ -166,6 +170,14 @@ proc extremes {group} {
 }
 set middles [lmap times [dict values $registers] {lindex $times 2}]
 set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+
+# the partition's registers by the mean of their arrivals on its own final layout
+set clock_file $::env(PARTITION_VIEWS)/reduce_partition_$corner.clock
+if {[catch {open $clock_file} clock_in]
+        || ![regexp {^registers (\d+) late [0-9.]+ middle ([0-9.]+)} [read $clock_in] -> partition_registers partition_middle]} {
+    puts "FAIL: no mean register arrival in $clock_file"
+    exit 1
+}
 lassign [extremes $registers] earliest - latest - insertion insertion_name
 puts [format "clock reduce_slice %s %s: %d registers of clk, arrival %.1f to %.1f ps, mean %.1f ps, insertion %.1f ps at %s" \
     $stage $corner [dict size $registers] $earliest $latest $mean $insertion $insertion_name]
@@ -184,9 +196,16 @@ foreach pin $partition_pins {
     set name [get_full_name $pin]
     dict set sinks "$name (earliest register)" [list {} [expr {$late + [lookup $earliest_table $slew]}] $earliest]
     dict set sinks "$name (latest register)" [list {} [expr {$late + [lookup $latest_table $slew]}] $latest]
-    puts [format "clock reduce_slice %s %s: %s at %.1f ps, its registers %.1f to %.1f ps" $stage $corner \
-        $name $middle $earliest $latest]
+    puts [format "clock reduce_slice %s %s: %s at %.1f ps, its registers %.1f to %.1f ps, mean %.1f ps" $stage $corner \
+        $name $middle $earliest $latest [expr {$middle + $partition_middle}]]
+    lappend partition_means [expr {$middle + $partition_middle}]
 }
+set top_mean $mean
+set partition_count [expr {$partition_registers * [llength $partition_means]}]
+set mean [expr {($top_mean * [dict size $registers] + $partition_registers * [tcl::mathop::+ {*}$partition_means]) \
+    / ([dict size $registers] + $partition_count)}]
+puts [format "clock reduce_slice %s %s: slice mean %.1f ps over %d registers, the top's own %.1f ps" $stage $corner \
+    $mean [expr {[dict size $registers] + $partition_count}] $top_mean]
 
 lassign [extremes $sinks] earliest earliest_name latest latest_name insertion insertion_name
 set skew [expr {$latest - $earliest}]
@@ -237,5 +256,6 @@ judge "$corner insertion delay to every register and memory, the partitions' inc
     $insertion $latency_limit
 judge "$corner skew over registers, memories and the partitions' registers, from $earliest_name to $latest_name" \
     $skew $skew_limit
-judge "$corner port register furthest from the mean ($worst_name)" $worst_port $port_limit
+judge "$corner port register furthest from the slice's mean ($worst_name)" $worst_port $port_limit
+judge "$corner mean of the top's own registers from the slice's mean" [expr {abs($top_mean - $mean)}] $mean_limit
 exit [expr {$failures > 0}]

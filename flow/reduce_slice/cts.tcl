@@ -54,7 +54,8 @@ foreach pin_x $partition_pins half [list $west $west $east $east] index {0 1 2 3
 lappend taps [trunk_buffer north $trunk_master $riser [lindex $channels 1] $north_y]
 
 # Sinks above the middle of the partitions hang on the north tap, the others on the south tap
-# nearest in x; a partition's own pin on the tap below it.
+# nearest in x. A partition's pin stays off the tree until it is built, since the builder would
+# otherwise lengthen the tap's register paths to the partition's own insertion delay.
 set north_from [expr {($partition_bottom + $partition_top) / 2}]
 set tap_loads [dict create]
 foreach iterm $sinks {
@@ -63,9 +64,13 @@ foreach iterm $sinks {
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set index [lsearch $partitions $inst]
-    if {$index < 0 && $y > $north_from} {
+    if {$index >= 0} {
+        $iterm disconnect
+        continue
+    }
+    if {$y > $north_from} {
         set index 4
-    } elseif {$index < 0} {
+    } else {
         set index 0
         foreach pin_x $partition_pins candidate {0 1 2 3} {
             if {abs($pin_x - $x) < abs([lindex $partition_pins $index] - $x)} {
@@ -81,10 +86,8 @@ dict for {name count} $tap_loads {
     puts "cts: $name takes $count clock pins"
 }
 
-# The tree below each tap is balanced against the partition's insertion delay from its view,
-# and the trees against each other. The test clock gets a tree of its own, and so does each
-# larger bank's gated clock, which the builder leaves unbuffered unless it is listed. A gate of
-# a few registers drives them itself.
+# The test clock gets a tree of its own, and so does each larger bank's gated clock, which the
+# builder leaves unbuffered unless it is listed. A gate of a few registers drives them itself.
 set tree_nets [lmap net $taps {$net getName}]
 lappend tree_nets [[[$block findBTerm tck] getNet] getName]
 set bank_trees 0
@@ -115,10 +118,6 @@ proc tap_of {net} {
     $net getName
 }
 
-# The tree below each tap is built to its own latency, and a partition's pin is placed so that
-# its latest register arrives with the registers around it. Buffers in series bring the north
-# tap's registers and each partition's registers, taken at the middle of its view's earliest and
-# latest tree paths, to the mean arrival of the registers on the south taps.
 proc tap_register_pins {} {
     set block [ord::get_db_block]
     set pins {}
@@ -135,55 +134,264 @@ proc tap_register_pins {} {
     return $pins
 }
 
+# the loads of a tap net but a partition's pin
+proc tap_loads {tap} {
+    set partition_master [[ord::get_db] findMaster $::partition_macro]
+    set loads {}
+    foreach iterm [[[ord::get_db_block] findNet $tap] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $partition_master} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc report_taps {label} {
+    set pins {}
+    dict for {tap tap_pins} [tap_register_pins] {
+        puts [format "cts: %s, %s: %d registers at %.1f ps" $label $tap [llength $tap_pins] [mean_arrival $tap_pins]]
+        lappend pins {*}$tap_pins
+    }
+    set mean [mean_arrival $pins]
+    puts [format "cts: %s, the top's %d registers at %.1f ps" $label [llength $pins] $mean]
+    return $mean
+}
+
+# A chain of buffers between a tap and some loads, named name_0, name_1 and on from the tap,
+# is lengthened or shortened while that brings the measured arrival closer to a target. Equal
+# buffers land within half a buffer of it, so the last buffer then takes the master, or one more
+# buffer is added, that lands nearest.
+proc balance_chain {name net loads target measure} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set chain {}
+    while {[set inst [$block findInst ${name}_[llength $chain]]] ne "NULL"} {
+        lappend chain $inst
+    }
+    if {[llength $chain]} {
+        set net [[[lindex $chain end] findITerm Y] getNet]
+        set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    }
+    estimate_parasitics -placement
+    set arrival [{*}$measure]
+
+    while {[llength $chain] && $arrival > $target} {
+        set last [lindex $chain end]
+        set input [[$last findITerm A] getNet]
+        set master [$last getMaster]
+        set location [$last getLocation]
+        remove_clock_buffer $last
+        estimate_parasitics -placement
+        set shorter [{*}$measure]
+        if {abs($shorter - $target) >= abs($arrival - $target)} {
+            set last [insert_clock_buffer $input $loads $master ${name}_[expr {[llength $chain] - 1}]]
+            $last setLocation {*}$location
+            $last setPlacementStatus PLACED
+            lset chain end $last
+            set net [[$last findITerm Y] getNet]
+            break
+        }
+        set chain [lrange $chain 0 end-1]
+        set net $input
+        set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+        set arrival $shorter
+    }
+
+    set master [$db findMaster BUFx8_ASAP7_75t_L]
+    while {[llength $chain] < 8 && $arrival < $target} {
+        set buffer [insert_clock_buffer $net $loads $master ${name}_[llength $chain]]
+        estimate_parasitics -placement
+        set longer [{*}$measure]
+        if {abs($longer - $target) >= abs($arrival - $target)} {
+            remove_clock_buffer $buffer
+            break
+        }
+        lappend chain $buffer
+        set net [[$buffer findITerm Y] getNet]
+        set arrival $longer
+    }
+
+    set best [expr {abs($arrival - $target)}]
+    set masters {}
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f} {
+        foreach flavor {L R} {
+            lappend masters [$db findMaster ${size}_ASAP7_75t_$flavor]
+        }
+    }
+    # without a chain, a trunk tap that drives no partition takes the master that lands nearest
+    set last ""
+    if {[llength $chain]} {
+        set last [lindex $chain end]
+    } elseif {[string match clock_trunk_* [[set driver [clock_driver $net]] getName]]} {
+        set last $driver
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set last ""
+            }
+        }
+    }
+    if {$last ne ""} {
+        set chosen [$last getMaster]
+        foreach master $masters {
+            $last swapMaster $master
+            estimate_parasitics -placement
+            set gap [expr {abs([{*}$measure] - $target)}]
+            if {$gap < $best} {
+                set best $gap
+                set chosen $master
+            }
+        }
+        $last swapMaster $chosen
+    }
+    set added ""
+    foreach master $masters {
+        set buffer [insert_clock_buffer $net $loads $master ${name}_[llength $chain]]
+        estimate_parasitics -placement
+        set gap [expr {abs([{*}$measure] - $target)}]
+        remove_clock_buffer $buffer
+        if {$gap < $best} {
+            set best $gap
+            set added $master
+        }
+    }
+    if {$added ne ""} {
+        lappend chain [insert_clock_buffer $net $loads $added ${name}_[llength $chain]]
+    }
+    estimate_parasitics -placement
+    list [llength $chain] [{*}$measure]
+}
+
+# each partition's pin on the tap below it
+foreach inst $partitions tap [lrange $taps 0 3] {
+    [$inst findITerm clk] connect $tap
+}
+
+# A partition's registers are taken at the mean of their late arrivals from its own final layout,
+# which has extracted wires. The top's tree is estimated as extraction would read it where the
+# layout tool can, since the layers' default values read its paths 6% slower than extraction and
+# would leave the partitions late by that share of their own insertion delay.
+if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} {
+    source $::env(ESTIMATE_HOOK)
+}
+set clock_in [open $partition_dir/views/reduce_partition_SS.clock]
+if {![regexp {^registers (\d+) late ([0-9.]+) middle ([0-9.]+)} [read $clock_in] -> partition_registers partition_late]} {
+    error "no mean register arrival in the partition's clock file"
+}
+close $clock_in
+proc partition_arrival {pin} {
+    expr {[get_property $pin arrival_max_rise] + $::partition_late}
+}
+
+# Every tap's ungated registers and every partition's registers are brought to one instant, the
+# latest of the taps' means and the mean of the partitions' arrivals straight from their taps,
+# delayed by a margin so that each partition takes a buffer that can be sized to land. Buffers in
+# series go between each tap and its tree, and between the tap and the partition's pin.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set tap_pins [tap_register_pins]
-set south_pins {}
+proc ungated {pins} {
+    set block [ord::get_db_block]
+    lmap pin $pins {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {[is_gated [[$inst findITerm CLK] getNet]]} continue
+        set pin
+    }
+}
+set tap_pins [dict map {tap pins} [tap_register_pins] {ungated $pins}]
+set target -Inf
 dict for {tap pins} $tap_pins {
-    if {$tap ne "clock_trunk_north_net"} {
-        lappend south_pins {*}$pins
-    }
+    set target [expr {max($target, [mean_arrival $pins])}]
 }
-set target [mean_arrival $south_pins]
-
-set north_pins [dict get $tap_pins clock_trunk_north_net]
-set north_net [$block findNet clock_trunk_north_net]
-set north_loads [lmap iterm [$north_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
-set start [mean_arrival $north_pins]
-lassign [delay_towards $north_net $north_loads $target [list mean_arrival $north_pins] tap_delay_north] count arrival
-puts [format "cts: north tap, %d registers from %.1f to %.1f ps by %d buffers, against %.1f ps on the south taps" \
-    [llength $north_pins] $start $arrival $count $target]
-
-set view [open [string map {CORNER SS} [lindex $corner_libs 0]]]
-set view_text [read $view]
-close $view
-foreach type {min max} {
-    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^,"]+)}]
-    if {![regexp $pattern $view_text -> tree_$type]} {
-        error "no ${type}_clock_tree_path in the partition's view"
-    }
-}
-set tree_middle [expr {($tree_min + $tree_max) / 2}]
-proc partition_arrival {pin} {
-    expr {[get_property $pin arrival_max_rise] + $::tree_middle}
-}
+set floor 0.0
 foreach inst $partitions {
-    set iterm [$inst findITerm clk]
-    set pin [get_pins [$inst getName]/clk]
-    set start [partition_arrival $pin]
-    lassign [delay_towards [$iterm getNet] [list $iterm] $target [list partition_arrival $pin] \
-        partition_delay_[lsearch $partitions $inst]] count arrival
-    puts [format "cts: %s registers from %.1f to %.1f ps by %d buffers, against %.1f ps" \
-        [$inst getName] $start $arrival $count $target]
+    set floor [expr {$floor + [partition_arrival [get_pins [$inst getName]/clk]] / [llength $partitions]}]
 }
+set target [expr {max($target, $floor + $partition_delay_margin)}]
+dict for {tap pins} $tap_pins {
+    set start [mean_arrival $pins]
+    set name tap_delay_[string map {clock_trunk_ {} _net {}} $tap]
+    lassign [balance_chain $name [$block findNet $tap] [tap_loads $tap] $target [list mean_arrival $pins]] count arrival
+    puts [format "cts: %s, %d registers from %.1f to %.1f ps by %d buffers, against %.1f ps" \
+        $tap [llength $pins] $start $arrival $count $target]
+}
+report_taps "taps balanced"
 
+# bank and memory gates fed towards the balanced registers, which they then join
 # leaf buffers below the trunk, the test clock's left out
 set leaf_buffers [dict filter [leaf_buffers] script {name driver} {
     string match clock_trunk_* [tap_of [input_net $driver]]
 }]
 puts "cts: [dict size $leaf_buffers] leaf buffers"
 
-attach_clock_gates $clock_gates $leaf_buffers
+attach_clock_gates $clock_gates $leaf_buffers $target
+report_taps "gates fed"
+
+# the registers whose clock passes a net
+proc behind {net pins} {
+    set block [ord::get_db_block]
+    lmap pin $pins {
+        set above [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet]
+        while {$above ne "NULL" && $above ne $net && ![string match clock_trunk_* [$above getName]]} {
+            set driver [clock_driver $above]
+            set above [expr {$driver eq "NULL" ? "NULL" : [input_net $driver]}]
+        }
+        if {$above ne $net} continue
+        set pin
+    }
+}
+
+# The banks' feeds load the taps' nets and land within a tolerance, so the registers behind each
+# tap's chain, banks fed below its end included, are brought back.
+dict for {tap pins} [tap_register_pins] {
+    set name tap_delay_[string map {clock_trunk_ {} _net {}} $tap]
+    set end [$block findNet $tap]
+    for {set index 0} {[set buffer [$block findInst ${name}_$index]] ne "NULL"} {incr index} {
+        set end [[$buffer findITerm Y] getNet]
+    }
+    set pins [behind $end $pins]
+    set start [mean_arrival $pins]
+    lassign [balance_chain $name [$block findNet $tap] [tap_loads $tap] $target [list mean_arrival $pins]] count arrival
+    puts [format "cts: %s, %d registers from %.1f to %.1f ps by %d buffers, against %.1f ps" \
+        $tap [llength $pins] $start $arrival $count $target]
+}
+report_taps "taps balanced again"
+
+# Each gate was fed while later feeds still loaded the nets above it, and the taps have moved
+# since, so a gate that lands off the target by more than the tolerance has its delay buffers
+# set again, or takes some where it lands early.
+set gate_delays 0
+set all_gates [lmap inst [$block getInsts] {if {[is_clock_gate $inst]} {set inst} else continue}]
+foreach inst $all_gates {
+    if {[set clock_net [[$inst findITerm CLK] getNet]] eq "NULL"} {
+        continue
+    }
+    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+    set start [mean_arrival $sinks]
+    if {![llength $sinks] || abs($start - $target) <= $bank_feed_tolerance} {
+        continue
+    }
+    set driver [clock_driver $clock_net]
+    if {$driver ne "NULL" && [regexp {^(bank_delay_\d+)_\d+$} [$driver getName] -> name]} {
+    } elseif {$start < $target} {
+        set name gate_delay_[incr gate_delays]
+    } else {
+        continue
+    }
+    lassign [balance_chain $name $clock_net [list [$inst findITerm CLK]] $target [list mean_arrival $sinks]] count arrival
+    puts [format "cts: %s, %d sinks from %.1f to %.1f ps by %d buffers of %s, against %.1f ps" \
+        [$inst getName] [llength $sinks] $start $arrival $count $name $target]
+}
+set target [report_taps "gates set again"]
+
+foreach inst $partitions {
+    set iterm [$inst findITerm clk]
+    set pin [get_pins [$inst getName]/clk]
+    set start [partition_arrival $pin]
+    set name partition_delay_[lsearch $partitions $inst]
+    set net [$iterm getNet]
+    lassign [balance_chain $name $net [list $iterm] $target [list partition_arrival $pin]] count arrival
+    puts [format "cts: %s, %d registers from %.1f to %.1f ps by %d buffers, against %.1f ps" \
+        [$inst getName] $partition_registers $start $arrival $count $target]
+}
 
 # A chain that passes between trunk taps needs a lockup latch at each crossing, and one that
 # runs through a channel or along the line between the north and south taps would cross back

@@ -66,7 +66,12 @@ set bank_feed_levels 8
 # the 96 such gates would load the upper nets of the tree
 set bank_tree_sinks 16
 set bank_feed_buffer 1
-set bank_feed_tolerance 20.0
+set bank_feed_tolerance 5.0
+# a gate of a few registers that lands early by more than the tolerance takes delay buffers
+set small_bank_delay 1
+# the partitions' registers land this much past their earliest, so that a sized buffer ahead of
+# each pin sets its arrival
+set partition_delay_margin 20.0
 # The tree itself leaves upper nets near 60 ps at the slow corner. 65 ps there is about 56 ps at
 # the typical corner, where the limit of 60 ps is judged.
 set bank_feed_slew 65.0
