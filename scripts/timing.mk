@@ -1,4 +1,4 @@
-.PHONY: check-timing-flat check-timing-flat-bad
+.PHONY: check-timing-flat check-timing-flat-bad clock-trace
 
 FLAT_DIR = $(CHECKS_DIR)/flat_timing
 FLAT_TOP ?= $(SLICE_DIR)/final
@@ -69,3 +69,15 @@ check-timing-flat-bad:
 	! $(call flat_timing,$(FLAT_BAD_DIR)/missing/in,$(FLAT_BAD_DIR)/missing,constraints/reduce_slice,func,SS)
 	grep -q 'func SS: FAIL missing .*reduce_partition.spef' $(FLAT_BAD_DIR)/missing/func.SS.log
 	@echo "flat timing: every bad input failed as expected"
+
+# clock arrival by tree branch and partition, the reference pin of the port budgets, and the port
+# paths with their hold buffers, in the functional mode at both corners; HANDOFF_SDC_DIR adds the
+# reference pins of the hand-off constraints
+CLOCK_TRACE_DIR = $(CHECKS_DIR)/clock_trace
+clock-trace:
+	$(call copy_flat_inputs,$(CLOCK_TRACE_DIR))
+	for corner in SS FF; do \
+		FLAT_DIR=$(CLOCK_TRACE_DIR)/in REPORT_DIR=$(CLOCK_TRACE_DIR)/func.$$corner MODE=func CORNER=$$corner \
+			SDC_DIR=constraints/reduce_slice $(RUN_LAYOUT) scripts/clock_trace.tcl > $(CLOCK_TRACE_DIR)/func.$$corner.log 2>&1 \
+			|| { tail -5 $(CLOCK_TRACE_DIR)/func.$$corner.log; exit 1; }; \
+	done
