@@ -50,10 +50,14 @@ views-top: $(foreach corner,$(CORNERS),$(SLICE_DIR)/views/reduce_slice_$(corner)
 $(SLICE_DIR)/views/reduce_slice_%.lib: $(SLICE_DIR)/final/reduce_slice.odb flow/reduce_slice/views.tcl flow/view_sdc.tcl
 	$(call run_stage,CORNER=$* $(SLICE_ENV),flow/reduce_slice/views.tcl,$(@D)/views_$*.log)
 
-doc/images/reduce_slice_final.png: $(SLICE_DIR)/final/reduce_slice.odb flow/reduce_slice/finish_image_top.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(SLICE_DIR)/final/reduce_slice.def IMAGE=$(SLICE_DIR)/final/final.png IMAGE_WIDTH=1200 \
-		PARTITION_LEF=$(PARTITION_DIR)/views/reduce_partition.lef $(RUN_OPENROAD) flow/reduce_slice/finish_image_top.tcl
-	convert $(SLICE_DIR)/final/final.png -colors 8 -strip -define png:exclude-chunk=date,time $@
+# the merged layout with the memories' outlines from both DEFs, since their GDS cells are empty
+doc/images/reduce_slice_final.png: $(SLICE_DIR)/final/reduce_slice.gds $(SLICE_DIR)/final/reduce_slice.def \
+		$(PARTITION_DIR)/final/reduce_partition.def flow/reduce_slice/slice_image.py
+	$(PYTHON_EXE) flow/reduce_slice/slice_image.py --gds $(SLICE_DIR)/final/reduce_slice.gds \
+		--top-def $(SLICE_DIR)/final/reduce_slice.def --partition-def $(PARTITION_DIR)/final/reduce_partition.def \
+		--lef $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46,$(MACRO_LEF_DIR)/$(macro).lef) \
+		--output $(SLICE_DIR)/final/final.png --width 1200
+	convert $(SLICE_DIR)/final/final.png -strip -define png:exclude-chunk=date,time $@
 
 # insertion delay, skew and port registers at the slow and fast corners, after the tree and on the
 # final layout, with the partitions' registers placed behind their pins by their views
