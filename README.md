@@ -17,7 +17,7 @@ in FP32 and returns one BF16 result flit. The slice is one top level with
 seven SRAM macros and four copies of the partition, each with eight reorder
 buffer macros and four element lanes.
 
-![Routed slice: four partitions in a row, north and south strips](doc/images/reduce_slice_final.png)
+![Final layout of the slice: four partitions in a row with their 32 memories, the top's seven memories in the north and south strips, and the channels between partitions](doc/images/reduce_slice_final.png)
 
 ## Release 1.2
 
