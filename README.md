@@ -147,10 +147,10 @@ Closed:
 - The clock checks of both levels count the memory clock pins in the
   insertion delay and the skew, and fail on a pin the clock does not reach
   (`runs/clock-check-memory-pins.rst`).
-- Flat timing passes every mode at SS and FF. The miss of release 1.0 came
-  from the router's joint-input model at a gate fed by one signal and its
-  complement; the partition's ECO stage rebuilds such gates
-  (`runs/flat-capture.rst`).
+- The flat capture miss of release 1.0 came from the router's joint-input
+  model at a gate fed by one signal and its complement; the partition's ECO
+  stage rebuilds such gates (`runs/flat-capture.rst`). Release 1.1 passed
+  flat timing in every mode at SS and FF; release 1.2 does not (see Open).
 - Synthesis, equivalence, floorplans, power grids, scan, placement, clock
   trees, routing, extraction and GDS of both levels, and both levels' full
   sign-off (SIGNOFF PASS). The release run of `make signoff` on a fresh clone
@@ -161,8 +161,9 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: scan shift
   through all 24 chains and the four-state reset check on the final
   netlists, flat timing, clock figures of both levels, static drop at both
-  loads with each level's share, cell use, floorplan and scan targets. All
-  pass in the release run but flat timing at SS.
+  loads with each level's share, cell use, floorplan and scan targets. In
+  the release run of revision 1.2 all pass but flat timing at SS in func,
+  capture and bist.
 
 Open (the first two are the rows of `signoff/pending`):
 - `check-timing-flat`: flat timing misses setup by 18.50 ps at SS in func,
