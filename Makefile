@@ -29,7 +29,7 @@ signoff:
 	signoff run signoff/reduce_partition.toml -j 8; echo $$? > $(BUILD)/signoff_partition.status
 	signoff run signoff/reduce_slice.toml -j 8; echo $$? > $(BUILD)/signoff_slice.status
 	$(MAKE) -k checks checks-final check-clock-partition check-clock-top check-floorplan check-timing-flat check-ir-loads \
-		handoff check-handoff-signoff
+		handoff check-handoff-signoff clock-trace
 	test "$$(cat $(BUILD)/signoff_partition.status)" = 0 && test "$$(cat $(BUILD)/signoff_slice.status)" = 0
 
 clean:

@@ -13,7 +13,7 @@ import sys
 
 MEMORY = re.compile(r"^fake(regfile|ram)_")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
-CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|clock_trunk_|tap_delay_|partition_delay_|bank_feed_buffer_|bank_delay_|macro_clock_buffer_|memory_clock_buffer_)")
+CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|clock_trunk_|tap_delay_|partition_delay_|bank_feed_buffer_|bank_delay_|gate_delay_|macro_clock_buffer_|memory_clock_buffer_)")
 GROUPS = ["memory clock pins", "register clocks", "logic", "leakage"]
 COLUMNS = ["internal_w", "switching_w", "leakage_w", "total_w"]
 
