@@ -127,14 +127,16 @@ if {[info exists ::env(HANDOFF_SDC_DIR)]} {
     }
     foreach file $files {
         set handle [open $file]
-        set names [lsort -unique [regexp -all -inline {reference_pin \[get_pins \{[^\}]+\}\]} [read $handle]]]
-        close $handle
-        if {![llength $names]} {
-            fail "trace: no reference pin in $file"
+        set names {}
+        foreach {- name} [regexp -all -inline {get_clocks \{clk\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} [read $handle]] {
+            dict set names $name 1
         }
-        foreach name $names {
-            regexp {\{([^\}]+)\}} $name -> name
-            set time [latency [get_pins $name]]
+        close $handle
+        if {![dict size $names]} {
+            fail "trace: no reference pin of clk in $file"
+        }
+        foreach name [dict keys $names] {
+            set time [latency [get_pins [string map {[ \\[ ] \\]} $name]]]
             say [format "reference pin of %s: %s at %.1f ps, %.1f ps from the slice's mean" \
                 [file tail $file] $name $time [expr {$time - $slice_mean}]]
         }

@@ -71,12 +71,12 @@ check-timing-flat-bad:
 	@echo "flat timing: every bad input failed as expected"
 
 # clock arrival by tree branch and partition, the reference pin of the port budgets, and the port
-# paths with their hold buffers, in the functional mode at both corners, with the reference pins of
+# paths with their hold buffers, in the functional mode at every corner, with the reference pins of
 # the hand-off constraints
 CLOCK_TRACE_DIR = $(CHECKS_DIR)/clock_trace
 clock-trace:
 	$(call copy_flat_inputs,$(CLOCK_TRACE_DIR))
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 		FLAT_DIR=$(CLOCK_TRACE_DIR)/in REPORT_DIR=$(CLOCK_TRACE_DIR)/func.$$corner MODE=func CORNER=$$corner \
 			HANDOFF_SDC_DIR=$(BUILD)/handoff/sdc \
 			SDC_DIR=constraints/reduce_slice $(RUN_LAYOUT) scripts/clock_trace.tcl > $(CLOCK_TRACE_DIR)/func.$$corner.log 2>&1 \

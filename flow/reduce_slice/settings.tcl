@@ -79,5 +79,7 @@ set bank_feed_buffer_master BUFx12f_ASAP7_75t_L
 set legalize_tree 1
 set port_register_pins {D SI}
 
-# repair on extracted wires
-set eco_setup_margin 0
+# Repair on extracted wires keeps 75 ps of setup in hand. The layout tool takes the early arrival
+# of a port budget's reference pin where sign-off's timer takes the late one, so output ports,
+# the scan outputs of the partitions above all, read up to 38 ps worse here than at sign-off.
+set eco_setup_margin 75
