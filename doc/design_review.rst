@@ -8,7 +8,9 @@ corrected. A second reading of the corrected plan added the cases S1 to S4, and 
 protocol models (``protocol.rst``) added M1. The gated clocks of revision 1.1
 (``plan.rst``, section "Clock gating") were read the same way and gave R15 to
 R18. R19 and R20 came from tracing a change of the project's drop check
-between releases 1.0 and 1.1 (``runs/ir-partition-draw.rst``).
+between releases 1.0 and 1.1 (``runs/ir-partition-draw.rst``), and R21 from
+tracing the flat timing miss of release 1.2
+(``runs/port-budget-reference.rst``).
 The last column names the testbench run (``+test=`` argument of
 ``tb/tb_reduce_slice.sv``) or the flow run that covers each one.
 
@@ -109,8 +111,8 @@ The last column names the testbench run (``+test=`` argument of
      - North input registers 80 ps late on a tree entering from the south put
        the mean 57 ps from the output registers, beyond sign-off's 50 ps.
      - serious
-     - Port registers planned within 35 ps of the mean arrival and checked
-       after each tree build.
+     - Port registers planned within 30 ps of the slice's mean arrival and
+       checked after each tree build.
      - ``make check-clock-partition`` after each tree build, then sign-off's
        clocks check
    * - R13
@@ -224,3 +226,17 @@ The last column names the testbench run (``+test=`` argument of
        row end lies within 2.16 um of a strap of each rail wherever the macros
        stand.
      - ``make check-ir-loads`` (the partition's share)
+   * - R21
+     - The port budgets count from the register nearest the mean clock
+       arrival of the registers that a session sees: the top's own in the
+       top's sign-off and hand-off constraints, the whole slice in flat
+       timing. In release 1.2 the top's own registers arrived 16.9 ps ahead
+       of the slice's mean at SS, and flat timing missed setup by 18.5 ps on
+       an input that the top's sign-off passed at +6.2 ps.
+     - serious
+     - The top's tree brings its own registers within 5 ps of the slice's
+       mean at every corner, with the partitions placed by the mean arrival
+       of their own registers, so that every session counts from the same
+       instant.
+     - ``make check-clock-top`` (the top's mean against the slice's),
+       ``make clock-trace`` and ``check-timing-flat``

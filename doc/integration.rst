@@ -49,9 +49,14 @@ and ``bist``) and corner (``SS``, ``TT`` and ``FF``). Each is written by the
 timer from the session that times the final layout for sign-off, so every
 number, port and pin is resolved and the file sources nothing. Times are in ps
 and capacitances in fF, as in the ASAP7 Liberty views. Port budgets are given
-against the register clock pin nearest the mean clock arrival of the slice at
-that corner (``-reference_pin``), which is why each corner has a file of its
-own.
+against a register clock pin (``-reference_pin``), which is why each corner
+has a file of its own. The pin is the top's own register nearest the mean
+clock arrival of the top's 6,760 registers at that corner, since the files
+are written from the top's session, where the partitions are timing views
+and the memories macros. The top's tree holds that mean within 5 ps of the
+mean of all 20,567 registers of the slice. In release 1.3 the pin of every
+file lies 3.6 to 3.7 ps ahead of the slice's mean in flat timing
+(``make clock-trace``, ``runs/release-1.3.rst``).
 
 ``make handoff`` reads each file back alone into a fresh session of the
 final netlist and SPEF and requires the same worst setup and hold slack as

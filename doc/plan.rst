@@ -309,8 +309,13 @@ derate early and late, and the macros, which have only a typical view, carry
 10%, which makes their clock-to-output 240 ps. Hold is also met at the fast
 corner.
 
-Each port budget counts from the mean clock arrival at the registers, after
-the setup uncertainty:
+Each port budget counts from the mean clock arrival at the registers of the
+slice, after the setup uncertainty. The constraints take the register clock
+pin nearest the mean of the registers that the session sees: the top's own
+registers in the top's sign-off and in the hand-off constraints, every
+register of the slice in flat timing. The top's tree therefore brings the
+top's own mean within 5 ps of the slice's at every corner, so that all three
+count from the same instant (R21):
 
 ==========================  ==========  ======================================
 Port group                  Outside     Left inside the slice
@@ -334,14 +339,32 @@ Clocking
 trunk runs east along the south strip to a clock pin in the middle of each
 partition's south edge, with one branch up the first channel to the north
 strip. Insertion delay is at most 595 ps from the pin to every register and
-macro clock pin, and skew at most 100 ps over the slice and 80 ps within a
+macro clock pin, and skew at most 60 ps over the slice and 80 ps within a
 partition, to match the neighbouring slices.
 
 Sign-off requires the registers on port paths to arrive within 50 ps (5% of
 the period) of the mean arrival of all registers of the clock at every corner.
 With the partition's clock entering at its south edge, the north input
 registers sit at the far end of its tree, so the tree is built to hold them
-within 35 ps of the mean (R12), and this is measured after every tree build.
+within 30 ps of the slice's mean (R12), and this is measured after every tree
+build.
+
+The top's tree builder balances the top's own registers only. The partitions'
+clock pins join their south taps after it has run, since a partition's view
+carries its whole insertion delay and the builder would otherwise lengthen
+the tap's register paths to match it. Sized buffer chains then set each tap's
+ungated registers and each partition's registers to one instant: the later of
+the taps' own means and 20 ps past the mean of the partitions' earliest
+arrivals, which leaves each partition a buffer whose size sets its arrival.
+A partition's registers are taken at the mean of their arrivals on its own
+final layout, which its view step writes beside the view, and the top's tree
+is estimated from the kit's extraction rules where the layout tool offers it.
+Banks and memory gates are then fed towards that instant within 5 ps, and the
+taps' chains and the gates' delay buffers are set again after the feeds. On
+release 1.3 the insertion delay is 430.1 ps, the skew 42.4 ps and the port
+registers within 13.3 ps of the slice's mean at SS, and the top's own mean
+lies 3.7 ps ahead of the slice's in flat timing (``runs/port-budget-reference.rst``,
+layout of commit ``a779e69``).
 
 Clock gating
 ------------
@@ -420,8 +443,9 @@ registers 140 ps after the slice's mean. The top's tree stage gives each gate
 of more than 16 registers a tree of its own, and a smaller gate drives its
 registers directly. After the tree each bank's gate is fed from the net that
 brings its registers nearest the mean, up to seven nets above its own. A large
-bank that still lands more than 20 ps from the mean is fed through a buffer
-beside the driver of a higher net, with buffers in series after it. Every ``clk`` register resets synchronously, so a gated
+bank that still lands more than 5 ps from the mean is fed through a buffer
+beside the driver of a higher net, with buffers in series after it, and a
+small bank that lands early takes buffers in series from its own feed. Every ``clk`` register resets synchronously, so a gated
 bank that is reset must be clocked in every reset cycle (R15). None of the
 gated banks has a reset.
 

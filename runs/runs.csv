@@ -89,3 +89,7 @@ signoff-p15,reduce_partition,signoff,27.2,0,9.2,not run,0,5322
 signoff-t15,reduce_slice,signoff,6.2,0,13.1,not run,0,46955
 flat-t09,reduce_slice,flat,-18.50,-261.53,12.90,not run,not run,not run
 handoff-04,reduce_slice,handoff,0.4,not run,13.5,not run,not run,not run
+trace-r11,reduce_slice,clock-trace,not run,not run,not run,not run,not run,not run
+trace-r12,reduce_slice,clock-trace,not run,not run,not run,not run,not run,not run
+trace-t10,reduce_slice,clock-trace,not run,not run,not run,not run,not run,not run
+flat-t10,reduce_slice,flat,16.82,0,12.90,not run,not run,not run
