@@ -93,3 +93,4 @@ trace-r11,reduce_slice,clock-trace,not run,not run,not run,not run,not run,not r
 trace-r12,reduce_slice,clock-trace,not run,not run,not run,not run,not run,not run
 trace-t10,reduce_slice,clock-trace,not run,not run,not run,not run,not run,not run
 flat-t10,reduce_slice,flat,16.82,0,12.90,not run,not run,not run
+record-t16,reduce_slice,signoff,85.6,0,13.1,not run,0,not run

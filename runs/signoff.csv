@@ -23,16 +23,16 @@ reduce_slice,bench_result_interval_cycles,3.998
 reduce_slice,bench_uncontended_latency_cycles,24
 reduce_slice,bench_workload_window_end_ns,8342
 reduce_slice,bench_workload_window_start_ns,2745
-reduce_slice,cell_area_um2,5651.53
+reduce_slice,cell_area_um2,5548.26
 reduce_slice,core_area_um2,70424.5
 reduce_slice,die_area_um2,71646.3
 reduce_slice,excepted_endpoints,3268
 reduce_slice,exceptions,19
-reduce_slice,hold_slack_ns,0.013069
+reduce_slice,hold_slack_ns,0.013067
 reduce_slice,max_delays_ns,1
 reduce_slice,period_ns,1
-reduce_slice,power_mw,102.314
-reduce_slice,setup_slack_ns,0.006227
+reduce_slice,power_mw,101.848
+reduce_slice,setup_slack_ns,0.085569
 reduce_slice,synth_cells,27492
 reduce_slice,timed_endpoints,68558
-reduce_slice,wire_length_um,342077
+reduce_slice,wire_length_um,341194
