@@ -82,20 +82,24 @@ Clock
 -----
 
 ``clk`` enters at the pin in the southwest corner, where the switch's clock
-spine lands. The slice's tree balances the top's registers, its seven
-memories and the registers of the four partitions (measured through their
-timing views). Every memory clock pin is driven by its own clock gate, and the
-figures count the memory pins with the registers. They are from ``make
-check-clock-top`` on the final layout of revision 1.2.
+spine lands. The slice's tree brings the top's registers, its seven memories
+and the registers of the four partitions to one mean arrival, the partitions
+measured by the mean of their own registers. Every memory clock pin is driven
+by its own clock gate, and the figures count the memory pins with the
+registers. They are from ``make check-clock-top`` on the final layout of
+release 1.3, except the last row, which is from the flat clock trace
+(``make clock-trace``).
 
 =========================================  =============  =============  ======
 Figure                                     SS             FF             Limit
 =========================================  =============  =============  ======
-Insertion delay from ``clk`` to the        514.6 ps       324.6 ps       595 ps
+Insertion delay from ``clk`` to the        430.1 ps       273.6 ps       595 ps
 latest register, partitions included
-Mean arrival at the top's registers        435.8 ps       272.9 ps
-Skew over every register and memory        79.4 ps        54.1 ps        100 ps
-Port register furthest from the mean       25.3 ps        17.8 ps        35 ps
+Mean arrival at the slice's registers      380.4 ps       240.0 ps
+(flat)
+Skew over every register and memory        42.4 ps        31.4 ps        60 ps
+Port register furthest from the mean       13.3 ps        10.8 ps        30 ps
+Top's own mean from the slice's (flat)     -3.7 ps        -3.6 ps        5 ps
 =========================================  =============  =============  ======
 
 Neighbouring slices can share one spine tap without balancing between them.

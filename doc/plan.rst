@@ -363,8 +363,8 @@ Banks and memory gates are then fed towards that instant within 5 ps, and the
 taps' chains and the gates' delay buffers are set again after the feeds. On
 release 1.3 the insertion delay is 430.1 ps, the skew 42.4 ps and the port
 registers within 13.3 ps of the slice's mean at SS, and the top's own mean
-lies 3.7 ps ahead of the slice's in flat timing (``runs/port-budget-reference.rst``,
-layout of commit ``a779e69``).
+lies 3.7 ps ahead of the slice's in flat timing (``runs/release-1.3.rst``,
+commit ``3a14552``).
 
 Clock gating
 ------------

@@ -94,3 +94,8 @@ trace-r12,reduce_slice,clock-trace,not run,not run,not run,not run,not run,not r
 trace-t10,reduce_slice,clock-trace,not run,not run,not run,not run,not run,not run
 flat-t10,reduce_slice,flat,16.82,0,12.90,not run,not run,not run
 record-t16,reduce_slice,signoff,85.6,0,13.1,not run,0,not run
+signoff-p16,reduce_partition,signoff,27.2,0,9.2,not run,0,not run
+signoff-t17,reduce_slice,signoff,85.6,0,13.1,not run,0,not run
+flat-t11,reduce_slice,flat,16.82,0,12.90,not run,not run,not run
+handoff-05,reduce_slice,handoff,67.6,not run,13.5,not run,not run,not run
+trace-t11,reduce_slice,clock-trace,not run,not run,not run,not run,not run,not run

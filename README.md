@@ -1,15 +1,15 @@
 # Reduction slice
 
 `reduce_slice` is the multicast-pull reduction slice of an AI scale-up switch,
-built in ASAP7 for 1.0 GHz at the slow corner. In release 1.2 (see below) the
+built in ASAP7 for 1.0 GHz at the slow corner. In release 1.3 (see below) the
 hardened partition `reduce_partition` and the top `reduce_slice` each end
-SIGNOFF PASS, and every own check passes but flat timing, which misses by
-18.5 ps on one input port budget at SS. Every memory port, the
-partitions' hold and result registers and the top's register banks are
-clocked through clock gates. The project's own drop check now puts each
-partition's current where the partition draws it, and both levels meet their
-shares of the drop at the specified load with margin. The flat timing miss
-and one listed testbench miss stay open (see Status).
+SIGNOFF PASS, and every own check passes, flat timing of the slice included.
+The top's clock tree now brings the top's own registers to the mean arrival
+of the slice's registers, so that the top's sign-off, flat timing and the
+hand-off constraints count every port budget from the same instant. Every
+memory port, the partitions' hold and result registers and the top's
+register banks are clocked through clock gates. One listed testbench miss
+stays open (see Status).
 
 A load-reduce request reads up to eight members of a group through the
 crossbar, and the slice sums their 256-bit response flits element by element
@@ -18,6 +18,29 @@ seven SRAM macros and four copies of the partition, each with eight reorder
 buffer macros and four element lanes.
 
 ![Final layout of the slice: four partitions in a row with their 32 memories, the top's seven memories in the north and south strips, and the channels between partitions](doc/images/reduce_slice_final.png)
+
+## Release 1.3
+
+Release 1.3 is commit `3a14552`. `make signoff` ran once on a fresh clone of it with an empty build folder and an empty HOME, in 75 minutes, and every figure came out as in the table below (`runs/release-1.3.rst`). Its final DEFs are byte for byte those that `record-t16` (top) and, for the partition, release 1.2 signed off.
+
+| Item | Result |
+|---|---|
+| `reduce_partition` | SIGNOFF PASS (`signoff-p16`): setup +27.2 ps, hold +9.2 ps |
+| `reduce_slice` (top) | SIGNOFF PASS (`signoff-t17`): setup +85.6 ps, hold +13.1 ps, 101.85 mW |
+| Flat timing, every mode at SS and FF | pass: setup +16.82 ps at SS, inside a partition, hold +12.90 ps at FF (`flat-t11`) |
+| Clock of the slice at SS on the final layout | insertion 430.1 ps, skew 42.4 ps, port registers within 13.3 ps of the slice's mean, the top's own mean 3.7 ps ahead of the slice's in flat timing |
+| Scan shift through all 24 chains of the final netlists | pass, 41,855 bits compared at `scan_out`, 0 errors (`make check-scan-final`) |
+| Self-test on the final netlist | `final/test=bist` passes from three random register states and from all ones, at both levels (sign-off's gate-level check) |
+| Own checks | all pass |
+| Static drop at 1.25 times the worse specified load (`make check-ir-loads`) | pass: top's own share 9.70 mV VDD, 9.49 mV VSS, partition's 1.08 and 1.32 mV, both levels 1.39% and 1.36% |
+| Hand-off views | 23 files from `make handoff`, listed in `doc/integration.rst`; constraints read back equal to the project's and within 18.0 ps of sign-off (`handoff-05`); each file's reference pin 3.6 to 3.7 ps ahead of the slice's mean (`make clock-trace`) |
+
+Rows of `signoff/pending` at release 1.3:
+
+| Row | Figure | Cause |
+|---|---|---|
+| `check-timing-flat` (removed after the release run, which passed the check) | flat setup +16.82 ps at SS | the miss of release 1.2 came from the top's tree, which brought the top's own registers 16.9 ps ahead of the slice's mean (`runs/port-budget-reference.rst`) |
+| `duplicate` | `+test=duplicate` fails (outside the twelve signed-off runs) | a copy of a flit that arrives after the second release of its tag is summed; the hold that closes it lowers the rate below one result in four cycles, and the interface requires members never to answer a read twice |
 
 ## Release 1.2
 
@@ -76,12 +99,12 @@ missed by 13.96 ps (`flat-t05`).
 
 ## Targets and results
 
-Figures come from the release run of revision 1.2, `make signoff` on a fresh
-clone of commit `f13ee6d` with an empty build folder (`signoff-p15`,
-`signoff-t15`, `flat-t09` and `handoff-04` in `runs/runs.csv`), and from the
-runs named in the last column. Its layouts are byte for byte those of
-`signoff-p13` and `record-t14`. Later commits change tests and documents
-only.
+Figures come from the release run of revision 1.3, `make signoff` on a fresh
+clone of commit `3a14552` with an empty build folder (`signoff-p16`,
+`signoff-t17`, `flat-t11`, `handoff-05` and `trace-t11` in `runs/runs.csv`),
+and from the runs named in the last column. Its layouts are byte for byte
+those of `signoff-p13` (partition) and `record-t16` (top). Later commits
+change documents only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -90,28 +113,29 @@ only.
 | Memory self-test of all 39 macros | 20,000 cycles | 2,682 cycles | testbench `+test=bist` |
 | Partition size (plan 26,000 cells) | 78,000 cells synthesized | 19,211 cells | partition sign-off |
 | Top's own size (plan 16,000 cells) | 48,000 cells synthesized | 27,492 cells | top sign-off |
-| Cells of the final layouts, fill, tap and decap cells apart (statement about 120,000) | estimate | partition 21,487, top 41,450, slice 127,398 | `make check-cells` |
+| Cells of the final layouts, fill, tap and decap cells apart (statement about 120,000) | estimate | partition 21,487, top 40,197, slice 126,145 | `make check-cells` |
 | Partition setup and hold slack, all modes, SS and FF | 0 | +27.2 ps, +9.2 ps | partition sign-off, `runs/signoff.csv` |
-| Top setup and hold slack, all modes, SS and FF | 0 | +6.2 ps, +13.1 ps | top sign-off, `runs/signoff.csv`, `runs/top-bank-gates.rst` |
-| Flat setup and hold slack across the hierarchy | 0 | -18.50 ps (func, capture and bist at SS, miss), +12.90 ps (FF) | `make check-timing-flat`, `flat-t09` |
-| Insertion delay, slice, registers and memory clock pins | 595 ps | 514.6 ps at SS | `make check-clock-top` on the final layout |
-| Skew, slice, registers and memory clock pins | 100 ps | 79.4 ps at SS | `make check-clock-top` on the final layout |
+| Top setup and hold slack, all modes, SS and FF | 0 | +85.6 ps, +13.1 ps | top sign-off, `runs/signoff.csv` |
+| Flat setup and hold slack across the hierarchy | 0 | +16.82 ps (SS), +12.90 ps (FF) | `make check-timing-flat`, `flat-t11` |
+| Insertion delay, slice, registers and memory clock pins | 595 ps | 430.1 ps at SS | `make check-clock-top` on the final layout |
+| Skew, slice, registers and memory clock pins | 60 ps | 42.4 ps at SS (47.9 ps at the tree stage) | `make check-clock-top` |
+| Top's own mean clock arrival from the slice's mean | 5 ps | 1.0 ps at SS, 2.4 ps at FF (check), 3.7 and 3.6 ps (flat trace) | `make check-clock-top`, `make clock-trace` |
 | Skew, partition, registers and memory clock pins | 80 ps | 45.1 ps at SS | `make check-clock-partition` on the final layout |
-| Port registers from the mean arrival | 35 ps planned, 50 ps sign-off | partition 18.5 ps, top 25.3 ps (33.9 ps at the tree stage) | `check-clock-partition`, `check-clock-top` |
+| Port registers from the mean arrival | 30 ps planned, 50 ps sign-off | partition 18.5 ps, top 13.3 ps from the slice's mean (26.8 ps at the tree stage) | `check-clock-partition`, `check-clock-top` |
 | Partition utilization | 54% | 54.6% placed, within 2 points | `make check-floorplan` |
 | Top outline | 2:1, channels at most 12 um | 380.27 x 190.13 um, channels 11.77 um | `doc/plan.rst`, `runs/reduce_slice-second-pass.rst` |
-| Power of the slice on the workload, sign-off's load | none | 102.3 mW (105.2 mW at release 1.1, 268.9 mW at release 1.0) | top sign-off, `runs/top-bank-gates.rst` |
+| Power of the slice on the workload, sign-off's load | none | 101.85 mW (102.3 mW at release 1.2, 105.2 mW at 1.1, 268.9 mW at 1.0) | top sign-off |
 | Static drop, top, at sign-off's load | 2.0% | 1.08% VDD, 0.75% VSS | top sign-off |
-| Static drop, partition, at sign-off's load | 0.4% | 0.13% | partition sign-off |
-| Static drop, top's own share, 1.25 times the worse specified load | 17.5 mV (2.0% at the load) | 9.74 mV VDD, 9.54 mV VSS | `make check-ir-loads`, `runs/ir-partition-draw.rst` |
+| Static drop, partition, at sign-off's load | 0.4% | 0.12% VDD, 0.13% VSS | partition sign-off |
+| Static drop, top's own share, 1.25 times the worse specified load | 17.5 mV (2.0% at the load) | 9.70 mV VDD, 9.49 mV VSS | `make check-ir-loads`, `runs/ir-partition-draw.rst` |
 | Static drop, partition's own share, 1.25 times the worse specified load | 3.5 mV (0.4% at the load) | 1.08 mV VDD, 1.32 mV VSS | `make check-ir-loads` |
 | Static drop, both levels, 1.25 times the worse specified load | 3% | 1.39% VDD, 1.36% VSS | `make check-ir-loads` |
 | Scan chains | at most 24, longest within 10% of average | 24, longest 0.7% over | `make check-floorplan`, `make check-scan-final` |
-| SLVT cells | at most 35% | 4.1% over the slice | `make check-cells` |
-| Hold buffers | under 10% of cell area | 3.0% over the slice | `make check-cells` |
+| SLVT cells | at most 35% | 3.0% over the slice | `make check-cells` |
+| Hold buffers | under 10% of cell area | 2.36% over the slice | `make check-cells` |
 | Acceptance: scan shift through all 24 chains of the final netlists | pass | pass, 41,855 bits | `make check-scan-final` in the release run |
 | Acceptance: memory self-test on the final netlist, from three random register states and from all ones | pass | pass at both levels | sign-off's gate-level item `final/test=bist` |
-| Hand-off constraints read back alone, worst setup and hold of every mode at SS, TT and FF | project's figures; sign-off's within 20 ps | equal to the project's; sign-off's within 5.8 ps (setup) and 0.6 ps (hold) | `make handoff`, `make check-handoff-signoff` |
+| Hand-off constraints read back alone, worst setup and hold of every mode at SS, TT and FF | project's figures; sign-off's within 20 ps | equal to the project's; sign-off's within 18.0 ps (setup) and 1.1 ps (hold) | `make handoff`, `make check-handoff-signoff` |
 
 Power, drop and the timing of paths through the SRAMs rest on the SRAMs'
 typical-only model and are estimates.
@@ -120,7 +144,7 @@ typical-only model and are estimates.
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`, `doc/protocol.rst`),
-  the review table with R1 to R20 (`doc/design_review.rst`) and the
+  the review table with R1 to R21 (`doc/design_review.rst`) and the
   integration notes (`doc/integration.rst`).
 - The whole RTL at full size with W = 3, the reference model and its
   arithmetic vectors, the self-checking testbench (twelve runs, coverage and
@@ -144,34 +168,38 @@ Closed:
   `unit/gates top` counts every pulse of the 110 gates against the loads of
   its unit, in shift and in reset cycles, and fails on each of seven gates
   tied open (`tests/README.rst`). The bench's twelve runs pass unchanged.
+- Revision 1.3: the top's clock tree brings the top's own registers, banks
+  and memory pins to the mean arrival of the slice's registers, with the
+  partitions placed by the mean of their own registers (R21,
+  `runs/port-budget-reference.rst`). The top's sign-off, flat timing and the
+  hand-off constraints now count every port budget from registers within
+  3.7 ps of one another. The slice's insertion delay fell from 514.6 to
+  430.1 ps and its skew from 79.4 to 42.4 ps, the hold buffers on the top's
+  input ports from 254 to 139, and the top's setup at sign-off rose from
+  +6.2 to +85.6 ps. `make clock-trace` reports the clock arrival by tree
+  branch and partition in the flat session.
 - The clock checks of both levels count the memory clock pins in the
   insertion delay and the skew, and fail on a pin the clock does not reach
   (`runs/clock-check-memory-pins.rst`).
 - The flat capture miss of release 1.0 came from the router's joint-input
   model at a gate fed by one signal and its complement; the partition's ECO
-  stage rebuilds such gates (`runs/flat-capture.rst`). Release 1.1 passed
-  flat timing in every mode at SS and FF; release 1.2 does not (see Open).
+  stage rebuilds such gates (`runs/flat-capture.rst`). Flat timing passes
+  every mode at SS and FF in releases 1.1 and 1.3; release 1.2 missed setup
+  by 18.50 ps at SS (R21).
 - Synthesis, equivalence, floorplans, power grids, scan, placement, clock
   trees, routing, extraction and GDS of both levels, and both levels' full
   sign-off (SIGNOFF PASS). The release run of `make signoff` on a fresh clone
-  of commit `f13ee6d` took 92 minutes, ran every own check and the hand-off
-  (`runs/release-1.2.rst`).
+  of commit `3a14552` took 75 minutes, ran every own check, the hand-off and
+  the clock trace (`runs/release-1.3.rst`).
 - The hand-off views of the slice from one target, `make handoff`
   (`doc/integration.rst`, `runs/handoff.rst`).
 - The project's own checks, each seen to fail on a bad input: scan shift
   through all 24 chains and the four-state reset check on the final
   netlists, flat timing, clock figures of both levels, static drop at both
-  loads with each level's share, cell use, floorplan and scan targets. In
-  the release run of revision 1.2 all pass but flat timing at SS in func,
-  capture and bist.
+  loads with each level's share, cell use, floorplan and scan targets. All
+  pass in the release run of revision 1.3.
 
-Open (the first two are the rows of `signoff/pending`):
-- `check-timing-flat`: flat timing misses setup by 18.50 ps at SS in func,
-  capture and bist, on the input port `rsp1_tag[6]` through 12 hold buffers
-  to `u_tag_tracker.header_tag[14]`. The flat analysis counts the port budget
-  from a register of `u_partition1` whose clock arrives at 484.8 ps, the
-  top's sign-off from `u_lookup.command_packet[54]` at 466.8 ps, where it
-  reads +6.2 ps. Release 1.1 passed flat timing at +6.52 ps.
+Open (the first is the row of `signoff/pending`):
 - `duplicate`: a duplicated flit that arrives after the second release of
   its tag is summed (`runs/tag-reuse-hold.rst`). The interface requires
   members never to answer a read twice.
@@ -180,14 +208,25 @@ Open (the first two are the rows of `signoff/pending`):
   names the unit test that now catches the ones that only change when a
   memory is clocked.
 - The lookup's hold buffer stays ungated, since its registers are placed in
-  both strips (`runs/top-bank-gates.rst`). The top's skew at SS is 79.4 ps
-  against 50.2 ps in release 1.1, and its port registers lie up to 33.9 ps
-  from the mean at the tree stage, against a limit of 35 ps.
-- The top's setup slack at sign-off is +6.2 ps, on the same input port
-  budgets into the tag tracker's header registers.
-- The slice's mutant survivor 10 (bit 6 of free list entry 11 stuck at 1),
-  new in this revision, shows at no port of the bench, and why was not
-  traced; the gate unit test catches it (`tb/README.rst`).
+  both strips (`runs/top-bank-gates.rst`).
+- The partitions' registers land about 5 ps after the top's own in the flat
+  session, which the tree stage, balancing on estimates, does not see; the
+  top's mean stays within 3.7 ps of the slice's.
+- Sign-off's timer picks its own reference pins from its session of the
+  top, which lie 5.4 to 6.9 ps ahead of the slice's mean in flat timing,
+  where the hand-off constraints' pins lie 3.6 to 3.7 ps ahead
+  (`runs/release-1.3.rst`).
+- The hold buffers on the tag and member input paths (six or seven a port)
+  are set at the tree stage, where hold at SS binds, and leave 45 ps of hold
+  at FF on the final layout; they were not trimmed.
+- The layout tool counts output budgets from the reference pin's early
+  arrival and sign-off's timer from its late one, so the project's own
+  timing of the top reads 18.0 ps below sign-off at SS, near the hand-off
+  comparison's 20 ps. The top's ECO stage keeps 75 ps of setup in hand for
+  that reason.
+- The slice's mutant survivor 10 (bit 6 of free list entry 11 stuck at 1)
+  shows at no port of the bench, and why was not traced; the gate unit test
+  catches it (`tb/README.rst`).
 - Weaknesses that the unit tests showed and that were left as they are: the
   group tables' self-test access in range comes from the top's bus register
   and no RTL assertion compares it with the collar's own range check (the
@@ -197,7 +236,7 @@ Open (the first two are the rows of `signoff/pending`):
 - The levels still differ in four settings of the shared clock tree, global
   route and ECO scripts (self-test select free in every repair at the top
   only, its port buffers held, its rows legalized before the first repair,
-  and its smaller ECO setup margin). The hand-off views were read back only
+  and its larger ECO setup margin). The hand-off views were read back only
   by this project's timer.
 
 ## Building and testing
@@ -208,9 +247,9 @@ levels, the partition's flow through global placement with its equivalence
 check, the floorplan check and the early sign-off of both levels, and ends
 with a line `ci: N passed, N failed`. The function checks of the two levels
 run side by side with six jobs each, beside the unit tests and the layout
-checks. On a fresh clone of commit `f13ee6d` with an empty HOME it passed
-all 21 checks in 18 minutes 50 seconds, while the release run of revision
-1.2 shared the machine.
+checks. On a fresh clone of commit `3a14552` with an empty HOME it passed
+all 21 checks in 15 minutes 19 seconds, while the release run of revision
+1.3 shared the machine.
 
 | Target | What it does |
 |---|---|
@@ -221,6 +260,7 @@ all 21 checks in 18 minutes 50 seconds, while the release run of revision
 | `make checks`, `make checks-final` | scan shift, reset X check and cell use on the placed and the final netlists |
 | `make check-clock-partition`, `make check-clock-top` | insertion delay, skew and port registers at every corner |
 | `make check-timing-flat` | flat timing of the slice in every mode at SS and FF |
+| `make clock-trace` | clock arrival by tree branch, bank gate and partition in the flat session, the reference pins of the port budgets and of the hand-off constraints, and the port paths with their hold buffers (after `make handoff`) |
 | `make check-ir-loads` | static drop of both levels at 1.25 times the worse of the two loads |
 | `make ir-bump-origins`, `make ir-maps` | the top's drop at other bump positions, and its drop maps |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
