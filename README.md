@@ -6,7 +6,8 @@ hardened partition `reduce_partition` and the top `reduce_slice` each end
 SIGNOFF PASS, and every own check passes, flat timing of the slice included.
 The top's clock tree now brings the top's own registers to the mean arrival
 of the slice's registers, so that the top's sign-off, flat timing and the
-hand-off constraints count every port budget from the same instant. Every
+hand-off constraints count every port budget from registers within 7 ps of
+the slice's mean. Every
 memory port, the partitions' hold and result registers and the top's
 register banks are clocked through clock gates. One listed testbench miss
 stays open (see Status).
@@ -173,7 +174,7 @@ Closed:
   partitions placed by the mean of their own registers (R21,
   `runs/port-budget-reference.rst`). The top's sign-off, flat timing and the
   hand-off constraints now count every port budget from registers within
-  3.7 ps of one another. The slice's insertion delay fell from 514.6 to
+  7 ps of the slice's mean (hand-off 3.7 ps, sign-off 6.9 ps at SS). The slice's insertion delay fell from 514.6 to
   430.1 ps and its skew from 79.4 to 42.4 ps, the hold buffers on the top's
   input ports from 254 to 139, and the top's setup at sign-off rose from
   +6.2 to +85.6 ps. `make clock-trace` reports the clock arrival by tree
