@@ -157,13 +157,7 @@ read-member-always:
 	grep '^miss u_rob_member2.u_read_gate: not every kind' $(OUT)/$@/make.log
 	grep 'gates: FAIL' $(OUT)/$@/make.log
 
-# The slice's surviving mutant of release 1.2: bit 6 of free list entry 11 stuck at 1. The test's
-# model of the free list must see the wrong head.
+# Sign-off's surviving slice mutant 10 reaches a stored tag only on a free-tag release with the
+# free list full. The slice never offers one, so the demonstration runs the tag tracker's unit test.
 free-list-bit-stuck:
-	rm -rf $(OUT)/$@ && mkdir -p $(OUT)/$@
-	sed "s/          entry_q <= give_tag;/          entry_q <= (pair == 5 \&\& slot == 1) ? give_tag | 7'h40 : give_tag;/" \
-	  $(ROOT)/rtl/tag_allocator.sv > $(OUT)/$@/tag_allocator.sv
-	test "$$(diff $(ROOT)/rtl/tag_allocator.sv $(OUT)/$@/tag_allocator.sv | grep -c '^>')" -eq 1
-	diff $(ROOT)/rtl/tag_allocator.sv $(OUT)/$@/tag_allocator.sv | grep '^>'
-	! $(MAKE) --no-print-directory top OUT=$(OUT)/$@ TAG_ALLOCATOR=$(OUT)/$@/tag_allocator.sv > $(OUT)/$@/make.log 2>&1
-	grep -m 3 '^miss model .*free list head' $(OUT)/$@/make.log
+	$(MAKE) --no-print-directory -C $(ROOT)/tests/unit/tracker $@ BUILD=$(OUT)

@@ -1,6 +1,7 @@
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/tracker/unit
 SEED ?= 1
+TAG_ALLOCATOR ?= $(ROOT)/rtl/tag_allocator.sv
 
 SOURCES := \
 	$(ROOT)/rtl/reduce_pkg.sv \
@@ -8,11 +9,11 @@ SOURCES := \
 	$(ROOT)/rtl/clock_gate.sv \
 	$(ROOT)/rtl/tag_first.sv \
 	$(ROOT)/rtl/tag_picker.sv \
-	$(ROOT)/rtl/tag_allocator.sv \
+	$(TAG_ALLOCATOR) \
 	$(ROOT)/rtl/tag_tracker.sv \
 	tag_tracker_tb.sv
 
-.PHONY: run clean
+.PHONY: run clean free-list-bit-stuck
 
 run: $(BUILD)/Vtag_tracker_tb
 	$(BUILD)/Vtag_tracker_tb +seed=$(SEED)
@@ -21,6 +22,24 @@ $(BUILD)/Vtag_tracker_tb: $(SOURCES)
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j 1 -Wno-fatal -Wno-WIDTH -Wno-UNUSEDPARAM \
 		--top-module tag_tracker_tb -Mdir $(BUILD) -o Vtag_tracker_tb $(SOURCES)
+
+# Sign-off's surviving slice mutant 10: bit 6 of free list entry 11 set on the entry's hold path,
+# so whenever its pair is clocked to write entry 10.
+MUTANT_10 = /entry_q <= give_tag;/{n;s/^        end$$/        end else if (pair == 5 \&\& slot == 1) entry_q[6] <= 1'b1;/}
+
+# Only a free-tag release with the list full makes the wrong tag, so the full-list phase must
+# offer a tag 64 too high as the first miss, after a random phase without one.
+free-list-bit-stuck:
+	rm -rf $(BUILD)/$@ && mkdir -p $(BUILD)/$@
+	sed "$(MUTANT_10)" $(ROOT)/rtl/tag_allocator.sv > $(BUILD)/$@/tag_allocator.sv
+	test "$$(diff $(ROOT)/rtl/tag_allocator.sv $(BUILD)/$@/tag_allocator.sv | grep -c '^>')" -eq 1
+	diff $(ROOT)/rtl/tag_allocator.sv $(BUILD)/$@/tag_allocator.sv | grep '^>'
+	! $(MAKE) --no-print-directory run BUILD=$(BUILD)/$@ TAG_ALLOCATOR=$(BUILD)/$@/tag_allocator.sv \
+	  > $(BUILD)/$@/make.log 2>&1
+	grep '^random phase: 0 errors' $(BUILD)/$@/make.log
+	grep -m 3 'allocation offers tag' $(BUILD)/$@/make.log
+	grep -m 1 '^cycle [0-9]*: ' $(BUILD)/$@/make.log \
+	  | awk '$$3 == "allocation" && $$6 == $$10 + 64 { found = 1 } END { exit !found }'
 
 clean:
 	rm -rf $(BUILD)

@@ -91,6 +91,8 @@ module tag_tracker_tb;
   longint     silent_drops;
   longint     both_channel_same_tag;
   longint     bypass_refills;
+  int         free_tag_releases;
+  int         random_errors;
 
   function automatic void fail(string message);
     errors++;
@@ -491,6 +493,51 @@ module tag_tracker_tb;
     last_member[1] = rsp1_member;
   endtask
 
+  // one cycle of the full-list phase
+  task automatic full_list_cycle(bit allocate, bit give, int tag);
+    check_outputs();
+    rsp0_valid = 1'b0;
+    rsp1_valid = 1'b0;
+    drop_all = 1'b0;
+    pick_enable = 1'b0;
+    alloc_valid = allocate;
+    alloc_mask = '0;
+    release_valid = give;
+    release_tag = 7'(tag);
+    update_model(1'b0);
+    @(posedge clk);
+    #0.2;
+    cycle++;
+  endtask
+
+  // A free-tag release still clocks the pair of list slots at the tail, and with the list full
+  // the other slot of that pair is the next one read. Filling the list in ascending and then in
+  // descending tag order puts both values on every bit of every slot.
+  task automatic full_list_sweep(bit descending);
+    int held;
+
+    for (int step = 0; step < 2 * TAG_COUNT && free_list.size() != 0; step++) begin
+      full_list_cycle(1'b1, 1'b0, 0);
+    end
+    for (int t = 0; t < TAG_COUNT; t++) begin
+      full_list_cycle(1'b0, 1'b1, descending ? TAG_COUNT - 1 - t : t);
+    end
+    releasable.delete();
+
+    for (int step = 0; step < TAG_COUNT; step++) begin
+      if (free_list.size() != TAG_COUNT) begin
+        fail($sformatf("%0d free tags before free-tag release %0d", free_list.size(), step));
+      end
+      full_list_cycle(1'b0, 1'b1, free_list[TAG_COUNT - 1 - step]);
+      free_tag_releases++;
+      held = free_list[0];
+      full_list_cycle(1'b1, 1'b0, 0);
+      full_list_cycle(1'b0, 1'b1, held);
+    end
+    releasable.delete();
+    repeat (4) full_list_cycle(1'b0, 1'b0, 0);
+  endtask
+
   initial begin
     int seed;
     bit reset_now;
@@ -543,6 +590,12 @@ module tag_tracker_tb;
       #0.2;
       cycle++;
     end
+
+    random_errors = errors;
+    $display("random phase: %0d errors", random_errors);
+    full_list_sweep(1'b0);
+    full_list_sweep(1'b1);
+    $display("full free list: %0d free-tag releases, %0d errors", free_tag_releases, errors - random_errors);
 
     for (int t = 0; t < TAG_COUNT; t++) begin
       if (state[t] != FREE) begin
