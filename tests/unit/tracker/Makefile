@@ -13,7 +13,7 @@ SOURCES := \
 	$(ROOT)/rtl/tag_tracker.sv \
 	tag_tracker_tb.sv
 
-.PHONY: run clean free-list-bit-stuck
+.PHONY: run clean free-list-bit-stuck free-list-proof free-list-proof-must-fail
 
 run: $(BUILD)/Vtag_tracker_tb
 	$(BUILD)/Vtag_tracker_tb +seed=$(SEED)
@@ -40,6 +40,26 @@ free-list-bit-stuck:
 	grep -m 3 'allocation offers tag' $(BUILD)/$@/make.log
 	grep -m 1 '^cycle [0-9]*: ' $(BUILD)/$@/make.log \
 	  | awk '$$3 == "allocation" && $$6 == $$10 + 64 { found = 1 } END { exit !found }'
+
+# The same mutant proved to hand out the same tags as the RTL while every release is of a tag
+# handed out, and not proved once a free tag may be released.
+PROOF = $(BUILD)/proof
+
+$(PROOF)/tag_allocator_mutant.sv: $(ROOT)/rtl/tag_allocator.sv free_list_miter.sv free_list.sby
+	rm -rf $(PROOF) && mkdir -p $(PROOF)
+	sed -e "s/^module tag_allocator$$/module tag_allocator_mutant/" -e "$(MUTANT_10)" $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" -eq 2
+	cp $(ROOT)/rtl/reduce_pkg.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/sim/cells/ICGx1_ASAP7_75t_R.sv $< \
+	  free_list_miter.sv free_list.sby $(PROOF)
+
+free-list-proof: $(PROOF)/tag_allocator_mutant.sv
+	cd $(PROOF) && sby -f free_list.sby proof > proof.log 2>&1 || { tail -20 $(PROOF)/proof.log; exit 1; }
+	grep 'DONE (PASS' $(PROOF)/proof.log
+
+free-list-proof-must-fail: $(PROOF)/tag_allocator_mutant.sv
+	cd $(PROOF) && ! sby -f free_list.sby free_releases > free_releases.log 2>&1
+	grep -m 1 'failed assertion' $(PROOF)/free_releases.log
+	! grep 'DONE (PASS' $(PROOF)/free_releases.log
 
 clean:
 	rm -rf $(BUILD)
