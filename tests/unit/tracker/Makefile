@@ -1,6 +1,7 @@
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/tracker/unit
 SEED ?= 1
+THREADS ?= 4
 TAG_ALLOCATOR ?= $(ROOT)/rtl/tag_allocator.sv
 
 SOURCES := \
@@ -13,7 +14,7 @@ SOURCES := \
 	$(ROOT)/rtl/tag_tracker.sv \
 	tag_tracker_tb.sv
 
-.PHONY: run clean free-list-bit-stuck free-list-proof free-list-proof-must-fail
+.PHONY: run clean free-list-bit-stuck free-list-proof free-list-proof-must-fail free-list-trace
 
 run: $(BUILD)/Vtag_tracker_tb
 	$(BUILD)/Vtag_tracker_tb +seed=$(SEED)
@@ -60,6 +61,25 @@ free-list-proof-must-fail: $(PROOF)/tag_allocator_mutant.sv
 	cd $(PROOF) && ! sby -f free_list.sby free_releases > free_releases.log 2>&1
 	grep -m 1 'failed assertion' $(PROOF)/free_releases.log
 	! grep 'DONE (PASS' $(PROOF)/free_releases.log
+
+# The bench's runs over the same mutant, with the free list's ports counted in each
+TRACE = $(BUILD)/trace
+BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+free-list-trace: free_list_trace.sv
+	rm -rf $(TRACE) && mkdir -p $(TRACE)
+	sed "$(MUTANT_10)" $(ROOT)/rtl/tag_allocator.sv > $(TRACE)/tag_allocator.sv
+	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --build-jobs $(THREADS) --top-module tb_reduce_slice -Mdir $(TRACE)/obj \
+	  sim/macros/macro_fault_pkg.sv rtl/*_pkg.sv sim/cells/*.sv $$(ls rtl/*.sv | grep -v -e _pkg -e tag_allocator) \
+	  $(TRACE)/tag_allocator.sv sim/macros/fake*.sv model/reduce_model_pkg.sv tb/bench_pkg.sv tb/crossbar_model.sv \
+	  tb/port_logic_model.sv tb/tap_driver.sv tb/tb_reduce_slice.sv tests/unit/tracker/free_list_trace.sv \
+	  > $(TRACE)/build.log 2>&1 || { tail -20 $(TRACE)/build.log; exit 1; }
+	cd $(ROOT) && $(BENCH_RUNS) | while read -r arguments; do \
+	  $(TRACE)/obj/Vtb_reduce_slice $$arguments +period_ns=1 > $(TRACE)/run.log 2>&1 < /dev/null; \
+	  echo "$$arguments: $$(grep -m 1 -o 'BENCH [A-Z]*' $(TRACE)/run.log), $$(grep '^free list trace' $(TRACE)/run.log)"; \
+	done | tee $(TRACE)/runs.txt
+	test "$$(grep -c 'BENCH PASS, free list trace' $(TRACE)/runs.txt)" -eq "$$(cd $(ROOT) && $(BENCH_RUNS) | wc -l)"
 
 clean:
 	rm -rf $(BUILD)
