@@ -225,9 +225,11 @@ Open (the first is the row of `signoff/pending`):
   timing of the top reads 18.0 ps below sign-off at SS, near the hand-off
   comparison's 20 ps. The top's ECO stage keeps 75 ps of setup in hand for
   that reason.
-- The slice's mutant survivor 10 (bit 6 of free list entry 11 stuck at 1)
-  shows at no port of the bench, and why was not traced; the gate unit test
-  catches it (`tb/README.rst`).
+- The slice's mutant survivor 10 (bit 6 of free list entry 11 set on its hold
+  path) changes a stored tag only on a release of a free tag with the free
+  list full, which the slice never makes, so no port shows it; the tag
+  tracker's unit test makes that release and catches it, and a proof shows
+  the allocator unchanged while only busy tags are released (`tb/README.rst`).
 - Weaknesses that the unit tests showed and that were left as they are: the
   group tables' self-test access in range comes from the top's bus register
   and no RTL assertion compares it with the collar's own range check (the
