@@ -34,17 +34,9 @@ $(PARTITION_DIR)/final/reduce_partition.odb: $(PARTITION_DIR)/eco/reduce_partiti
 
 $(PARTITION_DIR)/final/reduce_partition.def: $(PARTITION_DIR)/final/reduce_partition.odb
 
-# The merge takes the cell layouts of all three flavours. The reorder buffer macro has only an
-# abstract, so its cell is allowed to stay empty.
 # The DEF is written with the database, so rules that read it depend on the database.
 $(PARTITION_DIR)/final/reduce_partition.gds: $(PARTITION_DIR)/final/reduce_partition.odb
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-		--output $(@D)/klayout.lyt --lef-files $(PARTITION_LEFS) --reference-dir $(abspath $(@D))
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=reduce_partition -rd in_def=$(abspath $(@D))/reduce_partition.def \
-		-rd in_files="$(PARTITION_LIBS_GDS)" -rd seal_file="" -rd layer_map="" \
-		-rd tech_file=$(abspath $(@D))/klayout.lyt -rd out_file=$(abspath $(@D))/merging.gds \
-		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-	mv $(@D)/merging.gds $@
+	$(call merge_gds,reduce_partition,$(PARTITION_LEFS),$(PARTITION_LIBS_GDS))
 
 doc/images/reduce_partition_final.png: $(PARTITION_DIR)/final/reduce_partition.odb flow/reduce_partition/finish_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PARTITION_DIR)/final/reduce_partition.def IMAGE=$(PARTITION_DIR)/final/final.png IMAGE_WIDTH=600 \
@@ -58,11 +50,11 @@ $(foreach corner,$(CORNERS),$(PARTITION_DIR)/views/reduce_partition_$(corner).li
 
 # insertion delay, skew and port registers at the slow and fast corners, and the clock pin
 # slew at the typical one, after the tree and at the end
-check-clock-partition: $(PARTITION_DIR)/cts/reduce_partition.def $(PARTITION_DIR)/final/reduce_partition.def
+check-clock-partition: $(PARTITION_DIR)/cts/reduce_partition.def $(RELEASE_PARTITION_DIR)/final/reduce_partition.def
 	for corner in SS TT FF; do \
 		DEF=$(PARTITION_DIR)/cts/reduce_partition.def CORNER=$$corner DESIGN=reduce_partition \
 			$(RUN_OPENROAD) scripts/check_clock.tcl || exit 1; \
-		DEF=$(PARTITION_DIR)/final/reduce_partition.def CORNER=$$corner DESIGN=reduce_partition ROUTED=1 \
+		DEF=$(RELEASE_PARTITION_DIR)/final/reduce_partition.def CORNER=$$corner DESIGN=reduce_partition ROUTED=1 \
 			$(RUN_OPENROAD) scripts/check_clock.tcl || exit 1; \
 	done
 

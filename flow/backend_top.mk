@@ -33,17 +33,9 @@ $(SLICE_DIR)/final/reduce_slice.odb: $(SLICE_DIR)/eco/reduce_slice.odb flow/redu
 
 $(SLICE_DIR)/final/reduce_slice.def: $(SLICE_DIR)/final/reduce_slice.odb
 
-# The merge takes the cell layouts and the partition's GDS. The memories have only an abstract,
-# so their cells are allowed to stay empty.
 # The DEF is written with the database, so rules that read it depend on the database.
 $(SLICE_DIR)/final/reduce_slice.gds: $(SLICE_DIR)/final/reduce_slice.odb $(PARTITION_DIR)/final/reduce_partition.gds
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-		--output $(@D)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(abspath $(@D))
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=reduce_slice -rd in_def=$(abspath $(@D))/reduce_slice.def \
-		-rd in_files="$(SLICE_LIBS_GDS)" -rd seal_file="" -rd layer_map="" \
-		-rd tech_file=$(abspath $(@D))/klayout.lyt -rd out_file=$(abspath $(@D))/merging.gds \
-		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-	mv $(@D)/merging.gds $@
+	$(call merge_gds,reduce_slice,$(SLICE_LEFS),$(SLICE_LIBS_GDS))
 
 # timing views and abstract of the slice for the level above, one session a corner
 views-top: $(foreach corner,$(CORNERS),$(SLICE_DIR)/views/reduce_slice_$(corner).lib)
@@ -62,12 +54,12 @@ doc/images/reduce_slice_final.png: $(SLICE_DIR)/final/reduce_slice.gds $(SLICE_D
 
 # insertion delay, skew and port registers at the slow and fast corners, after the tree and on the
 # final layout, with the partitions' registers placed behind their pins by their views
-check-clock-top: $(SLICE_DIR)/cts/reduce_slice.odb $(SLICE_DIR)/final/reduce_slice.odb
+check-clock-top: $(SLICE_DIR)/cts/reduce_slice.odb $(RELEASE_SLICE_DIR)/final/reduce_slice.odb
 	for corner in SS FF; do \
 		DEF=$(SLICE_DIR)/cts/reduce_slice.def CORNER=$$corner PARTITION_VIEWS=$(PARTITION_DIR)/views \
 			ESTIMATE_HOOK=$(ESTIMATE_HOOK) $(RUN_LAYOUT) flow/reduce_slice/check_clock_top.tcl || exit 1; \
-		DEF=$(SLICE_DIR)/final/reduce_slice.def SPEF=$(SLICE_DIR)/final/reduce_slice.spef CORNER=$$corner \
-			PARTITION_VIEWS=$(PARTITION_DIR)/views $(RUN_LAYOUT) flow/reduce_slice/check_clock_top.tcl || exit 1; \
+		DEF=$(RELEASE_SLICE_DIR)/final/reduce_slice.def SPEF=$(RELEASE_SLICE_DIR)/final/reduce_slice.spef CORNER=$$corner \
+			PARTITION_VIEWS=$(RELEASE_PARTITION_DIR)/views $(RUN_LAYOUT) flow/reduce_slice/check_clock_top.tcl || exit 1; \
 	done
 
 # the same check on a tree whose tap below the east partition is a delay cell, and on the two

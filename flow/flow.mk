@@ -7,6 +7,12 @@ SLICE_NETLIST ?= $(SLICE_DIR)/synth/reduce_slice.v
 PARTITION_SDC ?= constraints/reduce_partition/func.sdc
 SLICE_SDC ?= constraints/reduce_slice/func.sdc
 CORNERS := SS TT FF
+LEAKAGE_BUILD = $(BUILD)/leakage
+LEAKAGE_PARTITION_DIR = $(LEAKAGE_BUILD)/reduce_partition
+LEAKAGE_SLICE_DIR = $(LEAKAGE_BUILD)/reduce_slice
+# the layouts that the final checks and the hand-off read: the leakage recovery's
+RELEASE_PARTITION_DIR ?= $(LEAKAGE_PARTITION_DIR)
+RELEASE_SLICE_DIR ?= $(LEAKAGE_SLICE_DIR)
 MACRO_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 
 PARTITION_ENV = BUILD_DIR=$(PARTITION_DIR) THREADS=$(THREADS) DESIGN=reduce_partition \
@@ -18,6 +24,19 @@ SLICE_ENV = BUILD_DIR=$(SLICE_DIR) THREADS=$(THREADS) DESIGN=reduce_slice \
 define run_stage
 	@mkdir -p $(dir $(3))
 	$(1) $(RUN_LAYOUT) $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+endef
+
+# The merge takes the cell layouts of all three flavours and the blocks' GDS. The memories have
+# only an abstract, so their cells are allowed to stay empty.
+# $(1) design, $(2) LEF files, $(3) GDS files
+define merge_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(@D)/klayout.lyt --lef-files $(2) --reference-dir $(abspath $(@D))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(abspath $(@D))/$(1).def \
+		-rd in_files="$(3)" -rd seal_file="" -rd layer_map="" \
+		-rd tech_file=$(abspath $(@D))/klayout.lyt -rd out_file=$(abspath $(@D))/merging.gds \
+		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	mv $(@D)/merging.gds $@
 endef
 
 .PHONY: floorplan-partition place-partition views-partition floorplan-top place-top \
