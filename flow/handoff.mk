@@ -1,6 +1,6 @@
 .PHONY: handoff handoff-sdc check-handoff-signoff check-handoff-bad
 
-# Hand-off views of the slice, from the final layouts of both levels, in one folder with their
+# Hand-off views of the slice, from the release's layouts of both levels, in one folder with their
 # checksums; doc/integration.rst lists them.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_MODES = func shift capture bist
@@ -8,17 +8,19 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SDC = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/sdc/reduce_slice_$(case).sdc)
 HANDOFF_READ = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/timing/$(case).read.log)
-HANDOFF_FILES = $(SLICE_DIR)/final/reduce_slice.gds $(SLICE_DIR)/views/reduce_slice.lef \
-	$(foreach corner,$(CORNERS),$(SLICE_DIR)/views/reduce_slice_$(corner).lib) \
-	$(SLICE_DIR)/final/reduce_slice.v $(PARTITION_DIR)/final/reduce_partition.v \
-	$(SLICE_DIR)/final/reduce_slice.spef $(PARTITION_DIR)/final/reduce_partition.spef \
-	$(SLICE_DIR)/final/reduce_slice.chains $(PARTITION_DIR)/final/reduce_partition.chains
+HANDOFF_FILES = $(RELEASE_SLICE_DIR)/final/reduce_slice.gds $(RELEASE_SLICE_DIR)/views/reduce_slice.lef \
+	$(foreach corner,$(CORNERS),$(RELEASE_SLICE_DIR)/views/reduce_slice_$(corner).lib) \
+	$(RELEASE_SLICE_DIR)/final/reduce_slice.v $(RELEASE_PARTITION_DIR)/final/reduce_partition.v \
+	$(RELEASE_SLICE_DIR)/final/reduce_slice.spef $(RELEASE_PARTITION_DIR)/final/reduce_partition.spef \
+	$(RELEASE_SLICE_DIR)/final/reduce_slice.chains $(RELEASE_PARTITION_DIR)/final/reduce_partition.chains
 HANDOFF_THREADS = 2
 .SECONDARY: $(HANDOFF_SDC)
 # a path of this machine in a written constraint file
 MACHINE_PATH = (^|[[:space:]{])/(opt|var|work|tmp|home|usr|root)/
 
-handoff: finish-partition finish-top views-partition views-top
+HANDOFF_ENV = $(SLICE_ENV) BUILD_DIR=$(RELEASE_SLICE_DIR)
+
+handoff: $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory -j 4 handoff-sdc THREADS=$(HANDOFF_THREADS)
 	rm -rf $(HANDOFF_DIR)/views && mkdir -p $(HANDOFF_DIR)/views
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/views/
@@ -35,24 +37,24 @@ handoff-sdc: $(HANDOFF_READ)
 		--corners $(HANDOFF_CORNERS) > $(HANDOFF_DIR)/comparison.txt; status=$$?; cat $(HANDOFF_DIR)/comparison.txt; \
 		exit $$status
 
-$(HANDOFF_DIR)/sdc/reduce_slice_%.sdc: $(SLICE_DIR)/final/reduce_slice.odb $(SLICE_DIR)/final/reduce_slice.spef \
-		$(foreach corner,$(CORNERS),$(PARTITION_DIR)/views/reduce_partition_$(corner).lib) \
+$(HANDOFF_DIR)/sdc/reduce_slice_%.sdc: $(RELEASE_SLICE_DIR)/final/reduce_slice.odb $(RELEASE_SLICE_DIR)/final/reduce_slice.spef \
+		$(foreach corner,$(CORNERS),$(RELEASE_PARTITION_DIR)/views/reduce_partition_$(corner).lib) \
 		$(wildcard constraints/reduce_slice/*.sdc) flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)/timing
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) STEP=write HANDOFF_DIR=$(HANDOFF_DIR) \
-		$(SLICE_ENV) $(RUN_LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/timing/$*.write.log 2>&1 \
+		$(HANDOFF_ENV) $(RUN_LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/timing/$*.write.log 2>&1 \
 		|| { tail -5 $(HANDOFF_DIR)/timing/$*.write.log; rm -f $@; exit 1; }
 	grep '^handoff ' $(HANDOFF_DIR)/timing/$*.write.log
 
-$(HANDOFF_DIR)/timing/%.read.log: $(HANDOFF_DIR)/sdc/reduce_slice_%.sdc $(SLICE_DIR)/final/reduce_slice.v
+$(HANDOFF_DIR)/timing/%.read.log: $(HANDOFF_DIR)/sdc/reduce_slice_%.sdc $(RELEASE_SLICE_DIR)/final/reduce_slice.v
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) STEP=read HANDOFF_DIR=$(HANDOFF_DIR) \
-		$(SLICE_ENV) $(RUN_LAYOUT) flow/handoff_sdc.tcl > $@.running 2>&1 \
+		$(HANDOFF_ENV) $(RUN_LAYOUT) flow/handoff_sdc.tcl > $@.running 2>&1 \
 		|| { tail -5 $@.running; exit 1; }
 	grep '^handoff ' $@.running
 	mv $@.running $@
 
 # the hand-off constraints' worst slack against sign-off's, from the slice's sign-off report
-SIGNOFF_SLICE_REPORT ?= $(BUILD)/signoff/reduce_slice/report.json
+SIGNOFF_SLICE_REPORT ?= $(BUILD)/signoff/reduce_slice_leakage/report.json
 check-handoff-signoff:
 	python3 scripts/handoff_compare.py $(HANDOFF_DIR)/timing.log --modes $(HANDOFF_MODES) \
 		--corners $(HANDOFF_CORNERS) --signoff $(SIGNOFF_SLICE_REPORT) > $(HANDOFF_DIR)/signoff_comparison.txt; \
@@ -67,7 +69,7 @@ check-handoff-bad: handoff-sdc
 	sed 's/^create_clock -name clk -period 1000.0000 /create_clock -name clk -period 500.0000 /' \
 		$(HANDOFF_DIR)/sdc/reduce_slice_func_SS.sdc > $(HANDOFF_BAD_DIR)/sdc/reduce_slice_func_SS.sdc
 	grep -c 'period 500.0000' $(HANDOFF_BAD_DIR)/sdc/reduce_slice_func_SS.sdc
-	MODE=func CORNER=SS STEP=read HANDOFF_DIR=$(HANDOFF_BAD_DIR) $(SLICE_ENV) THREADS=$(HANDOFF_THREADS) \
+	MODE=func CORNER=SS STEP=read HANDOFF_DIR=$(HANDOFF_BAD_DIR) $(HANDOFF_ENV) THREADS=$(HANDOFF_THREADS) \
 		$(RUN_LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_BAD_DIR)/timing/func_SS.read.log 2>&1
 	grep '^handoff func SS write' $(HANDOFF_DIR)/timing.log > $(HANDOFF_BAD_DIR)/timing.log
 	grep '^handoff ' $(HANDOFF_BAD_DIR)/timing/func_SS.read.log >> $(HANDOFF_BAD_DIR)/timing.log

@@ -54,7 +54,7 @@ check-x-reset-placed:
 # final netlists of both levels
 check-x-reset-final:
 	$(MAKE) --no-print-directory x-reset-netlist XCHECK_DIR=$(CHECKS_DIR)/xcheck_final \
-		XCHECK_NETLIST=$(SLICE_DIR)/final/reduce_slice.v XCHECK_PARTITION_NETLIST=$(PARTITION_DIR)/final/reduce_partition.v
+		XCHECK_NETLIST=$(RELEASE_SLICE_DIR)/final/reduce_slice.v XCHECK_PARTITION_NETLIST=$(RELEASE_PARTITION_DIR)/final/reduce_partition.v
 
 # result valid driven to X, must fail
 XCHECK_BAD_DIR = $(CHECKS_DIR)/xcheck_bad
@@ -79,8 +79,8 @@ check-scan-top: scan-shift-top
 
 # all 24 chains through the final netlists of both levels, with the chain files of their layouts
 check-scan-final:
-	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(SLICE_DIR)/final/reduce_slice.v \
-		SCAN_PARTITION_NETLIST=$(PARTITION_DIR)/final/reduce_partition.v SCAN_TOP_DIR=$(CHECKS_DIR)/scan/reduce_slice_final
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(RELEASE_SLICE_DIR)/final/reduce_slice.v \
+		SCAN_PARTITION_NETLIST=$(RELEASE_PARTITION_DIR)/final/reduce_partition.v SCAN_TOP_DIR=$(CHECKS_DIR)/scan/reduce_slice_final
 
 # Inputs are copied first, since layout may rewrite them during the run.
 scan-structure-partition:
@@ -164,8 +164,9 @@ check-scan-structure-bad:
 
 # cell use
 layout_of = $(firstword $(wildcard $(foreach stage,final route cts place,$(1)/$(stage)/$(2).def)) $(1)/synth/$(2).v)
-CELLS_PARTITION ?= $(call layout_of,$(PARTITION_DIR),reduce_partition)
-CELLS_TOP ?= $(call layout_of,$(SLICE_DIR),reduce_slice)
+CELLS_PARTITION ?= $(firstword $(wildcard $(RELEASE_PARTITION_DIR)/final/reduce_partition.def) \
+	$(call layout_of,$(PARTITION_DIR),reduce_partition))
+CELLS_TOP ?= $(firstword $(wildcard $(RELEASE_SLICE_DIR)/final/reduce_slice.def) $(call layout_of,$(SLICE_DIR),reduce_slice))
 
 check-cells:
 	python3 scripts/check_cells.py --partition $(CELLS_PARTITION) --top $(CELLS_TOP)

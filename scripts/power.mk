@@ -2,9 +2,9 @@
 
 # static drop at 1.25 times the worse of the sustained workload and self-test
 IR_LOADS_DIR ?= $(CHECKS_DIR)/ir_loads
-IR_LOADS_LAYOUTS ?= $(PARTITION_DIR)/final/reduce_partition $(SLICE_DIR)/final/reduce_slice
-IR_LOADS_VIEWS ?= $(PARTITION_DIR)/views/reduce_partition.lef $(PARTITION_DIR)/views/reduce_partition_TT.lib
-IR_LOADS_SETTINGS ?= signoff/reduce_slice.toml
+IR_LOADS_LAYOUTS ?= $(RELEASE_PARTITION_DIR)/final/reduce_partition $(RELEASE_SLICE_DIR)/final/reduce_slice
+IR_LOADS_VIEWS ?= $(RELEASE_PARTITION_DIR)/views/reduce_partition.lef $(RELEASE_PARTITION_DIR)/views/reduce_partition_TT.lib
+IR_LOADS_SETTINGS ?= signoff/reduce_slice.common.toml
 IR_LOADS_SCALE ?= 1
 IR_LOADS_TIMEOUT ?= 1800
 IR_LOADS_LOADS = workload bist
@@ -34,7 +34,8 @@ endef
 check-ir-loads:
 	rm -rf $(IR_LOADS_DIR) && mkdir -p $(IR_LOADS_DIR)/inputs
 	$(foreach layout,$(IR_LOADS_LAYOUTS),cp $(addprefix $(layout).,def v spef) $(IR_LOADS_DIR)/inputs/ &&) \
-		cp $(IR_LOADS_VIEWS) $(IR_LOADS_SETTINGS) $(IR_LOADS_DIR)/inputs/
+		cp $(IR_LOADS_VIEWS) $(IR_LOADS_DIR)/inputs/
+	cp $(IR_LOADS_SETTINGS) $(IR_LOADS_DIR)/inputs/reduce_slice.toml
 	git log -1 --format='commit %h %s' > $(IR_LOADS_DIR)/inputs.txt
 	ls -l --time-style=+%F.%T $(addsuffix .def,$(IR_LOADS_LAYOUTS)) $(IR_LOADS_SETTINGS) >> $(IR_LOADS_DIR)/inputs.txt
 	$(MAKE) --no-print-directory -j 2 ir-loads-drop

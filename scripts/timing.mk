@@ -1,8 +1,8 @@
 .PHONY: check-timing-flat check-timing-flat-bad clock-trace
 
 FLAT_DIR = $(CHECKS_DIR)/flat_timing
-FLAT_TOP ?= $(SLICE_DIR)/final
-FLAT_PARTITION ?= $(PARTITION_DIR)/final
+FLAT_TOP ?= $(RELEASE_SLICE_DIR)/final
+FLAT_PARTITION ?= $(RELEASE_PARTITION_DIR)/final
 FLAT_MODES = func shift capture bist
 FLAT_CORNERS = SS FF
 FLAT_FILES = $(FLAT_TOP)/reduce_slice.v $(FLAT_TOP)/reduce_slice.spef \
