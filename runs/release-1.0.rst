@@ -6,7 +6,8 @@ of it, with an empty build folder, an empty HOME and ``THREADS=4``, from
 22:08 to 23:44 UTC (96 minutes). It rebuilt both levels from the RTL to GDS
 and their views, ran both sign-off configurations, every own check and the
 hand-off. Rows ``signoff-p10``, ``signoff-t10``, ``flat-t05`` and
-``handoff-02`` in ``runs.csv``.
+``handoff-02`` in ``runs.csv``. The release stays buildable from its
+commit.
 
 Verdicts
 --------

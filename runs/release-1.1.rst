@@ -81,6 +81,8 @@ Open at the release
 At the run, the one row of ``signoff/pending``, ``duplicate``, was the listed testbench
 miss: a copy of a flit that arrives after the second release of its tag is
 summed, and the interface requires members never to answer a read twice.
+The row ``reduce_slice:ir`` of release 1.0 is gone, since the top's drop at
+sign-off's own load now meets its share (1.55% on VDD against 2.0%).
 
 The project's drop check at the specified loads misses the top's share on
 VDD (18.08 mV against 17.5 mV at 1.25 times the workload), while its sum over

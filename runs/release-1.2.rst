@@ -87,8 +87,9 @@ Hand-off
 ``make handoff`` wrote 23 files into ``build/handoff/views``. Read back alone,
 the hand-off constraints gave the project's worst setup and hold in all
 twelve modes and corners, and ``make check-handoff-signoff`` passed against
-this run's sign-off report. The project's own timing of the top reads +0.4 ps
-of setup at SS, against sign-off's +6.2 ps, on the same input port budgets.
+this run's sign-off report, within 5.8 ps. The project's own timing of the
+top reads +0.4 ps of setup at SS, against sign-off's +6.2 ps, on the same
+input port budgets.
 
 Open at the release
 -------------------
