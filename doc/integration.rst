@@ -14,28 +14,36 @@ the views below in ``build/handoff/views``, with their SHA-256 sums in
 ``build/handoff/MANIFEST.sha256``. Each view can also be built on its own by
 the target in the last column, which leaves it at the path given there.
 
-==============================  ================================  =======================================================
+==============================  ================================  ==============================================================
 View                            File in ``build/handoff/views``   Target, and where it writes
-==============================  ================================  =======================================================
-Layout, partitions merged in    ``reduce_slice.gds``              ``finish-top``, ``build/reduce_slice/final/``
-Abstract                        ``reduce_slice.lef``              ``views-top``, ``build/reduce_slice/views/``
-Timing at SS, TT and FF         ``reduce_slice_{SS,TT,FF}.lib``   ``views-top``, ``build/reduce_slice/views/``
-Netlist of the top              ``reduce_slice.v``                ``finish-top``, ``build/reduce_slice/final/``
-Netlist of the partition        ``reduce_partition.v``            ``finish-partition``, ``build/reduce_partition/final/``
-Parasitics of the top           ``reduce_slice.spef``             ``finish-top``, ``build/reduce_slice/final/``
-Parasitics of the partition     ``reduce_partition.spef``         ``finish-partition``, ``build/reduce_partition/final/``
+==============================  ================================  ==============================================================
+Layout, partitions merged in    ``reduce_slice.gds``              ``leakage-top``, ``build/leakage/reduce_slice/final/``
+Abstract                        ``reduce_slice.lef``              ``leakage-top``, ``build/leakage/reduce_slice/views/``
+Timing at SS, TT and FF         ``reduce_slice_{SS,TT,FF}.lib``   ``leakage-top``, ``build/leakage/reduce_slice/views/``
+Netlist of the top              ``reduce_slice.v``                ``leakage-top``, ``build/leakage/reduce_slice/final/``
+Netlist of the partition        ``reduce_partition.v``            ``leakage-partition``, ``build/leakage/reduce_partition/final/``
+Parasitics of the top           ``reduce_slice.spef``             ``leakage-top``, ``build/leakage/reduce_slice/final/``
+Parasitics of the partition     ``reduce_partition.spef``         ``leakage-partition``, ``build/leakage/reduce_partition/final/``
 Constraints by mode and corner  ``reduce_slice_MODE_CORNER.sdc``  ``handoff-sdc``, ``build/handoff/sdc/``
-Scan chains of the top          ``reduce_slice.chains``           ``finish-top``, ``build/reduce_slice/final/``
-Scan chains of the partition    ``reduce_partition.chains``       ``finish-partition``, ``build/reduce_partition/final/``
+Scan chains of the top          ``reduce_slice.chains``           ``leakage-top``, ``build/leakage/reduce_slice/final/``
+Scan chains of the partition    ``reduce_partition.chains``       ``leakage-partition``, ``build/leakage/reduce_partition/final/``
 TAP instructions                none                              ``interface.rst``, section "Test access port"
-==============================  ================================  =======================================================
+==============================  ================================  ==============================================================
+
+Since release 1.4 the views are those of the leakage recovery, which gives
+cells of the final layouts a lower-leakage flavour of the same footprint and
+changes no cell position and no wire (``plan.rst``, section "Leakage
+recovery"). The parasitics are therefore the final layouts' extraction. The
+final layouts themselves stay in ``build/reduce_slice/final/`` and
+``build/reduce_partition/final/``, and ``RELEASE_SLICE_DIR`` and
+``RELEASE_PARTITION_DIR`` point the checks and the hand-off at them instead.
 
 The top's netlist instantiates the partition four times as
 ``u_partition0`` to ``u_partition3``. For flat timing the partition's netlist
 is read beside it and its SPEF is annotated on each instance. One extraction
 serves every corner, since the kit has one set of RC rules.
 
-The Liberty views are written from the final layout and its parasitics in one
+The Liberty views are written from the recovered layout and its parasitics in one
 session a corner, from the functional constraints without their input
 drivers, so that a driver's delay is not counted into every arc. They carry
 the functional mode only, and leave out the path exceptions that name

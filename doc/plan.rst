@@ -577,6 +577,27 @@ SLVT cells are at most 35% of the cells and hold buffers take under 10% of
 the cell area. Both, with skew, insertion delay, utilization and the scan
 chain lengths, are measured by the project's own scripts.
 
+Leakage recovery
+----------------
+
+The memories' leakage (about 5.0 mW of the slice's 5.1 mW at TT in release
+1.3) is fixed by their views. What the layout can recover is the standard
+cells' share, most of it in the SLVT and LVT cells that timing repair placed
+on paths that later gained slack. After the final layout of each level, a
+stage of its own (``flow/leakage.tcl``, ``make leakage``) gives cells a
+lower-leakage flavour of the same footprint, so no cell moves and no wire
+changes. A cell changes only where every path through it keeps 30 ps of setup
+slack at SS in all four modes, and a register also keeps its hold slack, or
+20 ps of it. Endpoints with less than 30 ps before the stage keep their cells.
+The clock tree's cells and the clock gates keep their flavour, so the clock
+figures stay those of the final layout. The partition's timing views are
+written again from its recovered layout, and the top is recovered and timed
+against them. The recovered layouts are the ones signed off
+(``signoff/reduce_partition_leakage.toml``, ``reduce_slice_leakage.toml``) and
+handed off. Their sign-off settings freeze the start layout's ports, logic,
+clock tree, placement, pins, outline and every routing and via layer.
+Figures are in ``runs/leakage-recovery.rst``.
+
 RTL freeze
 ----------
 
