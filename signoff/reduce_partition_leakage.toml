@@ -17,7 +17,8 @@ reason = "the leakage recovery only gives cells another flavour of the same foot
 figure = "leakage_power_mw"
 max = 1.0370
 
-# release 1.3's worst setup and hold
+# release 1.3's worst setup and hold, to 0.1 ps; the swapped registers' clock pins move the hold
+# of the scan inputs' budget by a few hundredths of a ps
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.027
