@@ -472,9 +472,13 @@ write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 write_verilog $stage_dir/$design.v
 file copy -force $source_dir/final/$design.chains $stage_dir/$design.chains
-# no wire changed, so the final layout's extracted parasitics stand
-file copy -force $source_dir/final/$design.spef $stage_dir/$design.spef
-file mtime $stage_dir/$design.spef [clock seconds]
+# No wire changed, so the final layout's extracted parasitics stand. They are copied by content,
+# so that the file is newer than the netlist, as the timing checks require.
+set source [open $source_dir/final/$design.spef]
+set target [open $stage_dir/$design.spef w]
+fcopy $source $target
+close $source
+close $target
 
 # The table of every cell. Its last columns estimate the floor's reach: the leakage with every cell
 # that had the floor's slack in RVT, whatever its paths then read. The database is written before.
