@@ -182,6 +182,13 @@ pins, which with the gated clocks comes to 102.3 mW for the slice's workload.
 At that load the top drops 1.08% on VDD and 0.75% on VSS, within its share of 2.0% (release run of
 revision 1.2).
 
+The leakage at TT on that workload is 5.06 mW for the slice, 5.03 mW of it in
+the memories' views, which give no other corner. The standard cells leak
+30.7 uW at TT and 312.8 uW at SS (the top 9.5 and 107.6 uW, each partition 5.3
+and 51.3 uW), after the leakage recovery of release 1.4, which cut them from
+74.4 and 575.6 uW (``runs/leakage-recovery.rst``). The SS figures are the
+project's own timing session's, at the SS library's 100 C and 0.63 V.
+
 Positions within 12.5 um of the rule in x or y were checked on the layouts of
 release 1.0 and stayed within the top's share of the drop there. At the worst
 position of that grid against the slice (a VDD bump 37.5 um east and 25 um

@@ -99,3 +99,7 @@ signoff-t17,reduce_slice,signoff,85.6,0,13.1,not run,0,not run
 flat-t11,reduce_slice,flat,16.82,0,12.90,not run,not run,not run
 handoff-05,reduce_slice,handoff,67.6,not run,13.5,not run,not run,not run
 trace-t11,reduce_slice,clock-trace,not run,not run,not run,not run,not run,not run
+leakage-p01,reduce_partition,leakage,17.44,0,10.04,not run,not run,not run
+leakage-t01,reduce_slice,leakage,30.00,0,13.04,not run,not run,not run
+record-p17,reduce_partition,signoff,27.8,0,9.2,not run,0,not run
+record-t18,reduce_slice,signoff,32.1,0,13.1,not run,0,not run
