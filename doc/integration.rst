@@ -178,9 +178,9 @@ rail, with the rails alternating every 1.08 um, and the top joins each of them
 from every M8 strap of its rail that crosses it, every 2.4 um.
 
 Sign-off's power model counts each memory at the Liberty energy of its clock
-pins, which with the gated clocks comes to 102.3 mW for the slice's workload.
-At that load the top drops 1.08% on VDD and 0.75% on VSS, within its share of 2.0% (release run of
-revision 1.2).
+pins, which with the gated clocks comes to 101.6 mW for the slice's workload.
+At that load the top drops 1.07% on VDD and 0.75% on VSS, within its share of
+2.0% (release 1.4, ``runs/release-1.4.rst``).
 
 The leakage at TT on that workload is 5.06 mW for the slice, 5.03 mW of it in
 the memories' views, which give no other corner. The standard cells leak

@@ -103,3 +103,8 @@ leakage-p01,reduce_partition,leakage,17.44,0,10.04,not run,not run,not run
 leakage-t01,reduce_slice,leakage,30.00,0,13.04,not run,not run,not run
 record-p17,reduce_partition,signoff,27.8,0,9.2,not run,0,not run
 record-t18,reduce_slice,signoff,32.1,0,13.1,not run,0,not run
+signoff-p17,reduce_partition,signoff,27.8,0,9.2,not run,0,not run
+signoff-t18,reduce_slice,signoff,32.1,0,13.1,not run,0,not run
+flat-t12,reduce_slice,flat,17.44,0,13.27,not run,not run,not run
+handoff-06,reduce_slice,handoff,23.7,not run,13.5,not run,not run,not run
+trace-t12,reduce_slice,clock-trace,not run,not run,not run,not run,not run,not run
