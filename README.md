@@ -54,7 +54,7 @@ Closed:
 Open (`runs/release-1.4.rst`, `runs/leakage-recovery.rst`, `runs/port-budget-reference.rst`):
 - The testbench miss `duplicate` (`signoff/pending`): a duplicated flit after the second release of its tag is summed (`runs/tag-reuse-hold.rst`). Members must never answer a read twice.
 - Mutants survive at both levels over the bars, none at a port (`tb/README.rst`). Survivor 10 needs a release of a free tag, which the slice never makes; the tracker's unit test catches it and a proof bounds it.
-- The recovery's session took the top's port budgets from another reference pin than sign-off's, so its floor held those paths against that pin. Sign-off reads the top at +32.1 ps.
+- The recovery's session took the top's port budgets from another reference pin than sign-off's, so its floor held those paths against that pin. Sign-off reads the top at +32.1 ps, the hand-off session at +23.7 ps.
 - The partition's worst hold is +9.206 ps against release 1.3's +9.245 ps, moved by the swapped registers' clock pins.
 - The leakage at SS is the project's own session's. The memories have no SS view.
 - The lookup's hold buffer is ungated. The partitions' registers land about 5 ps after the top's in flat timing. Sign-off's reference pins lie 5.4 to 6.9 ps ahead of the slice's mean (release 1.3).
