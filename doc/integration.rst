@@ -253,7 +253,8 @@ test access port. Instruction codes and data registers are given in
 significant bit first. The steps are:
 
 #. Hold ``trst_n`` low for two ``tck`` cycles (or hold ``tms`` high for five)
-   and release it. The TAP is in Test-Logic-Reset with IDCODE selected.
+   and release it. ``trst_n`` rises with ``tms`` at 1, or with ``tck`` stopped.
+   The TAP is in Test-Logic-Reset with IDCODE selected.
    Optionally, shift the 32-bit data register and compare it with
    ``0x0A5E0001`` to prove the TAP path.
 #. Shift the instruction ``1000`` (BIST_CONTROL) into the 4-bit instruction

@@ -138,6 +138,9 @@ Channel         Receiver     Credits      When a credit returns
 ``res_``        port logic   its own      as the port logic frees a buffer
 ==============  ===========  ===========  ================================================
 
+A credit that falls due while earlier ones are still owed follows them, one
+pulse per cycle without a gap.
+
 The slice counts up to 31 credits on ``rrq0_``, ``rrq1_`` and ``res_``. A
 partner must not grant more. The slice's own reset ends on the third rising
 edge of ``clk`` after ``rst_n`` rises, with ``test_mode`` at 0.
@@ -227,8 +230,10 @@ Request                Reply data (``res_data[63:0]``)
 group table write      zero
 read of a table entry  bits 45:0 the stored entry with its parity in 45:44,
                        bit 46 the entry's valid bit
-status register 0      response error count
-status register 1      group error count
+status register 0      response error count, including every flit dropped
+                       four or more cycles before the read's request credit
+                       pulse and none presented after its reply
+status register 1      group error count of every earlier request
 status register 2      bits 3:0 W, bits 15:8 tags, bits 23:16 result FIFO
                        entries, bits 31:24 response credits
 =====================  =====================================================
@@ -270,8 +275,9 @@ sent in bit 7 of the tag field. After reset every tag is free, every
 generation bit is 0, and the free list holds the tags in order 0 to 127.
 
 A read request is issued on the member's channel for every enabled member, in
-ascending member order within each channel. Each channel issues at most one
-read request per cycle, while it holds a credit.
+ascending member order within each channel. Reads of different requests leave
+each channel in request order. Each channel issues at most one read request per
+cycle, while it holds a credit.
 
 A response flit is accepted for (tag, member) when all of the following hold:
 
@@ -340,14 +346,18 @@ The two may be asserted alone or together.
 =====================  ==============================  ===============================
 Minimum length         16 cycles of ``clk``            2 cycles of ``tck``
 Functional ports       accept nothing, return no       unaffected
-                       credit, valid outputs low
+                       credit, valid outputs and
+                       credits low from the first
+                       rising edge of ``clk``
 Tags, tables, counts   all tags free, generation bits  unaffected
                        0, table entries invalid,
                        counts zero
 Memory self-test       run aborted, done cleared,      a run in progress is aborted,
                        every macro reads as failed     a completed run is kept
 Test access port       unaffected (state and           Test-Logic-Reset, instruction
-                       instruction kept)               IDCODE
+                       instruction kept)               IDCODE. ``trst_n`` rises with
+                                                       ``tms`` at 1, or with ``tck``
+                                                       stopped.
 =====================  ==============================  ===============================
 
 ``rst_n`` is asserted asynchronously and released through a three-stage
@@ -374,7 +384,8 @@ least significant bit first.
 Instruction   Code      Data register  Use
 ============  ========  =============  ====================================================
 IDCODE        ``0001``  32 bits        captures ``0x0A5E0001``
-BIST_CONTROL  ``1000``  1 bit          Update-DR with 1 starts memory self-test
+BIST_CONTROL  ``1000``  1 bit          captures 0, and Update-DR with 1 starts memory
+                                       self-test
 BIST_STATUS   ``1001``  40 bits        captures done and the fail flags
 BYPASS        ``1111``  1 bit          captures 0; every other code also selects BYPASS
 ============  ========  =============  ====================================================
@@ -403,17 +414,20 @@ k       Macro
 Memory self-test
 ~~~~~~~~~~~~~~~~
 
-A start stops the request FIFO, so that no packet is taken out and no request
-credit is returned. The controller waits until every tag is free and the result
-path is empty, takes all 39 macros, clears every table valid bit, and runs
+A start stops the request FIFO, so that no packet is taken out and no packet's
+credit is returned. The credits after reset are returned as usual. The
+controller waits until every tag is free and the result path is empty, takes
+all 39 macros, clears every table valid bit, and runs
 March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) with a
 solid and then a checkerboard background. It then writes every group table
-entry as an empty entry, gives the macros back, sets done, and lets the request
-FIFO go on. The run takes fewer than 3,000 cycles of ``clk`` after the drain,
-against a limit of 20,000.
+entry as an empty entry, which stays invalid until a packet writes it. Last, it
+gives the macros back, sets done, and lets the request FIFO go on. The run
+takes fewer than 3,000 cycles of ``clk`` after the drain, against a limit of
+20,000.
 
 A start while a run is going on is ignored. ``rst_n`` alone never starts a run,
 whatever the instruction register holds. ``trst_n`` aborts a run: the macros
-are given back, done stays 0 and every fail flag reads 1. A run aborted after
-it has taken the macros leaves the table entries invalid until written. A run
-aborted during the drain has not taken them, and the tables keep their entries.
+are given back, done stays 0 and every fail flag reads 1. Test-Logic-Reset
+reached through ``tms`` does not abort a run. A run aborted after it has taken
+the macros leaves the table entries invalid until written. A run aborted during
+the drain has not taken them, and the tables keep their entries.

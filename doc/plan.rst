@@ -279,7 +279,7 @@ that the longest chain stays within 10% of the average. Chains are stitched
 in placement order after the first global placement. A lockup latch
 (``DLLx1``) is inserted wherever a chain passes between two branches of the
 clock tree. The ``tck`` domain and every synchronizer flop are not scanned, so
-no chain ends on a synchronizer's first stage (R10). Clock gates (``ICGx1``)
+no chain ends on a synchronizer's first stage (R10). Clock gates (``ICGx4``)
 take ``scan_en`` on their test enable. The chain definition file is a hand-off
 view.
 
