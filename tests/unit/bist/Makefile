@@ -25,9 +25,11 @@ SOURCES := \
 
 .PHONY: run
 
-run: $(OUT)/Vtb_bist $(OUT)/cells/Vtb_sync_and_gate
+run: $(OUT)/Vtb_bist $(OUT)/cells/Vtb_sync_and_gate $(OUT)/tap/Vtb_bist_tap
 	$(OUT)/cells/Vtb_sync_and_gate
 	$(OUT)/Vtb_bist
+	$(OUT)/tap/Vtb_bist_tap > $(OUT)/tap/run.log 2>&1; status=$$?; cat $(OUT)/tap/run.log; \
+	  test $$status -eq 0 && grep -qx 'TEST PASS' $(OUT)/tap/run.log
 
 $(OUT)/Vtb_bist: $(SOURCES) ../tap/tap_host.svh
 	mkdir -p $(OUT)
@@ -45,3 +47,11 @@ $(OUT)/cells/Vtb_sync_and_gate: $(CELL_SOURCES)
 	mkdir -p $(OUT)/cells
 	verilator --binary --timing --timescale 1ns/1ps --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_sync_and_gate -Mdir $(OUT)/cells $(CELL_SOURCES)
+
+# start and status through the TAP with tck stopped low
+TAP_SOURCES := $(filter-out tb_bist.sv,$(SOURCES)) tb_bist_tap.sv
+
+$(OUT)/tap/Vtb_bist_tap: $(TAP_SOURCES)
+	mkdir -p $(OUT)/tap
+	verilator --binary --timing --timescale 1ns/1ps --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_bist_tap -Mdir $(OUT)/tap $(TAP_SOURCES)

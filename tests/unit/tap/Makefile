@@ -10,10 +10,20 @@ SOURCES := \
 
 .PHONY: run
 
-run: $(OUT)/Vtb_tap_controller
+run: $(OUT)/Vtb_tap_controller $(OUT)/update/Vtb_tap_update
 	$(OUT)/Vtb_tap_controller
+	$(OUT)/update/Vtb_tap_update > $(OUT)/update/run.log 2>&1; status=$$?; cat $(OUT)/update/run.log; \
+	  test $$status -eq 0 && grep -qx 'TEST PASS' $(OUT)/update/run.log
 
 $(OUT)/Vtb_tap_controller: $(SOURCES)
 	mkdir -p $(OUT)
 	verilator --binary --timing --timescale 1ns/1ps --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_tap_controller -Mdir $(OUT) $(SOURCES)
+
+# the update states with tck stopped low after their falling edge
+UPDATE_SOURCES := $(filter-out tb_tap_controller.sv,$(SOURCES)) tb_tap_update.sv
+
+$(OUT)/update/Vtb_tap_update: $(UPDATE_SOURCES)
+	mkdir -p $(OUT)/update
+	verilator --binary --timing --timescale 1ns/1ps --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_tap_update -Mdir $(OUT)/update $(UPDATE_SOURCES)
