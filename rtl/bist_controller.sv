@@ -133,19 +133,25 @@ module bist_controller
   assign bist_checker = march_checker;
   assign bist_final   = march_final;
 
-  // result, forced to failed until a run completes and then held
+  // result of the last completed run
   logic                   done;
   logic [MACRO_COUNT-1:0] result;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      done   <= 1'b0;
-      result <= '1;
+      done <= 1'b0;
     end else if (state == IDLE && start) begin
-      done   <= 1'b0;
-      result <= '1;
+      done <= 1'b0;
     end else if (state == SETTLE && next_state == IDLE) begin
-      done   <= 1'b1;
+      done <= 1'b1;
+    end
+  end
+
+  // The flags change only as done rises and are never reset, because the test access port reads
+  // them through its own synchronizer of done, which lags. A reset or a start clears done alone,
+  // and every reader shows the flags as failed while done is 0.
+  always_ff @(posedge clk) begin
+    if (!reset && state == SETTLE && next_state == IDLE) begin
       result <= fail;
     end
   end

@@ -43,7 +43,8 @@ module tap_controller
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // IEEE 1149.1 updates on the falling edge in Update-IR, so a stopped tck keeps the new instruction
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= INSTRUCTION_IDCODE;
     end else if (test_logic_reset) begin
@@ -86,8 +87,8 @@ module tap_controller
     end
   end
 
-  // start handshake into the core clock domain
-  always_ff @(posedge tck or negedge trst_n) begin
+  // start handshake into the core clock domain, toggled on the falling edge in Update-DR
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start_toggle <= 1'b0;
     end else if (update_dr && instruction == INSTRUCTION_BIST_CONTROL && data_shift[0]) begin

@@ -291,11 +291,14 @@ module tb_bist;
   endtask
 
   task automatic check_no_run(input string name, input int cycles);
+    logic [39:0] captured;
     clear_counts();
     repeat (cycles) @(posedge clk);
     check({name, ": no run"}, 64'(select_rises), 64'd0);
     check({name, ": no hold"}, 64'(hold_requests), 64'h0);
-    check({name, ": not done, all failed"}, 64'(status), 64'hFF_FFFF_FFFE);
+    check({name, ": not done"}, 64'(status[0]), 64'h0);
+    read_status(captured);
+    check({name, ": not done, all failed through the TAP"}, 64'(captured), 64'hFF_FFFF_FFFE);
   endtask
 
   task automatic pulse_reset(input int cycles);
