@@ -81,7 +81,8 @@ The last column names the testbench run (``+test=`` argument of
        pass.
      - serious
      - One-shot toggle start, ``trst_n`` abort through its own synchronizer,
-       ``rst_n`` clears done and sets every fail flag.
+       ``rst_n`` and a start clear done alone, and the fail flags change only
+       as done is set.
      - ``bist_resets``: ``rst_n`` after one and two finished runs with the
        instruction loaded, status captures in every TCK cycle around ``rst_n``
    * - R9

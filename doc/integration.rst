@@ -259,7 +259,8 @@ significant bit first. The steps are:
    ``0x0A5E0001`` to prove the TAP path.
 #. Shift the instruction ``1000`` (BIST_CONTROL) into the 4-bit instruction
    register. The captured value shifted out is ``0101``.
-#. Shift the 1-bit data register with 1. The run starts at Update-DR.
+#. Shift the 1-bit data register with 1. The run starts on the falling edge of
+   ``tck`` in Update-DR, and ``tck`` may stop there.
 #. Wait. The slice first stops taking requests and waits until every tag is
    free, which takes at most the response lifetime of 1,024 cycles of ``clk``
    while the port logic takes the results. The run itself takes 2,682 cycles of ``clk``
@@ -277,7 +278,7 @@ means that macro k returned a wrong value in the last completed run. A fail
 flag of 0 always means that the macro passed the last completed run.
 
 Start the run with the port logic quiet. While it runs, the slice takes no
-request and returns no request credit. ``rst_n`` during a run aborts it. The
+request and returns no credit for a packet. ``rst_n`` during a run aborts it. The
 acceptance run of the self-test is sign-off's gate-level simulation of the
 testbench's ``+test=bist`` run on the final netlist, which starts from three
 random register states and from all ones.

@@ -342,7 +342,7 @@ Resets
 The two may be asserted alone or together.
 
 =====================  ==============================  ===============================
-                       ``rst_n`` low                   ``trst_n`` low
+Affects                ``rst_n`` low                   ``trst_n`` low
 =====================  ==============================  ===============================
 Minimum length         16 cycles of ``clk``            2 cycles of ``tck``
 Functional ports       accept nothing, return no       unaffected
@@ -425,8 +425,12 @@ gives the macros back, sets done, and lets the request FIFO go on. The run
 takes fewer than 3,000 cycles of ``clk`` after the drain, against a limit of
 20,000.
 
-A start while a run is going on is ignored. ``rst_n`` alone never starts a run,
-whatever the instruction register holds. ``trst_n`` aborts a run: the macros
+A run starts on the falling edge of ``tck`` in Update-DR, and ``tck`` may stop
+there. A packet can leave the request FIFO up to 7 cycles of ``clk`` after that
+edge, and no later one leaves until the run ends. A start while a run is going
+on is ignored. A start whose Update-DR falls before the core's reset ends is
+ignored, and one in the first eight cycles after it may be ignored. ``rst_n``
+alone never starts a run, whatever the instruction register holds. ``trst_n`` aborts a run: the macros
 are given back, done stays 0 and every fail flag reads 1. Test-Logic-Reset
 reached through ``tms`` does not abort a run. A run aborted after it has taken
 the macros leaves the table entries invalid until written. A run aborted during

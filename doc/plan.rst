@@ -217,8 +217,8 @@ Reset                                  Effect
 ``rst_n`` alone                        Every ``clk`` flop with a reset is cleared:
                                        tags free with generation 0, table entries
                                        invalid, counts zero, credit counters zero,
-                                       self-test idle with done 0 and every fail flag
-                                       set. No port accepts a transfer, no credit is
+                                       self-test idle with done 0, so every fail flag
+                                       reads 1. No port accepts a transfer, no credit is
                                        returned and every valid output is low until
                                        the reset ends. The quiet period follows. The
                                        test access port keeps its state and
@@ -255,20 +255,26 @@ pipeline flush, about 2,600 cycles after the drain, against the limit of
 20,000.
 
 The start is a one-shot toggle handshake. Each Update-DR of BIST_CONTROL with
-a 1 toggles a flop in the ``tck`` domain. The ``clk`` domain synchronizes it in
+a 1 toggles a flop in the ``tck`` domain on the falling edge of ``tck``, as IEEE
+1149.1 updates a data register, and the instruction register is loaded on the
+falling edge in Update-IR. The ``clk`` domain synchronizes it in
 two stages and compares it with an edge register. After ``rst_n`` the edge
 register is loaded from the settled synchronizer output before edge detection
 is armed, so a reset of ``clk`` alone never starts a run, whatever the toggle
 flop holds (R8 and the second review's case 3).
 
-On a start the request FIFO stops dequeuing and returns no credit (R5). The
-controller waits until every tag is free, no lookup is in flight and the
-result path and read queues are empty. It then takes the macros, clears every
-group table valid bit, runs the test, gives the macros back, sets done and
-releases the request FIFO. ``rst_n`` clears done and sets every fail flag, so
-an untested macro reads as failed. BIST_STATUS reports a fail flag as 1
-whenever done is 0, and its capture in the ``tck`` domain is qualified by the
-synchronized done, so no read ever shows a false pass (R8).
+On a start the request FIFO stops dequeuing and returns no credit for a packet
+(R5). The controller waits until every tag is free, no lookup is in flight and
+the result path and read queues are empty. It then takes the macros, clears
+every group table valid bit, runs the test, gives the macros back, sets done
+and releases the request FIFO. The fail flags are written only in the cycle in
+which done is set and have no reset. ``rst_n`` and a start clear done alone.
+BIST_STATUS shows every fail flag as 1 while its synchronized done is 0, so a
+capture takes the flags at least two ``tck`` edges after they were written,
+and one just after ``rst_n`` reads the last completed run whole. The
+instruction scan from BIST_CONTROL to BIST_STATUS takes at least nine periods
+of ``tck``, long after a start has cleared done, so no capture pairs a done
+from before a run with flags from after it (R8).
 
 Scan
 ----

@@ -460,7 +460,7 @@ scheme = "qualified"
 from = ["u_bist.result"]
 to = ["u_tap.data_shift"]
 gated_by = ["u_tap.u_done_sync"]
-reason = "the fail flags are held once done is set, and BIST_STATUS captures them only when the synchronized done is 1; in scan shift and capture trst_n holds the TAP in Test-Logic-Reset, so it captures nothing"
+reason = "the fail flags change only in the cycle in which done is set, and rst_n or a start clears done alone; BIST_STATUS captures them only when the synchronized done is 1, two tck edges after their last change, and a start clears done long before the instruction scan from BIST_CONTROL to BIST_STATUS, at least nine tck periods, ends; in scan shift and capture trst_n holds the TAP in Test-Logic-Reset, so it captures nothing"
 
 [[crossing]]
 scheme = "other"
