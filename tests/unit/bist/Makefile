@@ -23,6 +23,9 @@ SOURCES := \
   $(ROOT)/rtl/bist_controller.sv \
   tb_bist.sv
 
+# the self-test environment and the TAP host that both benches include
+BENCH := bist_bench.svh ../check.svh ../tap/tap_host.svh
+
 .PHONY: run
 
 run: $(OUT)/Vtb_bist $(OUT)/cells/Vtb_sync_and_gate $(OUT)/tap/Vtb_bist_tap
@@ -31,9 +34,9 @@ run: $(OUT)/Vtb_bist $(OUT)/cells/Vtb_sync_and_gate $(OUT)/tap/Vtb_bist_tap
 	$(OUT)/tap/Vtb_bist_tap > $(OUT)/tap/run.log 2>&1; status=$$?; cat $(OUT)/tap/run.log; \
 	  test $$status -eq 0 && grep -qx 'TEST PASS' $(OUT)/tap/run.log
 
-$(OUT)/Vtb_bist: $(SOURCES) ../tap/tap_host.svh
+$(OUT)/Vtb_bist: $(SOURCES) $(BENCH)
 	mkdir -p $(OUT)
-	verilator --binary --timing --timescale 1ns/1ps --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style -I../tap \
+	verilator --binary --timing --timescale 1ns/1ps --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style -I.. -I../tap \
 	  --top-module tb_bist -Mdir $(OUT) $(SOURCES)
 
 CELL_SOURCES := \
@@ -51,7 +54,7 @@ $(OUT)/cells/Vtb_sync_and_gate: $(CELL_SOURCES)
 # start and status through the TAP with tck stopped low
 TAP_SOURCES := $(filter-out tb_bist.sv,$(SOURCES)) tb_bist_tap.sv
 
-$(OUT)/tap/Vtb_bist_tap: $(TAP_SOURCES)
+$(OUT)/tap/Vtb_bist_tap: $(TAP_SOURCES) $(BENCH)
 	mkdir -p $(OUT)/tap
-	verilator --binary --timing --timescale 1ns/1ps --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style -I.. -I../tap \
 	  --top-module tb_bist_tap -Mdir $(OUT)/tap $(TAP_SOURCES)

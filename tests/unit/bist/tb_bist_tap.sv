@@ -1,230 +1,11 @@
 module tb_bist_tap;
   import reduce_pkg::*;
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic idle = 1'b1;
-
-  always #0.5 clk = ~clk;
-
   // tck is driven one cycle at a time and stops low between calls
-  logic tck = 1'b0;
-  logic trst_n = 1'b1;
-  logic tms = 1'b1;
-  logic tdi = 1'b0;
-  logic tdo;
-
-  // core reset
-  logic reset;
-
-  sync_reset u_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (1'b0),
-    .reset     (reset)
-  );
-
-  // test access port
-  logic        start_toggle;
-  logic [39:0] status;
-
-  tap_controller u_tap (
-    .tck               (tck),
-    .trst_n            (trst_n),
-    .tms               (tms),
-    .tdi               (tdi),
-    .tdo               (tdo),
-    .bist_start_toggle (start_toggle),
-    .bist_status       (status)
-  );
-
-  // controller
-  logic        hold_requests;
-  logic        table_invalidate;
-  logic        bist_select;
-  logic        bist_write;
-  logic        bist_read;
-  logic [6:0]  bist_address;
-  logic        bist_invert;
-  logic        bist_checker;
-  logic        bist_clear;
-  logic        bist_final;
-  logic [38:0] fail;
-
-  bist_controller u_bist (
-    .clk              (clk),
-    .reset            (reset),
-    .trst_n           (trst_n),
-    .start_toggle     (start_toggle),
-    .hold_requests    (hold_requests),
-    .idle             (idle),
-    .bist_select      (bist_select),
-    .bist_write       (bist_write),
-    .bist_read        (bist_read),
-    .bist_address     (bist_address),
-    .bist_invert      (bist_invert),
-    .bist_checker     (bist_checker),
-    .bist_clear       (bist_clear),
-    .bist_final       (bist_final),
-    .table_invalidate (table_invalidate),
-    .fail             (fail),
-    .status           (status)
-  );
-
-  // bus registers: top, then partition input
-  typedef struct packed {
-    logic       select;
-    logic       write;
-    logic       read;
-    logic [6:0] address;
-    logic       invert;
-    logic       checkerboard;
-    logic       clear;
-    logic       final_pass;
-  } bist_bus_t;
-
-  bist_bus_t top_bus;
-  bist_bus_t partition_bus;
-  logic      top_table_access;
-  logic      top_reset;
-  logic      partition_reset;
-
-  always_ff @(posedge clk) begin
-    top_bus          <= '{bist_select, bist_write, bist_read, bist_address, bist_invert, bist_checker,
-                          bist_clear, bist_final};
-    top_table_access <= (bist_write | bist_read) & (bist_address < 7'd32);
-    partition_bus    <= top_bus;
-    top_reset        <= reset;
-    partition_reset  <= top_reset;
-  end
-
-  // two reorder buffer members behind the partition registers
-  logic [1:0] partition_fail;
-  logic [1:0] partition_fail_out;
-  logic [1:0] partition_fail_top;
-
-  for (genvar member = 0; member < 2; member++) begin : g_member
-    memory_collar_1r1w #(.DEPTH(128), .WIDTH(64)) u_collar (
-      .clk           (clk),
-      .reset         (partition_reset),
-      .scan_en       (1'b0),
-      .write_enable  (1'b0),
-      .write_address (7'd0),
-      .write_data    (64'd0),
-      .read_enable   (1'b0),
-      .read_address  (7'd0),
-      .read_data     (),
-      .bist_select   (partition_bus.select),
-      .bist_write    (partition_bus.write),
-      .bist_read     (partition_bus.read),
-      .bist_address  (partition_bus.address),
-      .bist_invert   (partition_bus.invert),
-      .bist_checker  (partition_bus.checkerboard),
-      .bist_clear    (partition_bus.clear),
-      .bist_final    (1'b0),
-      .fail          (partition_fail[member])
-    );
-  end
-
-  // result FIFO and group table at the top
-  logic        result_fifo_fail;
-  logic        table_fail;
-  logic [45:0] table_read_data;
-
-  memory_collar_1r1w #(.DEPTH(64), .WIDTH(64)) u_result_fifo (
-    .clk           (clk),
-    .reset         (top_reset),
-    .scan_en       (1'b0),
-    .write_enable  (1'b0),
-    .write_address (6'd0),
-    .write_data    (64'd0),
-    .read_enable   (1'b0),
-    .read_address  (6'd0),
-    .read_data     (),
-    .bist_select   (top_bus.select),
-    .bist_write    (top_bus.write),
-    .bist_read     (top_bus.read),
-    .bist_address  (top_bus.address),
-    .bist_invert   (top_bus.invert),
-    .bist_checker  (top_bus.checkerboard),
-    .bist_clear    (top_bus.clear),
-    .bist_final    (top_bus.final_pass),
-    .fail          (result_fifo_fail)
-  );
-
-  memory_collar_single #(.DEPTH(32), .WIDTH(46)) u_table (
-    .clk          (clk),
-    .reset        (top_reset),
-    .scan_en      (1'b0),
-    .enable       (1'b0),
-    .write_enable (1'b0),
-    .address      (5'd0),
-    .write_data   (46'd0),
-    .read_data    (table_read_data),
-    .bist_select  (top_bus.select),
-    .bist_write   (top_bus.write),
-    .bist_read    (top_bus.read),
-    .bist_access  (top_table_access),
-    .bist_address (top_bus.address),
-    .bist_invert  (top_bus.invert),
-    .bist_checker (top_bus.checkerboard),
-    .bist_clear   (top_bus.clear),
-    .bist_final   (top_bus.final_pass),
-    .fail         (table_fail)
-  );
-
-  // fail registers: partition output, top input
-  logic result_fifo_fail_top;
-  logic table_fail_top;
-
-  always_ff @(posedge clk) begin
-    partition_fail_out   <= partition_fail;
-    partition_fail_top   <= partition_fail_out;
-    result_fifo_fail_top <= result_fifo_fail;
-    table_fail_top       <= table_fail;
-  end
-
-  always_comb begin
-    fail     = '0;
-    fail[0]  = partition_fail_top[0];
-    fail[1]  = partition_fail_top[1];
-    fail[32] = table_fail_top;
-    fail[35] = result_fifo_fail_top;
-  end
+  `define TCK_STOPPED
+  `include "bist_bench.svh"
 
   localparam logic [39:0] NOT_DONE = 40'hFF_FFFF_FFFE;
-
-  int errors = 0;
-
-  task automatic check(input string name, input logic [63:0] seen, input logic [63:0] expected);
-    if (seen !== expected) begin
-      $display("MISS %s: seen %h expected %h", name, seen, expected);
-      errors++;
-    end else begin
-      $display("ok   %s: %h", name, seen);
-    end
-  endtask
-
-  // run counts
-  int   hold_rises = 0;
-  int   select_rises = 0;
-  int   writes = 0;
-  logic hold_last = 1'b0;
-  logic select_last = 1'b0;
-
-  always @(posedge clk) begin
-    if (hold_requests && !hold_last) hold_rises++;
-    if (bist_select && !select_last) select_rises++;
-    if (bist_write) writes++;
-    hold_last   = hold_requests;
-    select_last = bist_select;
-  end
-
-  task automatic clear_counts;
-    hold_rises = 0;
-    select_rises = 0;
-    writes = 0;
-  endtask
 
   // clk edges from the falling tck edge up to the last one that still saw hold_requests at 0
   logic measuring = 1'b0;
@@ -244,56 +25,15 @@ module tb_bist_tap;
   always @(negedge reset) reset_end = $realtime;
   always @(posedge rst_n) rst_n_rise = $realtime;
 
-  // one tck cycle at 50 MHz that ends low: the host drives while tck is low and samples on the rise
-  task automatic pulse(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    tms = tms_value;
-    tdi = tdi_value;
-    #10 tck = 1'b1;
-    tdo_value = tdo;
-    #10 tck = 1'b0;
-  endtask
-
-  task automatic pulses(input int count, input logic tms_value);
-    logic unused;
-    for (int i = 0; i < count; i++) pulse(tms_value, 1'b0, unused);
-  endtask
-
-  // from Run-Test/Idle back to it
-  task automatic shift_ir(input logic [3:0] value);
-    logic unused;
-    pulses(2, 1'b1);
-    pulses(2, 1'b0);
-    for (int i = 0; i < 4; i++) pulse(i == 3, value[i], unused);
-    pulse(1'b1, 1'b0, unused);
-    pulse(1'b0, 1'b0, unused);
-  endtask
-
-  // from Run-Test/Idle back to it; the third rising edge is the one in Capture-DR
-  task automatic scan_dr(input int length, input logic [39:0] value, output logic [39:0] captured);
-    logic bit_out;
-    captured = '0;
-    pulse(1'b1, 1'b0, bit_out);
-    pulses(2, 1'b0);
-    for (int i = 0; i < length; i++) begin
-      pulse(i == length - 1, value[i], bit_out);
-      captured[i] = bit_out;
-    end
-    pulse(1'b1, 1'b0, bit_out);
-    pulse(1'b0, 1'b0, bit_out);
-  endtask
-
-  // from Run-Test/Idle to Exit1-DR with a 1 shifted into BIST_CONTROL
+  // a 1 shifted into BIST_CONTROL, stopping in Exit1-DR
   task automatic shift_start_bit;
-    logic unused;
-    pulse(1'b1, 1'b0, unused);
-    pulses(2, 1'b0);
-    pulse(1'b1, 1'b1, unused);
+    logic [39:0] unused;
+    load_dr(1, 40'h1, unused);
   endtask
 
   // from Exit1-DR into Update-DR, leaving tck stopped after its falling edge
   task automatic enter_update_dr;
-    logic unused;
-    pulse(1'b1, 1'b0, unused);
+    ticks(1, 1'b1);
   endtask
 
   task automatic pulse_reset;
@@ -303,15 +43,10 @@ module tb_bist_tap;
     repeat (40) @(posedge clk);
   endtask
 
-  task automatic read_status(output logic [39:0] value);
-    shift_ir(INSTRUCTION_BIST_STATUS);
-    scan_dr(40, 40'h0, value);
-  endtask
-
   task automatic run_to_done(output logic done_seen);
     logic [39:0] unused;
     shift_ir(INSTRUCTION_BIST_CONTROL);
-    scan_dr(1, 40'h1, unused);
+    shift_dr(1, 40'h1, unused);
     for (int waited = 0; waited < 4000 && !status[0]; waited++) @(posedge clk);
     done_seen = status[0];
   endtask
@@ -339,7 +74,7 @@ module tb_bist_tap;
     repeat (20) @(posedge clk);
     #0.3 rst_n = 1'b1;
     #45 trst_n = 1'b1;
-    pulses(1, 1'b0);
+    ticks(1, 1'b0);
     repeat (10) @(posedge clk);
     read_status(captured);
     check("after power-up: status", 64'(captured), 64'(NOT_DONE));
@@ -383,7 +118,7 @@ module tb_bist_tap;
         check({name, ": done, every macro passed"}, 64'(status), 64'h1);
         check({name, ": hold released"}, 64'(hold_requests), 64'h0);
         rises_at_stop = hold_rises;
-        pulses(1, 1'b0);
+        ticks(1, 1'b0);
         repeat (4000) @(posedge clk);
         check({name, ": no start when tck resumes"}, 64'(hold_rises), 64'(rises_at_stop));
       end
@@ -447,7 +182,7 @@ module tb_bist_tap;
           end
 
           // a late start when tck resumes is left to finish
-          pulses(1, 1'b0);
+          ticks(1, 1'b0);
           repeat (4000) @(posedge clk);
         end
 
@@ -498,7 +233,7 @@ module tb_bist_tap;
             #16 rst_n = 1'b1;
           end
           begin
-            #50 scan_dr(40, 40'h0, captured);
+            #50 shift_dr(40, 40'h0, captured);
           end
         join
 
@@ -511,7 +246,7 @@ module tb_bist_tap;
         end
 
         // the instruction survives rst_n
-        scan_dr(40, 40'h0, after_reset);
+        shift_dr(40, 40'h0, after_reset);
         if (after_reset !== NOT_DONE) begin
           check({name, ": status after rst_n"}, 64'(after_reset), 64'(NOT_DONE));
         end
@@ -526,7 +261,7 @@ module tb_bist_tap;
     run_to_done(done_seen);
     check("run before the capture: done", 64'(done_seen), 64'h1);
     shift_ir(INSTRUCTION_BIST_CONTROL);
-    scan_dr(1, 40'h1, captured);
+    shift_dr(1, 40'h1, captured);
     read_status(captured);
     check("capture during a run: status", 64'(captured), 64'(NOT_DONE));
     check("capture during a run: run still going", 64'({hold_requests, status[0]}), 64'b10);
@@ -534,13 +269,7 @@ module tb_bist_tap;
     read_status(captured);
     check("after that run: status", 64'(captured), 64'h1);
 
-    if (errors == 0) begin
-      $display("TEST PASS");
-    end else begin
-      $display("TEST FAIL: %0d misses", errors);
-      $fatal(1);
-    end
-    $finish;
+    finish_test();
   end
 
   initial begin

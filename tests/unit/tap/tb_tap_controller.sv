@@ -23,14 +23,7 @@ module tb_tap_controller;
 
   int errors = 0;
 
-  task automatic check(input string name, input logic [63:0] seen, input logic [63:0] expected);
-    if (seen !== expected) begin
-      $display("MISS %s: seen %h expected %h", name, seen, expected);
-      errors++;
-    end else begin
-      $display("ok   %s: %h", name, seen);
-    end
-  endtask
+  `include "check.svh"
 
   // tdo may change only on a falling edge of tck
   always @(tdo) begin
@@ -195,13 +188,7 @@ module tb_tap_controller;
     check("IDCODE after the TAP reset", dr_captured, 64'(IDCODE));
     check("tdo low in Run-Test/Idle", 64'(tdo), 64'h0);
 
-    if (errors == 0) begin
-      $display("TEST PASS");
-    end else begin
-      $display("TEST FAIL: %0d misses", errors);
-      $fatal(1);
-    end
-    $finish;
+    finish_test();
   end
 
   initial begin

@@ -31,9 +31,9 @@ TEST_RTL = $(filter-out $(ROOT)/rtl/$(notdir $(REPLACED)),$(SLICE_RTL)) $(REPLAC
 reset: $(RESET_BUILD)/Vtb_slice_reset
 	$(RESET_BUILD)/Vtb_slice_reset
 
-$(RESET_BUILD)/Vtb_slice_reset: tb_slice_reset.sv $(SLICE_BENCH) ../gates/gate_monitor.sv $(TEST_RTL)
+$(RESET_BUILD)/Vtb_slice_reset: tb_slice_reset.sv $(SLICE_BENCH) ../check.svh ../gates/gate_monitor.sv $(TEST_RTL)
 	mkdir -p $(RESET_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -I../tap --top-module tb_slice_reset -Mdir $(RESET_BUILD) -j 1 $(TEST_RTL) ../gates/gate_monitor.sv tb_slice_reset.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -I.. -I../tap --top-module tb_slice_reset -Mdir $(RESET_BUILD) -j 1 $(TEST_RTL) ../gates/gate_monitor.sv tb_slice_reset.sv
 
 # Copies in which rst_n leaves the self-test result or the tag allocator's head alone, each of
 # which the test must fail.

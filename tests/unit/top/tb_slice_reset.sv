@@ -9,15 +9,7 @@ module tb_slice_reset;
 
   `include "tap_host.svh"
   `include "slice_bench.svh"
-
-  task automatic check(input string name, input logic [63:0] seen, input logic [63:0] expected);
-    if (seen !== expected) begin
-      $display("MISS %s: seen %h expected %h", name, seen, expected);
-      errors++;
-    end else begin
-      $display("ok   %s: %h", name, seen);
-    end
-  endtask
+  `include "check.svh"
 
   // gated clocks of the top's memories, with the self-test run through the TAP
 `define TOP_MONITOR(name, collar, gate, pin) \
