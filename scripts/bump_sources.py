@@ -34,9 +34,13 @@ def main():
     width, height = die[2] - die[0], die[3] - die[1]
     if args.origin:
         origin_x, origin_y = args.origin
+        position = f"a VDD bump {origin_x:g} um east and {origin_y:g} um north of the slice's origin"
+        command = f" --origin {origin_x:g} {origin_y:g}"
     else:
         origin_x = (width - int(width / BUMP_PITCH) * BUMP_PITCH) / 2
         origin_y = (height - int(height / BUMP_PITCH) * BUMP_PITCH) / 2
+        position = "the grid centred on the die"
+        command = ""
 
     # every bump whose centre lies on the die, with the rail of the chip's grid
     first_column = math.ceil(-origin_x / BUMP_PITCH)
@@ -44,6 +48,11 @@ def main():
     columns = range(first_column, math.floor((width - origin_x) / BUMP_PITCH) + 1)
     rows = range(first_row, math.floor((height - origin_y) / BUMP_PITCH) + 1)
 
+    print(f"# The chip's bumps, VDD and VSS alternating at {BUMP_PITCH:g} um,")
+    print(f"# with {position}.")
+    print(f"# Each {PAD_SIZE:g} um pad feeds the M9 straps of its rail under it on the die, at "
+          f"{len(POINT_OFFSETS)} points along each.")
+    print(f"# Written by scripts/bump_sources.py{command} from the top's final DEF.")
     for index, net in enumerate(("VDD", "VSS")):
         wires = [(x / units, w / units, min(a, b) / units, max(a, b) / units) for x, w, a, b in straps(text, net, "M9")]
         if not wires:

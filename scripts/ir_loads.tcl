@@ -403,6 +403,7 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set drop_dir $run_dir/drop/$level
 file mkdir $drop_dir
+file delete $drop_dir/verdict.txt
 set source_args {}
 if {$level eq "reduce_slice"} {
     set settings [open $::env(IR_LOADS_SETTINGS)]
@@ -611,6 +612,7 @@ set partition_drops [read_figures $run_dir/drop/reduce_partition/drops.txt]
 puts [format "ir-loads: partition worse load %s (%s), top worse load %s" [dict get $partition_drops load] \
     [dict get $partition_drops scope] $worse]
 set failed 0
+set judged {}
 foreach net {VDD VSS} {
     set own [dict get $partition_drops drops $net worst]
     set top [dict get $drops $net]
@@ -632,6 +634,7 @@ foreach net {VDD VSS} {
     set verdict [expr {$worst_sum > $limit ? "FAIL" : "PASS"}]
     puts [format "ir-loads: %s %s worst drop %.2f mV (%.2f%%) at %s, limit %.2f mV (%.1f%% of %.2f V)" $verdict $net \
         [expr {1e3 * $worst_sum}] [expr {100 * $worst_sum / $supply}] $worst_at [expr {1e3 * $limit}] $limit_pct $supply]
+    lappend judged [format "sum slice %s %.3f %.3f %s" $net [expr {1e3 * $worst_sum}] [expr {1e3 * $limit}] $verdict]
     if {$verdict eq "FAIL"} {
         set failed 1
     }
@@ -645,9 +648,11 @@ foreach {share_level drop_figures} [list reduce_slice $drops reduce_partition [d
         set verdict [expr {$own > $share ? "FAIL" : "PASS"}]
         puts [format "ir-loads: %s share %s %s drop %.2f mV, share %.2f mV (%.1f%% at %.2f times the load)" $verdict \
             $share_level $net [expr {1e3 * $own}] [expr {1e3 * $share}] [dict get $share_pct $share_level] $load_factor]
+        lappend judged [format "share %s %s %.3f %.3f %s" $share_level $net [expr {1e3 * $own}] [expr {1e3 * $share}] $verdict]
         if {$verdict eq "FAIL"} {
             set failed 1
         }
     }
 }
+write_figures $drop_dir/verdict.txt [join $judged \n]
 exit $failed

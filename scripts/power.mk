@@ -1,4 +1,4 @@
-.PHONY: check-ir-loads check-ir-loads-bad ir-loads-drop
+.PHONY: check-ir-loads check-ir-loads-bad ir-loads-partition ir-loads-positions
 
 # static drop at 1.25 times the worse of the sustained workload and self-test
 IR_LOADS_DIR ?= $(CHECKS_DIR)/ir_loads
@@ -21,6 +21,12 @@ ACTIVITY_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(IR_LOADS_DIR)/inputs/reduce_pa
 IR_LOADS_POWER = $(foreach load,$(IR_LOADS_LOADS),$(foreach level,reduce_partition reduce_slice,\
 	$(IR_LOADS_DIR)/power/$(level).$(load).txt))
 
+# positions of the chip's bump grid against the slice, X_Y for a VDD bump X um east and Y um north
+# of its origin, over one period of the alternating grid
+IR_LOADS_POSITIONS ?= $(foreach x,0 12.5 25 37.5,$(foreach y,0 12.5 25 37.5 50 62.5 75 87.5,$(x)_$(y)))
+IR_LOADS_JOBS ?= 6
+POSITIONS_DIR = $(IR_LOADS_DIR)/positions
+
 # one step of the layout script, its log beside its figures
 # $(1) folder, $(2) level, $(3) step, $(4) load, $(5) log, $(6) load scale
 define ir_loads_step
@@ -38,9 +44,15 @@ check-ir-loads:
 	cp $(IR_LOADS_SETTINGS) $(IR_LOADS_DIR)/inputs/reduce_slice.toml
 	git log -1 --format='commit %h %s' > $(IR_LOADS_DIR)/inputs.txt
 	ls -l --time-style=+%F.%T $(addsuffix .def,$(IR_LOADS_LAYOUTS)) $(IR_LOADS_SETTINGS) >> $(IR_LOADS_DIR)/inputs.txt
-	$(MAKE) --no-print-directory -j 2 ir-loads-drop
+	$(MAKE) --no-print-directory -j 2 ir-loads-partition
+	$(MAKE) --no-print-directory -j $(IR_LOADS_JOBS) ir-loads-positions
 
-ir-loads-drop: $(IR_LOADS_DIR)/drop/reduce_slice/drops.txt
+ir-loads-partition: $(IR_LOADS_DIR)/drop/reduce_partition/drops.txt
+
+# one row a position, the worst named and compared with sign-off's sources
+ir-loads-positions: $(foreach position,$(IR_LOADS_POSITIONS),$(POSITIONS_DIR)/$(position)/status)
+	python3 scripts/ir_positions.py $(POSITIONS_DIR) $(IR_LOADS_POSITIONS) \
+		--settings $(IR_LOADS_DIR)/inputs/reduce_slice.toml --table $(IR_LOADS_DIR)/positions.txt
 
 .SECONDARY: $(foreach load,$(IR_LOADS_LOADS),$(ACTIVITY_DIR)/$(load).vcd $(ACTIVITY_DIR)/$(load)/reduce_slice.activity)
 
@@ -63,12 +75,24 @@ $(IR_LOADS_DIR)/power/reduce_slice.%.txt: $(ACTIVITY_DIR)/%/reduce_slice.activit
 $(IR_LOADS_DIR)/drop/reduce_partition/drops.txt: $(IR_LOADS_POWER)
 	$(call ir_loads_step,$(IR_LOADS_DIR),reduce_partition,drop,,$(@D)/drop.log,1)
 
-$(IR_LOADS_DIR)/drop/reduce_slice/drops.txt: $(IR_LOADS_DIR)/drop/reduce_partition/drops.txt
-	$(call ir_loads_step,$(IR_LOADS_DIR),reduce_slice,drop,,$(@D)/drop.log,1)
+# The top at one position, on the run's inputs, power and partition drop. A position may miss the
+# limit, so the step's status is kept for the table rather than stopping the other positions.
+$(POSITIONS_DIR)/%/status: $(IR_LOADS_DIR)/drop/reduce_partition/drops.txt
+	rm -rf $(@D) && mkdir -p $(@D)/inputs $(@D)/drop
+	ln -s $(abspath $(IR_LOADS_DIR))/power $(@D)/power
+	ln -s $(abspath $(IR_LOADS_DIR))/drop/reduce_partition $(@D)/drop/reduce_partition
+	ln -s $(abspath $(filter-out %.toml,$(wildcard $(IR_LOADS_DIR)/inputs/*))) $(@D)/inputs/
+	python3 scripts/bump_sources.py $(IR_LOADS_DIR)/inputs/reduce_slice.def --origin $(subst _, ,$*) \
+		> $(@D)/inputs/reduce_slice.toml
+	( $(call ir_loads_step,$(@D),reduce_slice,drop,,$(@D)/drop/reduce_slice/drop.log,1) ) > /dev/null; echo $$? > $@
 
 # On the last run's inputs and activity, each must fail: the layouts at four times the load, a
-# top activity that lacks one net of the layout, and a partition draw without its largest point.
+# top activity that lacks one net of the layout, a partition draw without its largest point,
+# sign-off's settings with the sources of a position other than the worst, and a position whose
+# step lost its figures.
 IR_LOADS_BAD_DIR = $(CHECKS_DIR)/ir_loads_bad
+IR_LOADS_WORST = $(shell sed -n 's/^ir-loads: worst position \([^ ]*\) \([^ ]*\),.*/\1_\2/p' $(IR_LOADS_DIR)/positions.txt)
+IR_LOADS_OTHER = $(firstword $(filter-out $(IR_LOADS_WORST),$(IR_LOADS_POSITIONS)))
 check-ir-loads-bad:
 	rm -rf $(IR_LOADS_BAD_DIR) && mkdir -p $(IR_LOADS_BAD_DIR)/activity/workload
 	cp -r $(IR_LOADS_DIR)/inputs $(IR_LOADS_DIR)/power $(IR_LOADS_BAD_DIR)/
@@ -90,32 +114,27 @@ check-ir-loads-bad:
 	! ( $(call ir_loads_step,$(IR_LOADS_BAD_DIR)/draw,reduce_slice,drop,,$(IR_LOADS_BAD_DIR)/draw/drop/reduce_slice/drop.log,1) )
 	grep 'ir-loads: FAIL draw points of VDD give' $(IR_LOADS_BAD_DIR)/draw/drop/reduce_slice/drop.log
 
-# The top's drop with the chip's bump grid at other positions against the slice, on the inputs,
-# power and partition drop of the last check-ir-loads run. An origin X_Y places a VDD bump X um
-# east and Y um north of the slice's origin. A position may fail the limit, so the step's verdict
-# is read from its log; a step that ends without its figures stops the run.
-BUMP_ORIGIN_DIR = $(CHECKS_DIR)/bump_origins
-BUMP_ORIGINS ?= $(foreach x,0 12.5 25 37.5,$(foreach y,0 12.5 25 37.5 50 62.5 75 87.5,$(x)_$(y)))
+	test -n "$(IR_LOADS_WORST)" && test -n "$(IR_LOADS_OTHER)"
+	python3 scripts/bump_sources.py $(IR_LOADS_DIR)/inputs/reduce_slice.def --origin $(subst _, ,$(IR_LOADS_OTHER)) \
+		> $(IR_LOADS_BAD_DIR)/other_sources.toml
+	awk -v other=$(IR_LOADS_BAD_DIR)/other_sources.toml \
+		'/^sources\.VDD = \[/ {while ((getline line < other) > 0) if (line !~ /^#/) print line; skip = 1} \
+		skip && /^\]/ {if (++ended == 2) skip = 0; next} !skip' \
+		$(IR_LOADS_DIR)/inputs/reduce_slice.toml > $(IR_LOADS_BAD_DIR)/other_settings.toml
+	! python3 scripts/ir_positions.py $(POSITIONS_DIR) $(IR_LOADS_POSITIONS) --settings $(IR_LOADS_BAD_DIR)/other_settings.toml \
+		--table $(IR_LOADS_BAD_DIR)/other_positions.txt > $(IR_LOADS_BAD_DIR)/other.log
+	grep 'ir-loads: FAIL sources.VDD .* are not those of the worst position' $(IR_LOADS_BAD_DIR)/other.log
 
-.PHONY: ir-bump-origins
-ir-bump-origins: $(foreach origin,$(BUMP_ORIGINS),$(BUMP_ORIGIN_DIR)/$(origin)/drop/reduce_slice/drops.txt)
-	@for origin in $(BUMP_ORIGINS); do \
-		printf '%s ' $$origin; \
-		grep -h '^ir-loads: \(PASS\|FAIL\)\|own cells' $(BUMP_ORIGIN_DIR)/$$origin/drop/reduce_slice/drop.log \
-			| sed -E 's/ir-loads: //; s/ \(3.0% of 0.70 V\)//' | tr '\n' ' '; echo; \
-	done
-
-$(BUMP_ORIGIN_DIR)/%/drop/reduce_slice/drops.txt: $(IR_LOADS_DIR)/drop/reduce_partition/drops.txt
-	rm -rf $(BUMP_ORIGIN_DIR)/$* && mkdir -p $(BUMP_ORIGIN_DIR)/$*/inputs $(BUMP_ORIGIN_DIR)/$*/drop
-	ln -s $(abspath $(IR_LOADS_DIR))/power $(BUMP_ORIGIN_DIR)/$*/power
-	ln -s $(abspath $(IR_LOADS_DIR))/drop/reduce_partition $(BUMP_ORIGIN_DIR)/$*/drop/reduce_partition
-	for file in $(filter-out %.toml,$(wildcard $(IR_LOADS_DIR)/inputs/*)); do \
-		ln -s $(abspath $(IR_LOADS_DIR))/inputs/$$(basename $$file) $(BUMP_ORIGIN_DIR)/$*/inputs/; done
-	{ echo '# bumps with a VDD bump at $(subst _, ,$*) um'; \
-		python3 scripts/bump_sources.py $(IR_LOADS_DIR)/inputs/reduce_slice.def --origin $(subst _, ,$*); } \
-		> $(BUMP_ORIGIN_DIR)/$*/inputs/reduce_slice.toml
-	-( $(call ir_loads_step,$(BUMP_ORIGIN_DIR)/$*,reduce_slice,drop,,$(@D)/drop.log,1) ) > /dev/null
-	test -s $@ && grep -q '^ir-loads: \(PASS\|FAIL\) VSS' $(@D)/drop.log
+	mkdir -p $(IR_LOADS_BAD_DIR)/positions
+	ln -s $(addprefix $(abspath $(POSITIONS_DIR))/,$(filter-out $(IR_LOADS_OTHER),$(IR_LOADS_POSITIONS))) \
+		$(IR_LOADS_BAD_DIR)/positions/
+	mkdir -p $(IR_LOADS_BAD_DIR)/positions/$(IR_LOADS_OTHER)/drop/reduce_slice
+	cp $(POSITIONS_DIR)/$(IR_LOADS_OTHER)/status $(IR_LOADS_BAD_DIR)/positions/$(IR_LOADS_OTHER)/
+	cp $(POSITIONS_DIR)/$(IR_LOADS_OTHER)/drop/reduce_slice/drops.txt $(IR_LOADS_BAD_DIR)/positions/$(IR_LOADS_OTHER)/drop/reduce_slice/
+	! python3 scripts/ir_positions.py $(IR_LOADS_BAD_DIR)/positions $(IR_LOADS_POSITIONS) \
+		--settings $(IR_LOADS_DIR)/inputs/reduce_slice.toml --table $(IR_LOADS_BAD_DIR)/lost_positions.txt \
+		> $(IR_LOADS_BAD_DIR)/lost.log
+	grep 'ir-loads: FAIL $(IR_LOADS_OTHER) step ended with status [01] and without its figures' $(IR_LOADS_BAD_DIR)/lost.log
 
 # maps of the top's drop on M5 and M9 for both rails, on the last check-ir-loads run's inputs
 IR_MAP_DIR = $(CHECKS_DIR)/ir_maps
