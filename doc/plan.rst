@@ -595,6 +595,8 @@ lower-leakage flavour of the same footprint, so no cell moves and no wire
 changes. A cell changes only where every path through it keeps 30 ps of setup
 slack at SS in all four modes, and a register also keeps its hold slack, or
 20 ps of it. Endpoints with less than 30 ps before the stage keep their cells.
+The stage times the top with the layout's own extraction, which gives its long
+paths up to 10 ps more setup slack than sign-off's, so there it keeps 40 ps.
 The clock tree's cells and the clock gates keep their flavour, so the clock
 figures stay those of the final layout. The partition's timing views are
 written again from its recovered layout, and the top is recovered and timed

@@ -12,8 +12,10 @@ set source_dir $::env(SOURCE_DIR)
 set stage_dir $build_dir/final
 set modes {func capture bist shift}
 
-# setup slack that a swapped cell's paths keep at the slow corner
-set floor 30.0
+# Setup slack that a swapped cell's paths keep at the slow corner, 30 ps at sign-off. With the
+# layout's own extraction the top's long paths read up to 10 ps more slack than with sign-off's,
+# so the top keeps 40 ps here.
+set floor [dict get {reduce_partition 30.0 reduce_slice 40.0} $design]
 # An endpoint under the floor keeps its cells, but its neighbours' swaps move it by a few
 # hundredths of a ps through their pin capacitance and slews.
 set tolerance 0.05
