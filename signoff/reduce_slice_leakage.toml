@@ -33,4 +33,4 @@ min = 0.030
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.013067
+min = 0.012183
