@@ -179,7 +179,7 @@ A flit is accepted only for a waiting tag of the same generation, for an
 expected member that has not arrived. Every other flit is dropped and counted.
 Because each (tag, member) pair has its own reorder buffer slot, a flit is
 never refused for space, and its credit returns in the cycle after it is
-accepted.
+accepted, or after the credits still owed before it.
 
 One generation bit tells only two lives of a tag apart. A copy of a flit
 that arrives after the second release of its tag can match the third life

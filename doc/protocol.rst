@@ -24,10 +24,10 @@ after it.
 The port logic sends load-reduce requests to a group of member 0 or of both
 members, requests to an empty group (answered with an error result) and status
 reads (answered with a reply). The four credit loops of the request, read
-request and result channels are modelled as counters and pulses in flight.
-The response credit returns in the cycle after each flit without condition,
-so that loop is left out. Memory self-test stops the lookup, waits for the
-drain and takes the macros.
+request and result channels are modelled as counters and pulses in flight. The
+response credit returns without condition, in the cycle after each flit or
+after the credits still owed before it, so that loop is left out. Memory self-
+test stops the lookup, waits for the drain and takes the macros.
 
 A message that a state does not expect is an error: a request at a full FIFO,
 a credit beyond the grant, or a result, error result or reply that the port
