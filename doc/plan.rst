@@ -563,12 +563,13 @@ wider straps need 0.5 to 1.0 um of spacing. Each bump is modeled across its
 (``runs/reduce_slice-drop.rst``). Each partition's current enters the top's
 solution at the points of its M5 pins, and in the shares, that the
 partition's own solution draws from them (R19, ``runs/ir-partition-draw.rst``).
-Sign-off's drop check of the top reads its worst at the partitions'
-terminals, in the middle of their supply straps, so the slice is placed with a
-VDD bump on its origin, which puts a row of bumps of both rails along that
-line (``doc/integration.rst``). Inside a partition the M5 straps of each rail
-stand 2.16 um apart, so that every row end beside a macro's keep-out lies
-within 2.16 um of a strap of each rail (R20).
+The slice is placed with a VDD bump on its origin (``doc/integration.rst``).
+The outline is not a multiple of the bump pitch, so the top's drop is also
+judged with the chip's grid at 32 positions over one period, 12.5 um apart,
+and sign-off's drop check feeds the top at the worst of them. Inside a
+partition the M5 straps of each rail stand 2.16 um apart, so that every row
+end beside a macro's keep-out lies within 2.16 um of a strap of each rail
+(R20).
 
 Cell use limits
 ---------------

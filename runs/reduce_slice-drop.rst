@@ -140,29 +140,107 @@ Position of the bump grid
 -------------------------
 
 The outline, 380.27 x 190.13 um, is not a multiple of the 50 um bump pitch,
-so where the chip's grid falls on the slice is a choice.
-``make ir-bump-origins`` runs the top's drop step of the last
-``check-ir-loads`` at 32 positions of a VDD bump, 0 to 37.5 um east and 0 to
-87.5 um north of the slice's origin in steps of 12.5 um, which covers every
-position once the rails' alternation is counted. On the present grid
-(commit ``fe8e5b9``, the layout that ``make signoff`` rebuilt):
+so the slices of a chip land on different positions of the chip's grid. On
+release 1.0, with each partition's current entering the top at one row of its
+supply straps, a VDD bump 37.5 um east and 25 um north of the origin gave
+21.56 mV (3.08%) on VSS with the partition's drop added, and a VDD bump on the
+origin became a rule for the chip (``doc/integration.rst``).
 
-=========================  ========  ========  ===================  ==========
-VDD bump at (x, y), um      VDD, mV   VSS, mV   Sum with partition   Verdict
-=========================  ========  ========  ===================  ==========
-(0, 0), chosen              15.53     15.17     17.86 mV (2.55%)     pass
-(25, 50)                    15.31     15.53     17.89 mV (2.56%)     pass
-(15.1, 20.1), centred       15.50     18.44     20.80 mV (2.97%)     share missed
-(37.5, 25), worst           16.11     19.20     21.56 mV (3.08%)     fails 3%
-=========================  ========  ========  ===================  ==========
+``make check-ir-loads`` now solves the top at 32 positions of a VDD bump, 0 to
+37.5 um east and 0 to 87.5 um north of the origin in steps of 12.5 um, which
+samples one period of the alternating grid, six positions at a time on one
+partition run. Each position is held to 3% with the partition's drop added
+and to the top's share, and the check fails on a position without figures and
+when sign-off's ``[power]`` sources are not those of the worst position. On
+the layouts of release 1.4, rebuilt from commit ``7b014ac``, with the check at
+commit ``e41575a`` (mV at 1.25 times the workload, the top's own drop and the
+sum with the partition's 1.08 mV on VDD and 1.29 mV on VSS):
 
-The drop is lowest where a row of bumps runs along the partitions' feed
-line (y = 100 um for an origin at y = 0) with bumps of both rails over every
-partition. The neighbouring positions 12.5 um away in x or y, (12.5, 0),
-(0, 12.5), (0, 87.5) and (37.5, 50), stay within the share (at most
-17.12 mV). At the worst position the sum exceeds 3%, so the position is a
-rule for the chip (``doc/integration.rst``). ``signoff/reduce_slice.toml``
-now feeds the grid from a VDD bump on the origin.
+=========================  ========  ========  ============  ============  =======
+VDD bump at (x, y), um     Top VDD   Top VSS   Sum VDD       Sum VSS       Verdict
+=========================  ========  ========  ============  ============  =======
+(0, 0), the rule               9.69      9.49          9.69          9.49  pass
+(0, 12.5)                      8.68      7.87          8.68          7.87  pass
+(0, 25)                        8.35      7.38          8.35          7.38  pass
+(0, 37.5)                      8.17      7.95          8.17          7.95  pass
+(0, 50)                        9.53     10.02          9.53         10.02  pass
+(0, 62.5)                      8.02      8.94          8.02          8.94  pass
+(0, 75)                        7.26      8.53          7.36          8.53  pass
+(0, 87.5)                      7.69      8.42          7.69          8.42  pass
+(12.5, 0)                     11.11      8.05         11.11          8.27  pass
+(12.5, 12.5)                   9.73      7.20          9.73          7.20  pass
+(12.5, 25)                     8.78      7.30          8.78          7.35  pass
+(12.5, 37.5)                   7.72      7.52          7.72          7.52  pass
+(12.5, 50)                     7.78     11.35          8.41         11.35  pass
+(12.5, 62.5)                   6.66      9.97          7.32          9.97  pass
+(12.5, 75)                     6.28      9.02          7.29          9.02  pass
+(12.5, 87.5)                   6.93      8.05          7.37          8.05  pass
+(25, 0)                       12.46      8.57         12.46          8.57  pass
+(25, 12.5)                    10.75      7.52         10.75          7.52  pass
+(25, 25)                       9.35      6.75          9.35          7.45  pass
+(25, 37.5)                     7.78      6.62          7.78          7.46  pass
+(25, 50)                       7.95     12.83          8.44         12.83  pass
+(25, 62.5)                     6.83     11.08          7.24         11.08  pass
+(25, 75)                       6.29      9.68          7.37          9.68  pass
+(25, 87.5)                     6.33      8.15          7.41          8.15  pass
+(37.5, 0)                     14.46      8.91         14.46          8.91  pass
+(37.5, 12.5)                  12.63      7.40         12.63          7.40  pass
+(37.5, 25)                    11.04      7.87         11.04          7.93  pass
+(37.5, 37.5)                   9.34      8.88          9.34          8.88  pass
+(37.5, 50), worst              8.54     14.72          8.61         14.72  pass
+(37.5, 62.5)                   7.31     12.88          7.43         12.88  pass
+(37.5, 75)                     8.06     11.29          8.06         11.29  pass
+(37.5, 87.5)                   8.94      9.57          8.94          9.57  pass
+=========================  ========  ========  ============  ============  =======
+
+Every sampled position passes. The worst, a VDD bump 37.5 um east and 50 um
+north of the origin, gives 14.72 mV on VSS at the group table memory in the
+north-west corner (``u_group_table.u_group_table_a``, at 18.1, 182.3 um),
+2.78 mV within the top's share. The top's drop at the partitions' pins stays
+between 4.85 and 10.78 mV over all positions, so the top's own memories and
+cells set the worst figure. The worst VDD, 14.46 mV with a VDD bump 37.5 um
+east of the origin, has the same geometry with the rails exchanged. In both,
+the two bumps of the rail nearest that corner, at (-12.5, 150) and
+(37.5, 200) um, have their centres off the die. ``scripts/bump_sources.py``
+counts only bumps whose centre lies on the die, so the corner is fed from
+bumps of its rail about 80 um away. Sign-off's ``[power]`` sources were
+written again at the worst position. Sign-off's power and ir checks were not
+run on them, since they need the partition's sign-off report, which the build
+of this run did not hold.
+
+The check took 29.6 min (8.8 min for the activity, the power and the
+partition, 20.8 min for the positions) and 37.9 min in a second run beside
+other work on the machine. A position takes 3.4 min on one core with 2.1 GB,
+so six jobs cover the 32 positions in six rounds.
+
+Between the samples
+-------------------
+
+Positions between the samples were solved with the check's own step
+(``make POSITIONS_DIR=... DIR/X_Y/status``) on the same run:
+
+=========================  ========  ========  ===================
+VDD bump at (x, y), um      Top VDD   Top VSS   Verdict
+=========================  ========  ========  ===================
+(43.75, 43.75)              10.24     17.10     pass
+(43.75, 40.5)               10.68     17.98     top's share missed
+(47.5, 42.5)                11.39     18.11     top's share missed
+(49.5, 43.75)               11.64     18.09     top's share missed
+(48.75, 41.25)              11.78     18.76     top's share missed
+(49.5, 40.5)                11.97     19.03     top's share missed
+(49.5, 90.5)                18.77     12.21     top's share missed
+=========================  ========  ========  ===================
+
+With a VDD bump 49.5 um east and 40.5 um north of the origin, the VSS bump at
+(-0.5, 140.5) um covers 7.5 um of the die but is not counted, and the one at
+(49.5, 190.5) um lies 0.4 um beyond the north edge. The corner memory then
+drops 19.03 mV on VSS, 1.53 mV over the top's share of 17.5 mV. No partition
+drop is added there, so the sum stays within 3% (21.0 mV). A variant of the
+script that feeds the straps under every pad overlapping the die, which was
+not committed, gave 8.37 mV at that position and at most 15.70 mV at the seven
+positions tried (a VDD bump 42 um east and 48 um north of the origin). Because
+a position between the samples misses the share, the rule of a VDD bump on
+the origin stays, and the grid was not changed.
 
 Result
 ------

@@ -29,11 +29,11 @@ The figures are those of release 1.4, from `make signoff` on a fresh clone of co
 | Port registers from the mean | 30 ps planned, 50 ps sign-off | partition 18.5 ps, top 13.3 ps (tree stage 26.8 ps) | `check-clock-partition`, `check-clock-top` |
 | Partition utilization, top outline | 54% within 2 points, 2:1 | 54.6%, 380.27 x 190.13 um | `check-floorplan`, `runs/reduce_slice-second-pass.rst` |
 | Slice power at sign-off's load | none | 101.58 mW | `signoff-t18` |
-| Drop at sign-off's load, top | 2.0% | 1.07% VDD, 0.75% VSS | `signoff-t18` |
+| Drop at sign-off's load, top | 2.0% | 1.07% VDD, 0.75% VSS with a VDD bump on the origin | `signoff-t18` |
 | Drop at sign-off's load, partition | 0.4% | 0.12% VDD, 0.12% VSS | `signoff-p17` |
-| Top's own drop, 1.25 times the worse specified load | 17.5 mV | 9.69 mV VDD, 9.49 mV VSS | `check-ir-loads` |
+| Top's own drop, 1.25 times the worse specified load | 17.5 mV | 9.69 mV VDD, 9.49 mV VSS with a VDD bump on the origin, 14.72 mV VSS at the worst of 32 bump positions | `check-ir-loads` at `e41575a` |
 | Partition's own drop, same load | 3.5 mV | 1.08 mV VDD, 1.29 mV VSS | `check-ir-loads` |
-| Both levels' drop, same load | 3% | 1.38% VDD, 1.36% VSS | `check-ir-loads` |
+| Both levels' drop, same load | 3% | 1.38% VDD, 1.36% VSS on the origin, 2.10% VSS at the worst position | `check-ir-loads` at `e41575a` |
 | Scan chains | at most 24, longest within 10% of average | 24, longest 0.7% over | `check-floorplan` |
 | SLVT cells | 35% | 0.6% | `check-cells` |
 | Hold buffers | 10% of cell area | 2.36% | `check-cells` |
@@ -59,6 +59,7 @@ Open (`runs/release-1.4.rst`, `runs/leakage-recovery.rst`, `runs/port-budget-ref
 - The leakage at SS is the project's own session's. The memories have no SS view.
 - The lookup's hold buffer is ungated. The partitions' registers land about 5 ps after the top's in flat timing. Sign-off's reference pins lie 5.4 to 6.9 ps ahead of the slice's mean (release 1.3).
 - The tag and member input hold buffers leave 45 ps of hold at FF and were not trimmed.
+- The slice must still be placed with a VDD bump on its origin. The 32 bump positions that `check-ir-loads` judges, 12.5 um apart, all pass, but between them the top's own drop reaches 19.03 mV on VSS, over its share of 17.5 mV, where a bump near the north-west corner has its centre just off the die and the bump model leaves it out (`runs/reduce_slice-drop.rst`).
 - Unit-test weaknesses and the top-only settings listed in `runs/release-1.4.rst`. Only this project's timer has read the hand-off views.
 - Sign-off's Yosys stopped once with a segmentation fault reading the slice's RTL for mutants, in a CI trial of `2691089`, and passed in 25 runs by hand and the CI trial of `0e3b11c`.
 
