@@ -155,13 +155,13 @@ drop exceeds its share, as given below.
 The power of the two specified loads, before the factor of 1.25, is from
 ``make check-ir-loads`` at the typical corner, with every memory at its
 specified power (2 mW a 1R1W, 1 mW a single-port memory), on the layouts of
-release 1.4:
+release 1.5:
 
 ========================================  ============  ============  ==========
 Load                                      Partition     Top           Slice
 ========================================  ============  ============  ==========
-Sustained eight-member reduction          27.08 mW      25.87 mW      134.17 mW
-Memory self-test on all 39 macros         22.75 mW      22.65 mW      113.66 mW
+Sustained eight-member reduction          27.08 mW      25.50 mW      133.82 mW
+Memory self-test on all 39 macros         22.75 mW      22.47 mW      113.47 mW
 ========================================  ============  ============  ==========
 
 The static drop was solved at 1.25 times the worse load (the reduction), each
@@ -169,38 +169,37 @@ partition's current entering the top's grid at the points of its M5 pins where
 the partition's own solution draws it (``runs/ir-partition-draw.rst``). The
 partition is fed at its own pins, so its drop, 1.08 mV on VDD and 1.29 mV on
 VSS against its share of 3.5 mV, does not depend on the bumps. With a VDD bump
-on the origin the top's own drop is 9.69 mV on VDD and 9.49 mV on VSS, against
+on the origin the top's own drop is 9.65 mV on VDD and 9.38 mV on VSS, against
 its share of 17.5 mV, and with the partition's drop added at each partition
-the worst of the slice is 9.69 mV (1.38% of the supply) on VDD and 9.49 mV
-(1.36%) on VSS, against a limit of 3%.
+the worst of the slice is 9.65 mV (1.38% of the supply) on VDD and 9.38 mV
+(1.34%) on VSS, against a limit of 3%.
 
 The check also solves the top with a VDD bump at 32 positions, 0 to 37.5 um
 east and 0 to 87.5 um north of the origin in steps of 12.5 um, which samples
 one period of the alternating grid. Every one of them stays within both the
 top's share and 3%. The worst is a VDD bump 37.5 um east and 50 um north of
-the origin, with 14.72 mV (2.10%) on VSS at a group table memory in the
+the origin, with 14.57 mV (2.08%) on VSS at a group table memory in the
 north-west corner, and sign-off's drop check feeds the top at that position.
 Between the samples the drop rises where a bump of one rail near that corner
 has its centre just off the die, since the bump model counts only bumps whose
 centre lies on the die. A VDD bump 49.5 um east and 40.5 um north of the
-origin gives 19.03 mV on VSS, over the top's share though within 3%
-(``runs/reduce_slice-drop.rst``).
+origin gave 19.03 mV on VSS on the layouts of release 1.4, over the top's
+share though within 3% (``runs/reduce_slice-drop.rst``).
 
 The partition's M5 supply pins are straps 0.12 um wide, 2.16 um apart on each
 rail, with the rails alternating every 1.08 um, and the top joins each of them
 from every M8 strap of its rail that crosses it, every 2.4 um.
 
 Sign-off's power model counts each memory at the Liberty energy of its clock
-pins, which with the gated clocks comes to 101.6 mW for the slice's workload.
-At that load, with a VDD bump on the origin, the top drops 1.07% on VDD and
-0.75% on VSS, within its share of 2.0% (release 1.4, ``runs/release-1.4.rst``).
-Sign-off has not yet judged the top at the worst sampled position.
+pins, which with the gated clocks comes to 101.3 mW for the slice's workload.
+At that load, at the worst sampled position, the top drops 1.08% on VDD and
+0.81% on VSS, within its share of 2.0% (release 1.5, ``runs/release-1.5.rst``).
 
 The leakage at TT on that workload is 5.06 mW for the slice, 5.03 mW of it in
 the memories' views, which give no other corner. The standard cells leak
-30.7 uW at TT and 312.8 uW at SS (the top 9.5 and 107.6 uW, each partition 5.3
-and 51.3 uW), after the leakage recovery of release 1.4, which cut them from
-74.4 and 575.6 uW (``runs/leakage-recovery.rst``). The SS figures are the
+30.7 uW at TT and 309.7 uW at SS (the top 9.4 and 104.5 uW, each partition 5.3
+and 51.3 uW), after the leakage recovery of release 1.5, against 74.4 and
+575.6 uW in release 1.3 (``runs/leakage-recovery.rst``). The SS figures are the
 project's own timing session's, at the SS library's 100 C and 0.63 V.
 
 Scan test

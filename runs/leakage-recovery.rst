@@ -151,6 +151,28 @@ The top's setup at sign-off falls from +85.6 to +32.1 ps, since the top's
 cells used the slack down to the floor in the project's own timing
 (+30.00 ps). The hand-off comparison (``runs/release-1.4.rst``) reads both.
 
+The top's floor in release 1.5
+------------------------------
+
+Release 1.5 laid the top out again from its RTL, with the test access port
+mended (``runs/self-test-start-status.rst``). The stage's first run on that
+layout kept every path at 30 ps or more in its own session, but sign-off read
++23.0 ps at SS on the path from ``u_read_issue1.count[1]`` to
+``u_bist.bist_clear``, which the session read at +32.7 ps. Sign-off's own
+extraction and its model of the clock port put the launch clock 5.4 ps later,
+the 17 cells of the data path 5.0 ps slower and the capture clock 1.0 ps later,
+a few tenths of a picosecond at each cell. The top now keeps 40 ps in the
+stage's session, and the partition 30 ps as before:
+
+===================================  ======================  ======================
+Top, release 1.5 layout              Floor 30 ps             Floor 40 ps
+===================================  ======================  ======================
+Standard-cell leakage at TT (own)    28.49 -> 8.63 uW        28.49 -> 9.06 uW
+Setup at SS, own session             +30.04 ps               +40.00 ps
+Setup at SS, sign-off                +23.0 ps                +34.0 ps
+Hold at FF, sign-off                 +12.183 ps              +12.183 ps
+===================================  ======================  ======================
+
 Not done
 --------
 

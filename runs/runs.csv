@@ -108,3 +108,9 @@ signoff-t18,reduce_slice,signoff,32.1,0,13.1,not run,0,not run
 flat-t12,reduce_slice,flat,17.44,0,13.27,not run,not run,not run
 handoff-06,reduce_slice,handoff,23.7,not run,13.5,not run,not run,not run
 trace-t12,reduce_slice,clock-trace,not run,not run,not run,not run,not run,not run
+leakage-t02,reduce_slice,leakage,40.00,0,8.71,not run,not run,not run
+signoff-p18,reduce_partition,signoff,27.8,0,9.2,not run,0,not run
+signoff-t19,reduce_slice,signoff,34.0,0,12.2,not run,0,not run
+flat-t13,reduce_slice,flat,17.44,0,12.44,not run,not run,not run
+handoff-07,reduce_slice,handoff,40.0,not run,12.4,not run,not run,not run
+trace-t13,reduce_slice,clock-trace,not run,not run,not run,not run,not run,not run
