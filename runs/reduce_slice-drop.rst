@@ -242,6 +242,30 @@ positions tried (a VDD bump 42 um east and 48 um north of the origin). Because
 a position between the samples misses the share, the rule of a VDD bump on
 the origin stays, and the grid was not changed.
 
+Pads across the die edge
+------------------------
+
+As a first attempt at the gap between the samples, ``scripts/bump_sources.py``
+was changed by hand to feed the straps under every pad that overlaps the die,
+at the points of the overlap, and ``make check-ir-loads`` solved the top on the
+layouts of release 1.5 at 163 positions: the 32 samples, every position where
+a pad's edge or centre crosses the die's west or north edge within one
+period, and the seven positions above. Every position passed both limits:
+
+=========================  ========  ========  ================================
+VDD bump at (x, y), um      Top VDD   Top VSS   Note
+=========================  ========  ========  ================================
+(37.5, 50)                  8.45      14.57     worst sample, sources unchanged
+(42, 47.27)                 9.45      15.59     worst of all, pad edge on edge
+(42, 97.27)                 15.52     9.42      worst on VDD
+(49.5, 40.5)                8.49      8.35      19.03 mV VSS with the old model
+=========================  ========  ========  ================================
+
+The change was not taken into the flow, so the check and sign-off's sources
+still use the centre rule, and the gap stays open in ``signoff/pending``.
+Points 4 um apart miss a pad that covers less than about 2 um of the die, and
+positions where a strap enters or leaves a pad's overlap were not swept.
+
 Result
 ------
 

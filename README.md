@@ -55,7 +55,7 @@ Closed:
 Open (`runs/release-1.5.rst`, `runs/leakage-recovery.rst`, `runs/reduce_slice-drop.rst`):
 - The testbench miss `duplicate` (`signoff/pending`): a duplicated flit after the second release of its tag is summed (`runs/tag-reuse-hold.rst`). Members must never answer a read twice.
 - The top's clock tree misses the clock check at the tree stage, before routing (`check-clock-top` in `signoff/pending`): skew 67.7 ps at SS against 60 ps, and the top's mean 5.6 ps from the slice's against 5 ps. The check stops there, so `make signoff` of release 1.5 ended with exit 2. Its final part, run by hand on the release build, passes (54.4 ps, 0.0 ps). The cause was not traced.
-- The drop between the sampled bump positions (`ir-positions` in `signoff/pending`). On the layouts of release 1.4 the top's own drop reached 19.03 mV on VSS with a VDD bump 49.5 um east and 40.5 um north of the origin, over its share of 17.5 mV (2.72% of the supply, within 3%). The bump model leaves out a pad whose centre lies just off the die. The slice therefore keeps the rule of a VDD bump on its origin (`doc/integration.rst`), under which the figures above hold.
+- The drop between the sampled bump positions (`ir-positions` in `signoff/pending`). On the layouts of release 1.4 the top's own drop reached 19.03 mV on VSS with a VDD bump 49.5 um east and 40.5 um north of the origin, over its share of 17.5 mV (2.72% of the supply, within 3%). The bump model leaves out a pad whose centre lies just off the die. A model that feeds the straps under every pad overlapping the die, tried on the layouts of release 1.5 and not yet in the flow, gave at most 15.59 mV over 163 positions, every edge crossing included. The slice keeps the rule of a VDD bump on its origin (`doc/integration.rst`), under which the figures above hold.
 - Mutants survive at both levels over the bars, none at a port (`tb/README.rst`). Survivor 10 needs a release of a free tag, which the slice never makes; the tracker's unit test catches it and a proof bounds it.
 - The recovery's session reads the top's long paths with about 10 ps more slack than sign-off, and takes its port budgets from another reference pin, so the top keeps 40 ps there.
 - The partition's worst hold is +9.206 ps against release 1.3's +9.245 ps, moved by the swapped registers' clock pins.
